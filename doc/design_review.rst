@@ -1,0 +1,60 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and had only the
+requirements and the plan. A second review of the plan followed (rows S1 to S3). Each row gives the failing case, the fix that
+the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+===  ========  ===========================================================  ====================================================  ==========================================
+Row  Severity  Failing case                                                 Fix                                                   Covered by
+===  ========  ===========================================================  ====================================================  ==========================================
+R1   critical  A marker or an off-grid visibility takes a credit and        One credit per accepted record at retirement: the     Bench ``markers`` (17 markers and 17
+               writes no entry, so its credit never returns and after 16    slice for a write or a drop, the distributor for a    off-grid visibilities in a row, all 16
+               such records the west port stops. Answering a marker from    marker once every slice took it. Owed credits are     credits back at idle); distributor
+               each slice would return 8 credits for one. Two retirements   counted and paid out one pulse a cycle.               assertion that no more than 16 credits
+               in one cycle would lose a pulse.                                                                                   are out; protocol model (a).
+R2   critical  A slice that runs short of chunks holds its input, but       At most 4 beats in flight per slice by an internal    Bench ``hold``; slice input FIFO
+               beats already on the spine arrive after the hold and are     credit, and a 4-beat input FIFO at the slice. The     assertion; protocol model (a) with the
+               lost.                                                        sorter admits while free chunks outnumber the         hold.
+                                                                            visibilities admitted and not yet retired.
+R3   major     A late overflow report for epoch E, after the marker for E   The report carries the slice's epoch; the             Protocol model (a) (marker with overflow,
+               has left, makes the distributor end E + 1 as well; slices    distributor acts only on a report for its current     two slices overflowing together); bench
+               that overflow together end several epochs.                   epoch and drops older ones.                           ``overflow``.
+R4   major     A core reset alone clears the kernel tables and channel      Tables and scales have no reset; credits are granted  Bench ``reset_core`` (traffic resumes and
+               scales, and the block then grants credits by itself and      only while CONTROL.run is set, and CONTROL resets     sums match with the kept kernel; kernel
+               grids with a zero kernel.                                    to zero.                                              read back after the reset).
+R5   major     A kernel row takes four register writes about 34 core        Rows are written through a staging row and            Bench ``kernel`` (patches of one
+               cycles apart; a visibility that loads the row in between     committed in one cycle; a visibility copies its       visibility each, old or new row whole).
+               uses a mix of old and new coefficients.                      rows when it starts.
+R6   major     With ``reg_rst_n`` asserted alone, a presented write still   ``reg_req`` is registered on ``reg_clk`` under the    Bench ``reset_reg`` and ``reset_min``.
+               reaches the core and ``reg_ack`` rises.                      register reset before it crosses; ``reg_ack`` comes
+                                                                            from a flop under it.
+R7   serious   A zero pass after each flush costs 256 cycles per buffer,    Written bits per cell replace the zero pass. The      Gridder pipeline model (b); reference
+               so a slice with buckets of 200 and 8 visibilities runs at    short-bucket limit of two buffers and a tile-ordered  model throughput figures; bench
+               33.2 cycles per visibility; several short buckets per        merge is inherent and stated as a condition in the    ``workload`` (``vis_cycles``) and
+               epoch hold both buffers through merge rounds (43 cycles).    specification.                                        ``small_buckets`` (``patch_cycles``).
+R8   major     A 24 um spine breaks the 12 um channel rule, a 12 um spine   12 um spine; the buses also run over the slice rows   Floorplan check in CI (channel widths,
+               cannot carry the record and patch buses, and 440 x 328 um    on the top's M6 tracks; slices 99 x 155 um; block     ratio, pin sides); top global route
+               is not 4:3.                                                  440 x 330 um.                                         without overflow (open).
+R9   major     The slice was sized before the scan swap, which adds 25%     Utilization is counted after the scan swap; the       Utilization at the floorplan of the
+               per flop, so placement starts near 58%.                      slice grows in height.                                placed slice (runs/ record).
+R10  major     At about 3 W/mm2 a 1.7% top share of the IR drop cannot be   0.5% slice and 2.0% top; bumps at most about 40 um    Sign-off ``ir`` at both levels with the
+               met.                                                         apart per rail, stated in the integration notes.      bump sources (open until routing).
+R11  major     Stock M6 and M7 straps are wider than the gap between two    Power on M6 (slice) and M7 (top) from minimum-width   Reserved-track report from each routed
+               reserved tracks and land on them.                            wires on free tracks; trunks at most double width.    database (open until routing).
+S1   major     A visibility for a 17th tile leaves the distributor, a       The distributor holds a marker until every earlier    Protocol model (a); bench ``overflow``
+               marker follows; the slice's overflow moves the visibility    visibility has retired and any overflow report is     (a visibility that overflows followed by
+               into the epoch after the marker, where it is summed with     handled, then tags it. A report leaves the slice no   a marker at once).
+               records sent after the marker.                               later than its visibility's retire.
+S2   major     Nothing limits the closed epochs waiting for the east port.  At most three closed epochs per slice; the            Protocol model (a); bench ``hold`` (a long
+               Empty epochs use no chunk, so a stream of markers during a   distributor sends visibilities only while at most     run of markers while a slice grids a
+               long bucket closes about 1,000 epochs, and any epoch number  two wait and markers only while at most one waits,    large bucket).
+               or queue wraps.                                              so an overflow always finds room.
+S3   major     With one free chunk and an empty slice, the hold rule        Admit a visibility only while free chunks outnumber   Protocol model (a); bench ``hold`` (one
+               "fewer free chunks than records inside" admits two           the visibilities admitted and not yet written or      free chunk, two new tiles).
+               visibilities for two new tiles, and the second finds no      dropped.
+               chunk.
+===  ========  ===========================================================  ====================================================  ==========================================
+
+Smaller corrections made with the first review: the stage budget is about 740 ps with scan flops, not 780 ps, and the port
+budgets were restated after uncertainty.

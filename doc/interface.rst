@@ -1,0 +1,239 @@
+GRD front end: interface
+========================
+
+The GRD front end takes visibility records on its west port, grids them into 32 x 32 patches of complex accumulators and sends
+the patches out of its east port in tile order. A register port on the north edge sets the channel scales and the kernel and
+starts the block. This document gives what is seen at the ports and registers, with every number that a testbench needs.
+
+Ports
+-----
+
+All ports are on ``core_clk`` unless the table says otherwise. Every output comes straight from a flop, and every input goes
+straight into one.
+
+===================  =====  =====  ======================================================================
+Port                 Dir    Width  Function
+===================  =====  =====  ======================================================================
+``core_clk``         in     1      Core clock, 941 ps
+``reg_clk``          in     1      Register port clock, 8 ns, asynchronous to ``core_clk``
+``core_rst_n``       in     1      Core reset, active low, asynchronous assertion
+``reg_rst_n``        in     1      Register port reset, active low, asynchronous assertion
+``rec_valid``        in     1      A record is presented on ``rec_data`` in this cycle
+``rec_data``         in     96     Record (format below)
+``rec_credit``       out    1      One pulse returns one credit to the sender
+``patch_valid``      out    1      A patch beat is on the east port; there is no back-pressure
+``patch_data``       out    256    Four 64-bit accumulators
+``patch_tile``       out    14     Tile index of the patch
+``patch_last``       out    1      Last beat (beat 255) of a patch
+``patch_epoch_end``  out    1      Last beat of an epoch
+``reg_req``          in     1      ``reg_clk``; request, held until acknowledged
+``reg_we``           in     1      ``reg_clk``; 1 for a write
+``reg_addr``         in     12     ``reg_clk``; word address
+``reg_wdata``        in     32     ``reg_clk``; write data
+``reg_ack``          out    1      ``reg_clk``; acknowledge
+``reg_rdata``        out    32     ``reg_clk``; read data, valid while ``reg_ack`` is high after a read
+``scan_en``          in     1      Scan shift enable
+``test_mode``        in     1      Test mode: clock gates open, scan shift possible
+``scan_in``          in     20     Scan chain inputs
+``scan_out``         out    20     Scan chain outputs
+===================  =====  =====  ======================================================================
+
+Scan chains 0 to 15 belong to the slices (slice k owns chains 2k and 2k + 1), chains 16 to 18 to the top's ``core_clk``
+registers and chain 19 to its ``reg_clk`` registers. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+Record format
+-------------
+
+=========  =================================================================================
+Bits       Field
+=========  =================================================================================
+[23:0]     u, signed, in grid cells at the reference scale with 8 fraction bits
+[47:24]    v, same format
+[63:48]    Sample, real part, signed 16 bits
+[79:64]    Sample, imaginary part, signed 16 bits
+[82:80]    Channel; channel c is gridded by slice c
+[83]       Kind: 0 for a visibility, 1 for an epoch marker
+[95:84]    Reserved, write zero; ignored
+=========  =================================================================================
+
+All fields of a marker other than the kind bit are ignored.
+
+Patch format
+------------
+
+A patch covers 32 x 32 grid cells and belongs to one tile of 24 x 24 cells. Patch cell (0, 0) is grid cell
+(24 tu - 4, 24 tv - 4), where the tile index is ``tv * 128 + tu``. A patch goes out as 256 consecutive beats. Beat b carries
+four accumulators: ``patch_data[64k +: 64]`` is patch cell (2 b[3:0] + k[0], 2 b[7:4] + k[1]) for k = 0 to 3. An accumulator
+holds the real part in bits [31:0] and the imaginary part in bits [63:32], both two's complement. A cell that no tap reached
+reads zero.
+
+``patch_tile`` holds the tile on every beat of the patch, and ``patch_last`` is high on beat 255. ``patch_epoch_end`` is high
+on beat 255 of the last patch of an epoch. An epoch in which no slice has a patch still ends with one beat, in which
+``patch_valid`` and ``patch_epoch_end`` are high and ``patch_last``, ``patch_tile`` and ``patch_data`` are zero.
+
+Within an epoch, patches leave in increasing tile index. Two slices can hold the same tile (they grid different channels), and
+the lower slice index goes first. Epochs leave in the order in which they were closed. Patches follow each other without an
+idle cycle whenever the next one is ready.
+
+Gridding arithmetic
+-------------------
+
+Each slice holds one channel scale S (unsigned 18 bits, 65536 for 1.0), a u kernel table ``ku[p][i]`` and a v kernel table
+``kv[p][j]`` of signed 16-bit coefficients (1.15 format), for p below ``KERNEL_PHASES`` (read from the PARAMS register) and
+i, j from 0 to 7. In the formulas, ``>>>`` is an arithmetic shift (rounding towards minus infinity).
+
+A visibility with coordinates (u, v) and sample (sr, si) on channel c is gridded by slice c as follows.
+
+1. ``gu = ((u * S) >>> 16) + 393216`` and the same for gv. The offset is 1536 cells with 8 fraction bits.
+2. The visibility is dropped if gu or gv is below 0 or at least 786432 (3072 cells). A dropped visibility still returns its
+   credit and is counted in the slice's DROPPED register.
+3. ``x = gu >> 8`` and the phase ``pu = ((gu & 255) * KERNEL_PHASES) >> 8``. The tile column is ``tu = x / 24`` and the
+   first tap lands on patch column ``ou = x % 24 + 1``. The v axis is the same.
+4. Tap (i, j) adds to patch cell (ou + i, ov + j), with
+   ``tr = (sr * kv[pv][j]) >>> 15``, ``ti = (si * kv[pv][j]) >>> 15``,
+   ``cr = (tr * ku[pu][i]) >>> 15`` and ``ci = (ti * ku[pu][i]) >>> 15``.
+   The real accumulator adds cr and the imaginary one adds ci, modulo 2^32.
+
+A contribution is at most 32768 in size and a patch takes at most 512 visibilities, so an accumulator stays within 2^24 and
+never wraps in practice.
+
+Credits
+-------
+
+The sender may present a record only while it holds a credit, and presenting one uses it up. After a core reset the sender
+holds no credit and the block owes it 16. The block pulses ``rec_credit`` at most once a cycle while it owes credits and the
+run bit (CONTROL bit 0) is set. Clearing run pauses the pulses and keeps the count owed. A record presented without a credit,
+or while ``core_rst_n`` is asserted, is lost, and the block's behaviour afterwards is undefined. The sender must clear its own
+credit count whenever it asserts ``core_rst_n``.
+
+Every accepted record returns exactly one credit, when it retires:
+
+- a visibility when its entry is written to a bucket, or when it is dropped off the grid;
+- a marker once every slice has taken its copy.
+
+Several records can retire in one cycle. The block adds them to the count owed and loses none, so with the run bit set and the
+east port draining, all 16 credits are back with the sender a few cycles after the last record retires.
+
+Epochs
+------
+
+An epoch is a run of records whose visibilities are summed into one set of patches. It ends on a marker record, or when a
+slice runs out of buckets in it (an overflow). A slice has room for 16 buckets (tiles) and 32 chunks of 16 entries in its open
+epoch. The visibility that would need a 17th bucket or a 33rd chunk ends the epoch in its slice and starts the next one.
+
+The rules that follow fix the outcome where a marker and an overflow meet.
+
+- A marker ends the epoch that holds every record sent before it. The block holds a marker until every earlier visibility has
+  retired and any overflow that they caused has been handled. So a visibility sent before a marker never lands in the epoch
+  after that marker.
+- An overflow in one slice ends that epoch in every slice. Visibilities that were already on their way to other slices land in
+  the next epoch, so where an overflow falls between two markers, the split of the records between the two epochs depends on
+  timing. Every visibility is still gridded exactly once, and each of those epochs ends with its own epoch end.
+- A marker and an overflow that meet, or overflows of several slices in one epoch, end that epoch once.
+- At most three closed epochs can wait for the east port. While three wait, the block takes no record; while two wait, it
+  holds markers. So a long run of markers slows the west port down to the pace of the east port and loses nothing.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable, and holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+The master then drops ``reg_req``, the block drops ``reg_ack``, and the master raises the next request only after that. An
+access takes about 6 ``reg_clk`` cycles from request to acknowledge.
+
+``reg_req`` is registered on ``reg_clk`` before it crosses to ``core_clk``, and ``reg_ack`` comes from a flop, both under
+``reg_rst_n``. The block never acknowledges while ``reg_rst_n`` is asserted, nor while ``core_rst_n`` holds the core
+registers in reset. A request that waits through a core reset is performed when that reset ends.
+
+Registers
+---------
+
+Addresses are word addresses. The top registers occupy 0x000 to 0x0FF, and slice k has a window at 0x100 + 0x100 k.
+Every address that the tables don't list reads zero, and a write to it is ignored.
+
+Top registers:
+
+=======  ==========  ======  ===========  =============================================================
+Address  Name        Access  Reset        Content
+=======  ==========  ======  ===========  =============================================================
+0x000    ID          RO      0x47524401   Block identifier
+0x001    CONTROL     RW      0            [0] run: credits are granted while it is set
+0x002    STATUS      RO      see content  [0] idle: nothing in flight and all credits back with the sender;
+                                          [3:1] open epoch number; [5:4] closed epochs waiting for the east port
+0x003    PARAMS      RO      constant     [4:0] ``KERNEL_PHASES``
+0x004    RECORDS     RO      0            Visibilities accepted at the west port
+0x005    MARKERS     RO      0            Markers accepted at the west port
+0x006    EPOCHS      RO      0            Epochs ended on the east port
+0x007    OVERFLOWS   RO      0            Epochs ended by an overflow
+0x008    PATCHES     RO      0            Patches sent on the east port
+=======  ==========  ======  ===========  =============================================================
+
+Slice registers, at offset o in slice k's window:
+
+===========  =========  ======  =====  ==================================================================
+Offset       Name       Access  Reset  Content
+===========  =========  ======  =====  ==================================================================
+0x00         SCALE      RW      none   [17:0] channel scale S
+0x01         DROPPED    RO      0      Visibilities dropped off the grid
+0x02         GRIDDED    RO      0      Visibilities gridded
+0x04-0x07    STAGE0-3   RW      none   Kernel staging row: word w holds coefficient 2w in [15:0] and 2w + 1 in [31:16]
+0x08         COMMIT     WO      --     [3:0] row p, [4] table (0 for u, 1 for v): copies the staging row into row p
+0x40 + 4p    KU         RO      none   u table row p, words 0 to 3 at 0x40 + 4p + w, packed as the staging row
+0x80 + 4p    KV         RO      none   v table row p, same layout
+===========  =========  ======  =====  ==================================================================
+
+Counters are 32 bits wide and wrap. SCALE, the staging row and the kernel tables have no reset: they power up unknown, and a
+reset of either domain leaves them as they were. COMMIT reads zero, and a commit to a row at or above ``KERNEL_PHASES`` is
+ignored, as are rows at or above ``KERNEL_PHASES`` in KU and KV, which read zero.
+
+Where requests meet
+-------------------
+
+=====================================================  =========================================================================
+Case                                                   Outcome
+=====================================================  =========================================================================
+Commit while visibilities are gridded                  A visibility loads both of its kernel rows once, when it starts, and uses
+                                                       the old row or the new one whole, never a mix. A commit takes effect
+                                                       from the next visibility that loads that row. A change that spans
+                                                       several rows is exact only between epochs.
+Write to the staging row during a commit               Register accesses are performed one at a time, so they cannot meet.
+Read of a counter while it counts                      The read returns the count before any increment in the core cycle in
+                                                       which the read is performed.
+Marker and overflow in one epoch                       The epoch ends once (see Epochs).
+Overflows of two slices in one epoch                   The epoch ends once.
+Several credits retiring in one cycle                  All are returned, one pulse a cycle.
+Two slices with patches of the same tile               Lower slice index first.
+SCALE written while its channel is gridded             Visibilities that passed the tiler keep the old scale; the order is free
+                                                       for those in the tiler's three stages. Change SCALE between epochs.
+CONTROL.run cleared with credits owed                  Pulses stop; the count owed is kept and paid out once run is set again.
+=====================================================  =========================================================================
+
+Resets
+------
+
+Each reset is asynchronous at its pin and released through a two-flop synchronizer in its own domain. Either can be asserted
+alone at any time, and the other domain keeps working.
+
+=================  =================================  ================================================================
+Reset              Minimum length                     What it clears
+=================  =================================  ================================================================
+``core_rst_n``     16 ``core_clk`` cycles             Distributor, slices, merger, core side of the register port,
+                                                      counters, CONTROL; everything in flight is lost
+``reg_rst_n``      8 ``reg_clk`` cycles               Register port state on ``reg_clk``
+=================  =================================  ================================================================
+
+Both minimum lengths count running clock cycles. The core reset covers the two synchronizer stages, the three-stage reset
+pipeline to the slices and the synchronous clear of every control register behind it, with margin. The register reset covers
+its two synchronizer stages and the port's state machine.
+
+While ``core_rst_n`` is asserted, the block pulses no credit, sends no patch beat and acknowledges no register access. After it
+ends, CONTROL is zero, so no credit is granted until run is set again. SCALE and the kernel tables keep their contents. A
+register request that is presented during the reset, or in the first cycle after it, is performed once the core side is out of
+reset.
+
+A core reset that arrives after the core side has performed an access, but before the acknowledge has reached ``reg_clk``,
+makes the core side perform that access once more after the reset. Every writable register gives the same result when written
+twice, and a read then returns the value after the reset.
+
+While ``reg_rst_n`` is asserted, ``reg_ack`` is low and no request is taken. A write that was in progress when it was asserted
+may or may not have been performed. A request still presented when it ends, or raised in the first cycle after, is a new access.

@@ -1,0 +1,302 @@
+GRD front end: specification
+============================
+
+The GRD front end is the tiling and gridding stage of a radio spectral imaging accelerator. It takes visibility records from
+the correlator, sorts them by uv tile and grids each with a separable 8 x 8 kernel into a 32 x 32 patch of complex
+accumulators. Eight identical slices do the work, one per fine channel. The top level steers records to the slices and merges
+their patch streams onto one east port in tile order. A chip holds four such blocks, one per polarization product.
+
+The block is built on ASAP7 with OpenROAD-flow-scripts at 1.0625 GHz (941 ps) in the slow corner (SS, 0.63 V, 100 C), as one
+hardened slice (``grd_slice``) placed eight times and a top level (``grd_top``). The ports, formats, registers and reset rules
+are in the interface document. This document explains how the block works and why it is sized as it is.
+
+Overview
+--------
+
+======================  =======  ============================================================  ===============================
+Unit                    Level    Job                                                           Storage
+======================  =======  ============================================================  ===============================
+West port               top      Registers the record port                                     flops
+Distributor             top      Input FIFO, credit pool, steering by channel, epoch number,   16-record FIFO in flops
+                                 marker hold and broadcast
+Spine                   top      Pipeline registers that carry beats, status and the register  flops
+                                 bus along the spine
+Slice input             slice    Four-beat input FIFO and admission                            flops
+Tiler                   slice    Scales u and v, finds tile, offset and phase                  pipeline flops
+Bucket sorter           slice    Appends entries to up to 16 open buckets per epoch            4 x ``fakeram_256x64``
+Gridder                 slice    Grids closed buckets in tile order into one of two patch      8 x ``fakeram_256x64``,
+                                 buffers while the other flushes                               kernel tables in flops
+Merger                  top      Merges the eight patch streams onto the east port             flops along the spine
+Register block          top      Register port, clock crossing, register bus                   flops
+======================  =======  ============================================================  ===============================
+
+A visibility takes this path: west register, distributor, spine, slice input, tiler, sorter and a bucket write. Later, when
+its epoch has closed and the gridder reaches its bucket, it is read back, gridded into a patch buffer, and the patch is flushed
+through the merger to the east port.
+
+Record path
+-----------
+
+Without contention a visibility is written into its bucket 13 cycles after the west register takes it:
+
+=================  ======  ===============================================================
+Stage              Cycles  Notes
+=================  ======  ===============================================================
+West register      1       Inputs straight into flops at the west edge
+Distributor        2       FIFO write and read (flow-through when empty), steering
+Spine              3       Three registers from the west end to the far column
+Slice input        1       Boundary register; the four-beat FIFO is flow-through when empty
+Tiler              3       Two multiply stages and one for tile, offset and phase
+Sorter             2       Bucket lookup and allocation
+Write              1       Bank write
+=================  ======  ===============================================================
+
+The ingest credits and the grid writer's bursts upstream assume this bound. The RTL asserts each unit's share of it.
+
+Credits and in-flight limits
+----------------------------
+
+The sender holds at most 16 credits, and the distributor's FIFO holds 16 records, so the FIFO can never overflow. Every
+accepted record returns one credit when it retires. The slice returns it for a visibility that is written or dropped, and the
+distributor returns it for a marker once all eight slices have taken their copy. Several credits can retire in one cycle, so
+the distributor keeps a count of credits owed and pulses ``rec_credit`` once a cycle while the count is above zero and the run
+bit is set. A marker or a dropped visibility writes no entry but still returns its credit, so the west port never starves.
+
+Between the distributor and each slice at most four beats are in flight, counted by an internal credit per slice. A slice
+returns its internal credit when a beat leaves its input FIFO. The FIFO holds four beats, so a slice that must hold its input
+never loses a beat that is already on its way, however long the spine.
+
+Epochs
+------
+
+The distributor owns the epoch number D (3 bits, wrapping) and tags every beat with it. The rules are these.
+
+1. A marker is held in the distributor until every earlier visibility has retired and no overflow report is outstanding. It is
+   then tagged with D and sent to all eight slices, and D advances. So a marker always ends the epoch that holds all records
+   before it.
+2. A visibility that needs a 17th bucket or a 33rd chunk in its slice's open epoch E closes E in that slice at once. It goes
+   into E + 1, and the slice sends an overflow report carrying E. The report leaves the slice no later than the visibility's
+   retire pulse, on the same pipeline, so the distributor sees it before the visibility's credit.
+3. The distributor acts only on a report for E = D. It sends a close command tagged D to every slice, ahead of any beat tagged
+   D + 1, and D advances. A report for an older epoch is dropped: a marker got there first, or another slice reported the same
+   epoch.
+4. A slice closes its open epoch E on the first marker or close command tagged E and ignores one with an older tag. A
+   visibility with an older tag goes into the open epoch.
+
+Together these end one epoch, not two, when a marker and an overflow meet or when several slices overflow in one epoch.
+Visibilities already in flight when an overflow ends an epoch land in the next one, so their epoch depends on timing, but
+never crosses a marker.
+
+Each slice keeps directories for its open epoch and three closed ones, and the merger finishes epochs in order. The distributor
+counts the closed epochs that the merger has not finished (U). It sends visibilities only while U is at most 2, so that one
+more overflow still finds a directory, and markers only while U is at most 1. A stream of markers therefore slows the west
+port down to the east port's pace instead of overrunning a queue. Three bits of epoch number cover the four epochs that can
+be alive at once with room to tell old from new.
+
+Tiler
+-----
+
+The tiler implements steps 1 to 3 of the gridding arithmetic in the interface document. The product of u (24 bits) and the
+scale (18 bits) is split over two stages. The third stage finds the tile and the offset by dividing the 12-bit cell index by
+24, and the phase by multiplying the 8 fraction bits by ``KERNEL_PHASES``. The bucket entry that it builds is 64 bits wide:
+
+=========  =====================================
+Bits       Field
+=========  =====================================
+[15:0]     Sample, real part
+[31:16]    Sample, imaginary part
+[36:32]    ou, first tap's patch column (1 to 24)
+[41:37]    ov, first tap's patch row (1 to 24)
+[45:42]    u phase
+[49:46]    v phase
+[63:50]    Zero
+=========  =====================================
+
+The first tap lies 3 cells below the visibility's cell and the last 4 above, and a patch starts 4 cells below its tile, so
+every tap of a visibility whose cell lies in the tile falls in the patch (patch columns 1 to 31).
+
+Bucket sorter
+-------------
+
+The four bucket banks form a store of 1024 entries, managed as 64 chunks of 16 entries with a free list, so a bucket is a chain
+of chunks. The open epoch may use 16 buckets and 32 chunks. The other half of the store belongs to closed epochs, whose chunks
+return to the free list as the gridder reads them, so in steady state sorting never waits for gridding. Each epoch's buckets are
+kept sorted by tile as they open, so the gridder can take them in tile order without a sort.
+
+When markers close epochs faster than the gridder drains them, the free list can run short before the open epoch reaches its
+cap. The slice then holds its input: a visibility leaves the input FIFO only while the free chunks outnumber the visibilities
+already admitted and not yet written or dropped. Each of those can need a new chunk, so every visibility inside the slice is
+sure of one. (A rule that held only while fewer chunks remained than visibilities inside admitted one too many: with one free
+chunk and an empty slice, two visibilities for two new tiles would both get in.)
+
+Sorting writes have priority on the banks. The gridder needs one entry every 32 cycles and reads ahead into a small buffer,
+so a lost cycle costs it nothing.
+
+Gridder
+-------
+
+The gridder takes the buckets of the oldest closed epoch in tile order. For each visibility it loads the u and v kernel rows of
+its phases, then runs 8 rows of 4 cycles, with two taps per cycle: (u, v) and (u + 1, v). So a visibility takes 32 cycles,
+and visibilities follow each other without a gap.
+
+A patch buffer is four banks. A cell's bank is ``{v[0], u[0]}`` and its address ``{v[4:1], u[4:1]}``. The two taps of a cycle
+differ in u parity, so they fall in the two banks of the row's v parity. The read-modify-write takes exactly 4 cycles: the
+bank samples the read address at edge k, the read register takes the data at k + 1, the sum register at k + 2, the write
+register at k + 3, and the bank writes at k + 4. Rows alternate in v parity every 4 cycles, so in every cycle one pair of banks
+reads while the other writes, and a row's last write lands before the next row of the same parity starts reading. Each
+visibility starts on the row parity opposite to the last row of the previous one, and scans its rows upward or downward to do
+so (its first and last rows differ in parity, so one of the two always fits). With this schedule no read meets a write in
+flight to the same address, and the loop needs no bypass. The gridder pipeline model proves this, and the RTL asserts it.
+
+Each buffer keeps a written bit for every cell in flops, 256 a bank and 2,048 a slice. The read-modify-write adds to zero
+instead of the bank data on a cell's first touch, and the flush sends zero for a cell never written. After its last beat the
+buffer clears its written bits in one cycle, so it needs no zero pass, neither between patches nor after reset.
+
+The tap contribution is computed ahead of the sum stage in two multiply stages per product. A row's first product
+(sample times the v coefficient) is shared by its eight taps.
+
+The kernel tables hold ``KERNEL_PHASES x 8`` signed 16-bit coefficients per axis in clock-gated flops. A row is written through
+the 128-bit staging row, by four register writes and then a commit that copies it into the chosen row in one cycle. A visibility
+copies both of its rows into working registers when it starts, so it never sees a half-written row. The tables and the channel
+scale have no reset, so a core reset alone keeps them.
+
+Flush and merge
+---------------
+
+A full buffer waits for its grant, then flushes 256 beats of four accumulators, one from each bank at the same address. Each
+slice publishes, through the spine, the state of its next patch in the merger's epoch: whether that epoch is closed in the
+slice, whether it has patches left, the next patch's tile, whether it is ready, and whether it is the slice's last. The merger
+control at the east end of the spine picks the lowest tile among slices with patches left (ties by slice index), waits until
+that patch is ready and grants it. It issues grants early by the slice's fixed latency to the east register, so bursts follow
+each other without a gap. After the last patch of an epoch, or the single empty beat of an epoch without patches, it tells the
+slices and the distributor that the epoch is finished.
+
+The data path is an AND-OR chain along the spine. Slices drive zero unless they flush. Each slice column has a pipeline node in
+the spine, into which the column's two slices feed together with the node to the west. From a slice's bank read to the east
+pins:
+
+==========================  ===================  =====================
+Stage                       West column (0)      East column (3)
+==========================  ===================  =====================
+Bank read                   1                    1
+Slice output register       1                    1
+Merger nodes                4                    1
+East register               1                    1
+Total                       7                    4
+==========================  ===================  =====================
+
+All are within the 8 cycles that the grid writer's bursts assume.
+
+Throughput
+----------
+
+A slice grids one visibility every 32 cycles, and channels arrive evenly, so the west port sustains one record every 4 cycles.
+The east port sends a patch in 256 cycles. With eight slices each gridding a bucket of n visibilities in 32 n cycles, the east
+port keeps up while ``8 x 256 <= 32 n``, that is while closed buckets average at least 64 visibilities. Below that the east
+port limits the block.
+
+Two buffers per slice and the tile-ordered merge add a limit of their own. A slice can grid at most two patches ahead of the
+merger. When its epoch ends in several short buckets, it fills both buffers quickly and then waits until the merger, which
+goes through the tiles of all eight slices in order, reaches them. The reference model measures this: with buckets of 200 and
+8 visibilities a slice stays at 32 cycles per visibility (written bits make the buffer turn round without a zero pass), but
+with several short buckets per epoch it waits through merge rounds. The testbench's workload follows baseline-major uv tracks,
+whose buckets are long, and reports ``vis_cycles``. A run with small buckets reports ``patch_cycles``, the east port's cycles
+per patch.
+
+Register block
+--------------
+
+The register port is a four-phase handshake on ``reg_clk``. The request is registered first on ``reg_clk`` by a flop under
+``reg_rst_n``, and ``reg_ack`` comes from a flop under the same reset, so nothing crosses while the register side is in reset.
+Request and acknowledge each cross through a two-flop synchronizer. Address, data and direction are held stable while the
+request is up, so they cross as qualified data. On the core side a pipelined register bus runs along the spine, and each slice
+decodes its own window from a tied ``slice_index`` input and answers exactly 2 cycles after the access reaches its pins.
+
+The register side keeps ``reg_ack`` high until ``reg_req`` falls, even if the core side is reset meanwhile, so the master always
+sees a clean handshake. The core side acknowledges only out of reset, so a request waits through a core reset. The interface
+document lists the outcomes of a reset of either side during a transfer.
+
+Clocks, resets, scan and clock gating
+-------------------------------------
+
+There are two clocks, ``core_clk`` at 941 ps and ``reg_clk`` at 8 ns, asynchronous to each other. Shift mode runs both at
+10 ns with ``scan_en`` and ``test_mode`` set.
+
+Every control flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. Data pipelines, kernel
+tables and the channel scales have none. Each reset pin enters a two-flop synchronizer in its own domain, with asynchronous
+assertion and synchronous release. The synchronized core reset is pipelined to the slices by three registers. The minimum reset
+lengths in the interface document cover these stages and the clear behind them.
+
+Clock gates are ICG cells behind the ``grd_clock_gate`` wrapper, instantiated in the RTL: kernel tables, tiler stages, gridder
+working registers, flush output registers, merger nodes and the register block. Their test enable is ``test_mode``.
+
+Scan is full scan. The flow swaps plain flops for SDFH scan flops by an odb script after the floorplan, and stitches chains by
+location after global placement, per clock domain, with no chain ending on a synchronizer's first stage. A slice has two chains
+with ports in its RTL; the top adds three chains for ``core_clk`` and one for ``reg_clk``.
+
+Floorplan
+---------
+
+Utilization here is standard-cell area after the scan swap over the core area minus the SRAM footprints. Slices start at 53%.
+A ``fakeram_256x64`` is 16.72 x 42.0 um with all its pins on one edge on M4.
+
+A slice is about 99 um wide, set by a row of four SRAMs and three gaps, and about 155 um tall. Inside it the twelve SRAMs stand
+in three rows of two facing pairs, pins towards each other across a 10 um channel, with a 12 um strip between the pairs and a
+logic band of about 27 um along the pin edge. The pair row nearest the band holds patch banks 0 and 1, the next row banks 2 and
+3, and the outer row the four bucket banks. Each patch pair is bank k of buffer A facing bank k of buffer B, and that bank's
+read-modify-write logic and written bits sit in their channel, so the accumulate loop stays local to its bank. The tiler,
+sorter control, kernel tables and tap multipliers sit in the band and the strip.
+
+The block is two rows of four slices, 4 x 99 + 3 x 12 + 8 = 440 um wide and 2 x 155 + 12 + 8 = 330 um tall, 4:3 with the long
+side west to east. Every gap is a channel of at most 12 um: the spine between the rows, three channels between slice columns,
+and a 4 um margin at each edge. South-row slices are mirrored (MX), so every slice's pin edge faces the spine. The top's cells
+sit in the spine, the channels and the margins: the west port registers in the west margin, the distributor at the west end of
+the spine, a merger node in the spine at each slice column, the merger control at the east end, the east port registers along
+the east margin beside their pins, and the register block in the middle. The record and patch buses run west to east partly in
+the spine and partly over the slice rows on the top's M6 tracks, with their pipeline registers in the spine and channels.
+
+Slices use M1 to M6, the top M1 to M7, and M8 and M9 carry power only. One M7 track in five over the block stays empty for
+the chip's nets, and one M6 track in five over each slice is left to the top. With a reserved track every 0.32 um, no strap
+wider than the minimum fits between two of them, so power on M6 in a slice and on M7 at the top is built from minimum-width
+wires on free tracks. Clock trunks above the leaf clusters run on M5 and M6 in a slice and on M6 and M7 at the top. Cells with
+six or more signal pins get one site of padding on each side. A build-time rule script adds these rules to a run-time copy of
+the kit and tightens nothing else.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the middle of the north edge, runs down the middle channel to the spine and along it, and drops to each
+slice's clock pin at the middle of its pin edge. The top's own leaf clusters are delayed to match a slice's insertion delay,
+so that skew across the hierarchy stays within 100 ps.
+
+Power
+-----
+
+A slice has M1 and M2 rails and M5 and M6 straps, which also cross its SRAMs. The top reaches them from M7 and adds an M8 and
+M9 mesh fed from the chip's bumps. Each SRAM is budgeted at 3 mW. With 96 SRAMs (288 mW) and about 150 mW of logic, the
+block draws about 0.6 A at 0.7 V. The static drop budget of 2.5% is shared between the levels, since their drops add: 0.5%
+inside a slice and 2.0% at the top. Where an SRAM's Liberty power at the workload is below 3 mW, sign-off adds the difference
+to each instance.
+
+Timing budgets
+--------------
+
+A stage has about 740 ps of logic and wire: 941 ps less 28 ps of setup uncertainty, about 140 ps of scan-flop clock-to-output
+and setup at the slow corner, and 5% derate. An SRAM read costs about 240 ps of it (a typical-only view derated by 10%), so
+SRAM outputs go straight into a flop, and multipliers take two stages. The port budgets leave about 490 ps from the west pins
+to the first flop, 440 ps from the last flop to the east pins and 530 ps to ``rec_credit``, so those flops sit at their edges.
+Slice ports are registered on both sides of the boundary.
+
+Size
+----
+
+=====  ========================  ===============================================================================
+Level  Planned cells             Main parts
+=====  ========================  ===============================================================================
+Slice  26,000                    Kernel tables about 4,000 at 8 phases, tap multipliers 4,000, tiler 2,500, sorter
+                                 2,500, four read-modify-write units 3,200, control, flush and bus
+Top    14,000                    Merger nodes 5,000, distributor 3,500, merger control 1,500, register block 2,000
+=====  ========================  ===============================================================================
+
+``KERNEL_PHASES`` moves the size most, since each phase adds 256 table flops and their read multiplexers to a slice. It is 8
+as planned and accepts 4 to 16. Throughput does not depend on it.
