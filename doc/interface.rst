@@ -163,7 +163,7 @@ Address  Name        Access  Reset        Content
 0x003    PARAMS      RO      constant     [4:0] ``KERNEL_PHASES``
 0x004    RECORDS     RO      0            Visibilities accepted at the west port
 0x005    MARKERS     RO      0            Markers accepted at the west port
-0x006    EPOCHS      RO      0            Epochs ended on the east port
+0x006    EPOCHS      RO      0            Epochs whose patches have all been granted to the east port
 0x007    OVERFLOWS   RO      0            Epochs ended by an overflow
 0x008    PATCHES     RO      0            Patches sent on the east port
 =======  ==========  ======  ===========  =============================================================
@@ -182,7 +182,9 @@ Offset       Name       Access  Reset  Content
 0x80 + 4p    KV         RO      none   v table row p, same layout
 ===========  =========  ======  =====  ==================================================================
 
-Counters are 32 bits wide and wrap. SCALE, the staging row and the kernel tables have no reset: they power up unknown, and a
+Counters are 32 bits wide and wrap. PATCHES counts a patch when its last beat leaves the east port. EPOCHS counts an epoch
+when its last patch is granted, so it can run ahead of the last ``patch_epoch_end`` beat by up to one patch (256 cycles and
+the merge latency). SCALE, the staging row and the kernel tables have no reset: they power up unknown, and a
 reset of either domain leaves them as they were. COMMIT reads zero, and a commit to a row at or above ``KERNEL_PHASES`` is
 ignored, as are rows at or above ``KERNEL_PHASES`` in KU and KV, which read zero.
 

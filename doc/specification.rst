@@ -80,12 +80,26 @@ The distributor owns the epoch number D (3 bits, wrapping) and tags every beat w
 3. The distributor acts only on a report for E = D. It sends a close command tagged D to every slice, ahead of any beat tagged
    D + 1, and D advances. A report for an older epoch is dropped: a marker got there first, or another slice reported the same
    epoch.
-4. A slice closes its open epoch E on the first marker or close command tagged E and ignores one with an older tag. A
-   visibility with an older tag goes into the open epoch.
+4. A slice closes its open epoch E on the first marker or close command tagged E. A visibility with an older tag goes into the
+   open epoch.
+5. A slice that closed E by its own overflow sorts into E + 1 at once, but shows E to the merger as closed, and hands its
+   buckets to the gridder, only when the marker or close command tagged E arrives. The distributor sends exactly one such beat
+   for every epoch, so that beat confirms E in the slice instead of being ignored.
+6. The merger's ``epoch_done`` reaches every slice no later than it reaches the distributor.
 
 Together these end one epoch, not two, when a marker and an overflow meet or when several slices overflow in one epoch.
 Visibilities already in flight when an overflow ends an epoch land in the next one, so their epoch depends on timing, but
 never crosses a marker.
+
+Rules 5 and 6 came out of the epoch protocol model. Without rule 5, eight slices that each overflow the same epoch show it
+closed before any report reaches the distributor, the merger finishes it, and the distributor's count of waiting epochs goes
+below zero. Without rule 6, the distributor can count a finished epoch, send a marker and records, and make a slice that still
+holds the finished epoch need a fourth closed directory.
+
+A slice overflows at most once per distributor epoch. After its overflow of E, the records tagged E that can still reach it
+are those in its input FIFO (4), in its tiler and sorter (5), and those that the distributor sends before the report arrives
+(4, bounded by the internal credits), 13 in all. They need at most 13 new buckets in E + 1, fewer than its 16, and far fewer
+chunks than its 32, so E + 1 cannot overflow before the distributor has closed E everywhere.
 
 Each slice keeps directories for its open epoch and three closed ones, and the merger finishes epochs in order. The distributor
 counts the closed epochs that the merger has not finished (U). It sends visibilities only while U is at most 2, so that one
@@ -298,5 +312,16 @@ Slice  26,000                    Kernel tables about 4,000 at 8 phases, tap mult
 Top    14,000                    Merger nodes 5,000, distributor 3,500, merger control 1,500, register block 2,000
 =====  ========================  ===============================================================================
 
-``KERNEL_PHASES`` moves the size most, since each phase adds 256 table flops and their read multiplexers to a slice. It is 8
-as planned and accepts 4 to 16. Throughput does not depend on it.
+``KERNEL_PHASES`` moves the size most, since each phase adds 256 table flops and their read multiplexers to a slice. It accepts
+4 to 16, and throughput does not depend on it.
+
+The first synthesis of the whole RTL at 8 phases (flow synthesis of the slice, hierarchical, ``-noabc``) counted 58,777 cells
+in a slice, 7,640 um2 of standard cells and 8,260 um2 of SRAM. The top's own logic came to about 8,200 cells in a check
+synthesis of its units. The slice is about 2.3 times its planned size. Most of the difference lies in three parts that the plan
+underestimated: the 2,048 written bits with their eight 256-entry lookups (about 17,500 cells in the four read-modify-write
+units), the six tap and row multipliers of two stages each (about 10,900), and the kernel tables (8,400 at 8 phases). None of
+them can shrink without changing the function.
+
+The size rule is to choose the phase count that comes nearest to 26,000 cells a slice. Halving the tables at 4 phases saves
+about 4,200 cells, and 16 phases would add about 8,400, so ``KERNEL_PHASES`` is 4. A slice then holds about 54,500 cells and
+the block about 445,000, twice the planned 222,000. The floorplan below is derived from the measured area, not the plan's.

@@ -77,7 +77,10 @@ module grd_flush (
   end
 
   // A grant may meet the last read of the previous flush, for back-to-back patches
-  no_grant_during_flush: assert property (@(posedge clk) disable iff (!rst_n)
-    !(start && flush_enable && !flush_done));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      no_grant_during_flush : assert (!(start && flush_enable && !flush_done));
+    end
+  end
 
 endmodule

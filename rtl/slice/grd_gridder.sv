@@ -220,8 +220,11 @@ module grd_gridder #(
   );
 
   // Stream entries carry phases below PHASES and zero spare bits
-  entry_format: assert property (@(posedge clk) disable iff (!rst_n)
-    !(sv_valid && sv_ready && !sv_empty &&
-      ({1'b0, sv_entry[45:42]} >= 5'(PHASES) || {1'b0, sv_entry[49:46]} >= 5'(PHASES) || sv_entry[63:50] != 14'd0)));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      entry_format : assert (!(sv_valid && sv_ready && !sv_empty &&
+        ({1'b0, sv_entry[45:42]} >= 5'(PHASES) || {1'b0, sv_entry[49:46]} >= 5'(PHASES) || sv_entry[63:50] != 14'd0)));
+    end
+  end
 
 endmodule

@@ -175,13 +175,22 @@ module grd_gridder_buffers (
     end
   end
 
-  // Merger protocol
-  grant_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    !(grant && buffer_state[grant_pointer] != READY));
+  // Merger protocol, with a history of grant and epoch_done that serves the checks alone
+  logic [STATUS_HOLD_OFF-1:1] event_history;
 
-  for (genvar d = 1; d < STATUS_HOLD_OFF; d++) begin : g_hold_off
-    events_spaced: assert property (@(posedge clk) disable iff (!rst_n)
-      !((grant || epoch_done) && $past(grant || epoch_done, d)));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_history <= '0;
+    end else begin
+      event_history <= {event_history[STATUS_HOLD_OFF-2:1], grant || epoch_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      grant_only_when_ready : assert (!(grant && buffer_state[grant_pointer] != READY));
+      events_spaced : assert (!((grant || epoch_done) && (|event_history)));
+    end
   end
 
 endmodule

@@ -232,17 +232,20 @@ module grd_rmw (
   assign flush_data = flush_issued_buffer ? b_read_data : a_read_data;
 
   // No-hazard schedule checks
-  no_read_during_write: assert property (@(posedge clk) disable iff (!rst_n)
-    !(a_write && (a_read || a_flush)) && !(b_write && (b_read || b_flush)));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      no_read_during_write : assert (!(a_write && (a_read || a_flush)) && !(b_write && (b_read || b_flush)));
 
-  no_read_of_pending_write: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_enable && issue_valid && issue_buffer == read_buffer && issue_address == read_address) &&
-    !(read_enable && data_valid && data_buffer == read_buffer && data_address == read_address) &&
-    !(read_enable && sum_valid && sum_buffer == read_buffer && sum_address == read_address) &&
-    !(read_enable && write_valid && write_buffer == read_buffer && write_address == read_address));
+      no_read_of_pending_write : assert (
+        !(read_enable && issue_valid && issue_buffer == read_buffer && issue_address == read_address) &&
+        !(read_enable && data_valid && data_buffer == read_buffer && data_address == read_address) &&
+        !(read_enable && sum_valid && sum_buffer == read_buffer && sum_address == read_address) &&
+        !(read_enable && write_valid && write_buffer == read_buffer && write_address == read_address));
 
-  no_flush_of_gridded_buffer: assert property (@(posedge clk) disable iff (!rst_n)
-    !(flush_enable && read_enable && flush_buffer == read_buffer) &&
-    !(flush_enable && write_valid && flush_buffer == write_buffer));
+      no_flush_of_gridded_buffer : assert (
+        !(flush_enable && read_enable && flush_buffer == read_buffer) &&
+        !(flush_enable && write_valid && flush_buffer == write_buffer));
+    end
+  end
 
 endmodule

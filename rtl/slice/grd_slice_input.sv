@@ -102,13 +102,27 @@ module grd_slice_input (
   assign out_v = head[55:32];
   assign out_sample = head[31:0];
 
-  // The distributor keeps at most four beats in flight to a slice
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == 3'(DEPTH))));
-
   // Pins to bucket write is 7 cycles without contention: the slice input register (the pin cycle), 3 tiler stages,
   // 2 sorter stages and the bank write. A beat that was at the pins in cycle 0 is here in cycle 1, passes the empty
   // FIFO and is written in cycle 6, when the sorter also pulses retire; the bank takes it on the seventh edge.
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(in_valid && (in_kind == KIND_VISIBILITY) && bypass, 5) || retire);
+  // The history flops serve this check alone.
+  logic [4:0] bypass_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_history <= '0;
+    end else begin
+      bypass_history <= {bypass_history[3:0], in_valid && (in_kind == KIND_VISIBILITY) && bypass};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // The distributor keeps at most four beats in flight to a slice
+      assert (!(push && !pop && (count == 3'(DEPTH))));
+
+      assert (!bypass_history[4] || retire);
+    end
+  end
 
 endmodule

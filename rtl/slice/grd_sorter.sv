@@ -2,7 +2,8 @@
 // The banks hold 64 chunks of 16 entries. The open epoch keeps up to 16 buckets in a directory sorted by tile, each a
 // chain of chunks, and every directory change is made in the first stage so that the next beat already sees it. A
 // marker or close command for the open epoch, or a visibility that needs a 17th bucket or a 33rd chunk, copies the
-// chunk heads to one of three closed directories, which the reader drains in order. Sorting writes have priority on
+// chunk heads to one of three closed directories, which the reader drains in order. An epoch closed by an overflow
+// stays out of the stream until the marker or close command tagged with it arrives. Sorting writes have priority on
 // the banks; the reader uses the banks that are free.
 module grd_sorter (
   input  logic        clk,
@@ -39,17 +40,26 @@ module grd_sorter (
   logic [15:0]       slot_valid;
   logic [5:0]        epoch_chunks;
   logic [2:0]        open_epoch;
+  logic [1:0]        unconfirmed;
+  logic [2:0]        oldest_unconfirmed;
   logic              spare_valid;
   logic [5:0]        spare_chunk;
 
   // Beat
+  // A marker or close command confirms the oldest epoch that we closed by an overflow, and closes the open epoch
+  // only when there is none. The distributor sends one per epoch in order, so no other tag can arrive.
   logic visibility;
   logic place;
+  logic tag;
+  logic confirm;
   logic close_command;
 
+  assign oldest_unconfirmed = open_epoch - 3'(unconfirmed);
   assign visibility = in_valid && (in_kind == KIND_VISIBILITY);
   assign place = visibility && !in_drop;
-  assign close_command = in_valid && (in_kind != KIND_VISIBILITY) && (in_epoch == open_epoch);
+  assign tag = in_valid && (in_kind != KIND_VISIBILITY);
+  assign confirm = tag && (in_epoch == oldest_unconfirmed);
+  assign close_command = confirm && (unconfirmed == 2'd0);
 
   // Tile lookup
   logic [15:0] match;
@@ -181,6 +191,17 @@ module grd_sorter (
       if (close_epoch) begin
         open_epoch <= open_epoch + 3'd1;
       end
+    end
+  end
+
+  // Epochs closed by an overflow and still waiting for their tag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unconfirmed <= 2'd0;
+    end else if (overflow) begin
+      unconfirmed <= unconfirmed + 2'd1;
+    end else if (confirm && !close_command) begin
+      unconfirmed <= unconfirmed - 2'd1;
     end
   end
 
@@ -376,7 +397,7 @@ module grd_sorter (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
-    .closed_pending (closed_count != 2'd0),
+    .closed_pending (closed_count != unconfirmed),
     .closed_heads   (closed_heads[closed_read_pointer]),
     .closed_buckets (closed_buckets[closed_read_pointer]),
     .closed_pop     (closed_pop),
@@ -399,13 +420,20 @@ module grd_sorter (
     .sv_ready       (sv_ready)
   );
 
-  // Admission leaves a chunk for every visibility inside the slice
-  assert property (@(posedge clk) disable iff (!rst_n) !take || spare_valid);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // Admission leaves a chunk for every visibility inside the slice
+      assert (!take || spare_valid);
 
-  // The slice holds the open epoch and three closed ones
-  assert property (@(posedge clk) disable iff (!rst_n) !(close_epoch && !closed_pop && (closed_count == 2'd3)));
+      // The slice holds the open epoch and three closed ones
+      assert (!(close_epoch && !closed_pop && (closed_count == 2'd3)));
 
-  // A placed visibility retires in the cycle its entry is at the bank pins
-  assert property (@(posedge clk) disable iff (!rst_n) (retire && !dropped) == (|bank_write));
+      // A placed visibility retires in the cycle its entry is at the bank pins
+      assert ((retire && !dropped) == (|bank_write));
+
+      // Tags arrive in epoch order, one per epoch
+      assert (!tag || confirm);
+    end
+  end
 
 endmodule

@@ -75,7 +75,10 @@ module grd_sorter_free (
   assign spare_valid = (spare_count != 2'd0);
   assign spare_chunk = spare[0];
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !release_valid || !free_map[release_chunk]);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!release_valid || !free_map[release_chunk]);
+    end
+  end
 
 endmodule

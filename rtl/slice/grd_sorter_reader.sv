@@ -127,7 +127,11 @@ module grd_sorter_reader (
             first <= 1'b0;
             if (entry_last) begin
               bucket <= bucket + 4'd1;
-              state <= next_bucket_present ? START : IDLE;
+              if (next_bucket_present) begin
+                state <= START;
+              end else begin
+                state <= IDLE;
+              end
             end else if (offset == 4'd15) begin
               chunk <= chunk_next;
               offset <= 4'd0;
@@ -215,7 +219,11 @@ module grd_sorter_reader (
   assign sv_tile = head[63:50];
   assign sv_entry = {14'd0, head[49:0]};
 
-  assert property (@(posedge clk) disable iff (!rst_n) !read_grant || read_request);
-  assert property (@(posedge clk) disable iff (!rst_n) !(back_valid && (buffer_count == 2'd2)));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!read_grant || read_request);
+      assert (!(back_valid && (buffer_count == 2'd2)));
+    end
+  end
 
 endmodule

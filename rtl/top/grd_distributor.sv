@@ -8,6 +8,7 @@
 module grd_distributor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        credit_rst_n,
   input  logic        test_mode,
   input  logic        run,
 
@@ -208,14 +209,22 @@ module grd_distributor (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed <= 5'd16;
-      rec_credit <= 1'b0;
       visibilities_out <= '0;
       markers_out <= '0;
     end else begin
       owed <= owed + 5'(retire_count) + 5'(marker_done) - 5'(credit_pulse);
-      rec_credit <= credit_pulse;
       visibilities_out <= visibilities_out + 5'(send_visibility) - 5'(retire_count);
       markers_out <= markers_out + 5'(send_marker) - 5'(marker_done);
+    end
+  end
+
+  // Credit port flop, cleared by the port's own reset synchronizer at the
+  // first edge of a core reset
+  always_ff @(posedge clk) begin
+    if (!credit_rst_n) begin
+      rec_credit <= 1'b0;
+    end else begin
+      rec_credit <= credit_pulse;
     end
   end
 

@@ -4,7 +4,7 @@
 // column and leave at the east port in tile order. Slice k is placed in
 // column k % 4 and row k / 4, with its pin edge on the spine.
 module grd_top #(
-  parameter int KERNEL_PHASES = 8
+  parameter int KERNEL_PHASES = 4
 ) (
   input  logic         core_clk,
   input  logic         reg_clk,
@@ -62,6 +62,24 @@ module grd_top #(
     .clk        (reg_clk),
     .rst_n      (core_rst_n),
     .rst_sync_n (core_ready)
+  );
+
+  // The port output flops take the core reset from synchronizers of their
+  // own, so that no credit or patch beat leaves after the first edge of a
+  // core reset. They release two cycles before the logic that feeds them.
+  logic west_port_reset_n;
+  logic east_port_reset_n;
+
+  grd_reset_sync u_west_port_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_sync_n (west_port_reset_n)
+  );
+
+  grd_reset_sync u_east_port_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .rst_sync_n (east_port_reset_n)
   );
 
   // Reset pipeline to the slices and the top's own regions. Every copy has
@@ -182,6 +200,7 @@ module grd_top #(
   grd_distributor u_distributor (
     .clk            (core_clk),
     .rst_n          (reset_west_n),
+    .credit_rst_n   (west_port_reset_n),
     .test_mode      (test_mode),
     .run            (run),
     .west_valid     (west_valid),
@@ -475,7 +494,7 @@ module grd_top #(
 
   grd_east_port u_east_port (
     .clk             (core_clk),
-    .rst_n           (reset_east_n),
+    .rst_n           (east_port_reset_n),
     .test_mode       (test_mode),
     .node_data       (node_data[3]),
     .node_valid      (node_valid[3]),
