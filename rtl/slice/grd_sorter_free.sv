@@ -1,6 +1,7 @@
 // Chunk free list: a bitmap, with up to three chunks taken out ahead into a short spare queue.
 // The bitmap refills the queue from registered state only, so the sorter's late take decision reaches just the
-// queue and never the 64-bit map. One refill a cycle keeps up with one take a cycle.
+// queue and never the 64-bit map. One refill a cycle keeps up with one take a cycle. A released chunk waits a
+// cycle in a register before it reaches the map and the count, to keep the reader's decision off the 64-bit update.
 module grd_sorter_free (
   input  logic       clk,
   input  logic       rst_n,
@@ -19,6 +20,8 @@ module grd_sorter_free (
   logic [5:0]      lowest;
   logic [63:0]     lowest_mask;
   logic [63:0]     release_mask;
+  logic            returned_valid;
+  logic [5:0]      returned_chunk;
   logic            refill;
   logic [2:0][5:0] spare;
   logic [1:0]      spare_count;
@@ -45,10 +48,24 @@ module grd_sorter_free (
 
   assign lowest = {lowest_group, group_lowest[lowest_group]};
   assign lowest_mask = 64'd1 << lowest;
-  assign release_mask = release_valid ? (64'd1 << release_chunk) : 64'd0;
+  assign release_mask = returned_valid ? (64'd1 << returned_chunk) : 64'd0;
   assign refill = (spare_count != 2'd3) && (|group_any);
   assign append_position = spare_count - 2'(take);
 
+  // Released chunk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_valid <= 1'b0;
+    end else begin
+      returned_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_chunk <= release_chunk;
+  end
+
+  // Map and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= '1;
@@ -57,7 +74,7 @@ module grd_sorter_free (
     end else begin
       free_map <= (free_map & ~(refill ? lowest_mask : 64'd0)) | release_mask;
       spare_count <= spare_count - 2'(take) + 2'(refill);
-      free_chunks <= free_chunks - 7'(take) + 7'(release_valid);
+      free_chunks <= free_chunks - 7'(take) + 7'(returned_valid);
     end
   end
 
@@ -77,7 +94,7 @@ module grd_sorter_free (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!release_valid || !free_map[release_chunk]);
+      assert (!returned_valid || !free_map[returned_chunk]);
     end
   end
 

@@ -1,7 +1,8 @@
 // Bucket reader: streams the closed epochs to the gridder through a two-entry read-ahead buffer.
 // It walks each bucket of the oldest closed epoch in directory order, which is tile order, and follows the chunk
-// links. A read is issued only when the buffer has room for it, and only in a cycle in which the sorter does not
-// write that bank. Each chunk goes back to the free list once its last entry has been read.
+// links from a copy of the current chunk's link taken in the cycle after the walk reaches that chunk. A read is
+// issued only when the buffer has room for it and the sorter does not write that bank, and each chunk goes back to
+// the free list once its last entry has been read.
 module grd_sorter_reader (
   input  logic         clk,
   input  logic         rst_n,
@@ -67,34 +68,44 @@ module grd_sorter_reader (
   assign room = (3'(buffer_count) + 3'(sent_valid) + 3'(back_valid)) < 3'd2;
 
   // Current chunk and bucket
+  logic       link_valid;
+  logic [6:0] link;
   logic       chunk_last;
   logic [3:0] chunk_fill;
   logic [5:0] chunk_next;
   logic       entry_last;
   logic       next_bucket_present;
+  logic       more_buckets;
   logic       empty_epoch;
   logic       token;
 
   assign link_chunk = chunk;
-  assign chunk_last = link_data[6];
-  assign chunk_fill = link_data[3:0];
-  assign chunk_next = link_data[5:0];
+  assign chunk_last = link[6];
+  assign chunk_fill = link[3:0];
+  assign chunk_next = link[5:0];
   assign entry_last = chunk_last && (offset == chunk_fill);
   assign next_bucket_present = (bucket != 4'd15) && closed_buckets[bucket + 4'd1];
   assign empty_epoch = !closed_buckets[0];
   assign token = (state == START) && empty_epoch && room;
 
-  assign read_request = (state == RUN) && room;
+  assign read_request = (state == RUN) && link_valid && room;
   assign read_bank = offset[1:0];
   assign read_address = {chunk, offset[3:2]};
 
   assign release_valid = read_grant && (entry_last || (offset == 4'd15));
   assign release_chunk = chunk;
-  assign closed_pop = token || (read_grant && entry_last && !next_bucket_present);
+  assign closed_pop = token || (read_grant && entry_last && !more_buckets);
+
+  // Link of the current chunk
+  always_ff @(posedge clk) begin
+    if (!link_valid) begin
+      link <= link_data;
+    end
+  end
 
   // Walk
-  // The last bank and link writes of an epoch land within two cycles of its close. IDLE and START take two cycles
-  // before the first read, so the reader never overtakes them.
+  // The last bank and link writes of an epoch land within two cycles of its close. IDLE, START and the link copy
+  // take three cycles before the first read, so the reader never overtakes them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -102,6 +113,8 @@ module grd_sorter_reader (
       chunk <= 6'd0;
       offset <= 4'd0;
       first <= 1'b0;
+      link_valid <= 1'b0;
+      more_buckets <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -119,15 +132,19 @@ module grd_sorter_reader (
             chunk <= closed_heads[6*bucket +: 6];
             offset <= 4'd0;
             first <= 1'b1;
+            link_valid <= 1'b0;
+            more_buckets <= next_bucket_present;
             state <= RUN;
           end
         end
         default: begin
-          if (read_grant) begin
+          if (!link_valid) begin
+            link_valid <= 1'b1;
+          end else if (read_grant) begin
             first <= 1'b0;
             if (entry_last) begin
               bucket <= bucket + 4'd1;
-              if (next_bucket_present) begin
+              if (more_buckets) begin
                 state <= START;
               end else begin
                 state <= IDLE;
@@ -135,6 +152,7 @@ module grd_sorter_reader (
             end else if (offset == 4'd15) begin
               chunk <= chunk_next;
               offset <= 4'd0;
+              link_valid <= 1'b0;
             end else begin
               offset <= offset + 4'd1;
             end
@@ -159,7 +177,7 @@ module grd_sorter_reader (
     sent_empty <= token;
     sent_first <= first;
     sent_last <= entry_last;
-    sent_epoch_last <= token || !next_bucket_present;
+    sent_epoch_last <= token || !more_buckets;
     sent_bank <= offset[1:0];
     back_empty <= sent_empty;
     back_first <= sent_first;
