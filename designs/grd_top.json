@@ -12,7 +12,7 @@
     "top": "grd_tb",
     "files": ["tb/grd_tb_pkg.sv", "tb/grd_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/golden.hex"],
+    "data": ["tests/cases/golden_p4.hex", "tests/cases/golden_p8.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=small_buckets", "+test=markers", "+test=overflow", "+test=hold",
                  "+test=kernel", "+test=regs", "+test=reset_core", "+test=reset_reg", "+test=reset_min", "+test=golden"]

@@ -22,3 +22,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
+
+# Slice boundary budgets, the project's own (the specification's Timing budgets): both sides
+# of the boundary are registered and each side gets about half of the period
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]

@@ -1,0 +1,71 @@
+# grd_top: eight grd_slice partitions and the spine logic
+
+GRD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+KIT_DIR ?= $(GRD_ROOT)/build/flow/kit
+GRD_SCRIPTS = $(GRD_ROOT)/flow/scripts
+SLICE_VIEWS ?= $(GRD_ROOT)/build/flow/grd_slice/views
+
+# Design
+#
+# Only the top's own RTL is read. grd_slice comes in as its abstract (LEF and
+# one Liberty view per corner), and the flow takes the Liberty cell as a black
+# box.
+export DESIGN_NAME = grd_top
+export DESIGN_NICKNAME = grd_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(GRD_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(GRD_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(GRD_ROOT)/constraints/grd_top.sdc
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/grd_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/grd_slice_slow.lib
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/grd_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/grd_slice_fast.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Floorplan
+#
+# The outline follows from the slice LEF: two rows of four slices with 12 um
+# between them and 4 um margins. Slices and pins are placed by query in the
+# footprint script, so the macro placer finds nothing left to place.
+export PRE_FLOORPLAN_TCL = $(GRD_SCRIPTS)/top_outline.tcl
+export FOOTPRINT_TCL = $(GRD_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(GRD_SCRIPTS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(GRD_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(GRD_SCRIPTS)/top_pdn_m7.tcl
+export MAKE_TRACKS = $(KIT_DIR)/make_tracks_grd_top.tcl
+export FASTROUTE_TCL = $(KIT_DIR)/fastroute_grd_top.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+#
+# The top's cells sit in the spine, channels and margins only, and fill
+# about 60% of the rows left there.
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk 16 core_clk 17 core_clk 18 reg_clk 19
+export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Clock tree and routing
+#
+# Clock trunks above the leaf clusters use M6 and M7 (the -clock layers of
+# the global router); leaf nets stay on the signal layers.
+export PRE_CTS_TCL = $(KIT_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(KIT_DIR)/padding.tcl

@@ -1,0 +1,160 @@
+# Scan chains stitched by location after global placement
+#
+# SCAN_CHAINS pairs a clock port with a chain number, e.g. "core_clk 0
+# core_clk 1": chain k runs from scan_in[k] to scan_out[k]. The scan flops of
+# each clock are split by x into as many chains as that clock has, and each
+# chain runs up the half of its flops nearer its pins and back down the other,
+# in horizontal stripes. SDFH has only QN, so every chain inverts. The RTL
+# ties scan_out low; the tie is removed and the port moved to the chain's last
+# QN. Synchronizer flops were never swapped, so no chain touches them.
+
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc serpentine {flops upward} {
+  set stripe 5.4
+  set rows {}
+  foreach flop $flops {
+    lassign $flop x y
+    dict lappend rows [expr {int(floor($y / $stripe))}] $flop
+  }
+  set order {}
+  set forward 1
+  foreach row [lsort -integer -[expr {$upward ? "increasing" : "decreasing"}] [dict keys $rows]] {
+    set sorted [lsort -real -index 0 [dict get $rows $row]]
+    if {!$forward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+# Scan flops by clock
+set by_clock {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [expr {$clock_net eq "NULL" ? "" : [clock_source $clock_net]}]
+  if {$clock eq ""} {
+    utl::error FLW 921 "Scan flop [$inst getName] has no clock from a port"
+  }
+  set box [$inst getBBox]
+  dict lappend by_clock $clock [list [expr {double([$box xMin]) / $um}] [expr {double([$box yMin]) / $um}] $inst]
+}
+
+set chains {}
+foreach {clock chain} $::env(SCAN_CHAINS) {
+  dict lappend chains $clock $chain
+}
+foreach clock [dict keys $by_clock] {
+  if {![dict exists $chains $clock]} {
+    utl::error FLW 922 "Scan flops on $clock, which has no chain"
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "chain clock flops first last"
+
+dict for {clock numbers} $chains {
+  set flops [lsort -real -index 0 [dict get $by_clock $clock]]
+  set count [llength $numbers]
+  set per_chain [expr {int(ceil(double([llength $flops]) / $count))}]
+
+  foreach number $numbers {
+    set members [lrange $flops 0 [expr {$per_chain - 1}]]
+    set flops [lrange $flops $per_chain end]
+
+    set scan_in [$block findBTerm "scan_in\[$number\]"]
+    set scan_out [$block findBTerm "scan_out\[$number\]"]
+    set pin_x [expr {double([[[lindex [$scan_in getBPins] 0] getBBox] xMin]) / $um}]
+
+    # Half nearer the pins goes up, the other half comes back down
+    set members [lsort -real -index 0 $members]
+    set half [expr {[llength $members] / 2}]
+    set west [lrange $members 0 [expr {$half - 1}]]
+    set east [lrange $members $half end]
+    if {abs([lindex $west end 0] - $pin_x) < abs([lindex $east 0 0] - $pin_x)} {
+      set order [concat [serpentine $west 1] [serpentine $east 0]]
+    } else {
+      set order [concat [serpentine $east 1] [serpentine $west 0]]
+    }
+
+    # scan_in to the first SI, each QN to the next SI
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$number"]
+      $scan_in connect $previous
+    }
+    set index 0
+    foreach flop $order {
+      set inst [lindex $flop 2]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain${number}_$index"]
+        $output connect $previous
+      }
+      incr index
+    }
+
+    # Last QN to scan_out, in place of the RTL's tie
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    if {$tied ne "NULL"} {
+      set iterms [$tied getITerms]
+      if {[llength $iterms] == 1
+          && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [[lindex $iterms 0] getInst]
+      }
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+    $scan_out connect $previous
+
+    set first [[lindex $order 0 2] getName]
+    set last [[lindex $order end 2] getName]
+    puts $report "$number $clock [llength $order] $first $last"
+    foreach flop $order {
+      puts $report [format "  %s %.2f %.2f" [[lindex $flop 2] getName] [lindex $flop 0] [lindex $flop 1]]
+    }
+    puts "Scan chain $number on $clock: [llength $order] flops"
+  }
+}
+close $report

@@ -1,0 +1,58 @@
+# Slice outline from the synthesized netlist, before initialize_floorplan
+
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+
+# Standard-cell area as it will be after the scan swap
+#
+# Flops that scan_swap.tcl will replace are counted at their SDFH/SDFL
+# size. The synchronizer flops (u_stage1 and u_stage2 of grd_sync and
+# grd_reset_sync) keep theirs.
+set cell_area 0.0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($um * $um)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macro_count
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^DFF([HL])QN(x[1-3])_(.*)$} $name -> edge drive flavor]
+      && ![regexp {[/.]u_stage[12]$} [$inst getName]]} {
+    set twin [[ord::get_db] findMaster SDF${edge}${drive}_$flavor]
+    set area [expr {double([$twin getWidth]) * [$twin getHeight] / ($um * $um)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Width: a row of four SRAMs, two 10 um pin channels and the 12 um strip,
+# rounded up to 0.432 um, a whole number of sites (0.054) and of M5 pitches
+# (0.048), so the core rows reach the east edge and the pins sit on track
+set sram_width 16.72
+set channel 10.0
+set strip 12.0
+set sram_row [expr {4 * $sram_width + 2 * $channel + $strip}]
+set width [expr {0.432 * ceil($sram_row / 0.432 - 1e-6)}]
+
+# Height: cells at the target utilization of the area outside the SRAMs
+#
+# The height is rounded up to 0.32 k + 0.032 um, so the M6 tracks at
+# 0.016 + 0.32 k (reserved for the top) map onto themselves when the slice
+# is mirrored about its horizontal axis (MX copies in the south row).
+#
+# The rows start one row (0.27 um) above the south edge: pdngen stops the M5
+# straps short of the pins there, so a rail on the edge itself gets no via.
+set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
+set core_area [expr {$cell_area / $utilization + $macro_area}]
+set bottom 0.27
+set height [expr {0.32 * ceil(($core_area / $width + $bottom - 0.032) / 0.32) + 0.032}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $bottom $width $height]
+
+puts [format "Slice outline: %.2f x %.2f um, cells %.1f um2 after scan, %d SRAMs %.1f um2, %.1f%% of the free area" \
+  $width $height $cell_area $macro_count $macro_area \
+  [expr {100.0 * $cell_area / ($width * ($height - $bottom) - $macro_area)}]]

@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with scan flops,
+clock gates, 5% derate and 28 ps of setup uncertainty, from the flow's report after detailed placement with ideal clocks. Hold
+is at the fast corner before the clock tree. Overflow is from a trial global route. The slice is the only level placed so far.
+
+================  ==========  =============  =========  ===========  =========  ========  ===  ===================================
+Run               RTL         Stage reached  WNS (ps)   TNS (ns)     Hold (ps)  Overflow  DRC  Size
+================  ==========  =============  =========  ===========  =========  ========  ===  ===================================
+slice-synth-1     41a367e     synthesis      --         --           --         --        --   58,777 cells, 7,640 um2 + SRAM, 8 phases
+slice-place-1     41a367e     placement      -169.6     -25.0        --         --        --   outline 98.9 x 238.8 um
+slice-place-2     working     placement      -260.5     -19.0        -12.4      --        --   53,605 cells, SLVT 24.1%, 53.4%
+slice-place-3     working     placement      -235.8     -12.8        --         --        --   8 phases
+slice-place-4     b146301     placement      -302.0     -18.6        --         --        --   4 phases, outline 98.9 x 217.6 um
+slice-place-5     b146301     placement      -265.8     -14.5        -12.6      0         --   46,566 cells, 52.7%
+================  ==========  =============  =========  ===========  =========  ========  ===  ===================================
+
+"working" marks runs on RTL between two commits, while the tiler was being re-pipelined. DRC is empty because nothing has been
+detail-routed. Records of the runs that decided something: slice-synth-1 (size and phase count) and slice-place-4 (sorter
+timing).

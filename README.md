@@ -1,0 +1,66 @@
+# GRD front end
+
+The GRD front end is the visibility tiling and gridding stage of a radio spectral imaging accelerator. Records arrive on the
+west port, eight slices (one per fine channel) sort them into 24 x 24 uv tiles and grid each with a separable 8 x 8 kernel
+into 32 x 32 patches of complex accumulators, and the top level merges the patches onto the east port in tile order. It is
+built on ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts, as one hardened slice (`grd_slice`) placed eight times and
+a top level (`grd_top`).
+
+<img src="doc/images/grd_slice_placed.png" width="300" alt="grd_slice at global placement">
+
+*The slice at global placement (run slice-place-4 in runs/), coloured by unit: twelve SRAMs in three rows of facing pairs, the
+logic band along the south pin edge.*
+
+**Status: not signed off.** The RTL, testbench, protocol models and the slice's flow through global placement are in place.
+The slice misses setup at placement, the slice outline does not yet give a 4:3 block, and the top level is synthesized but not
+placed. Nothing has been routed, so most sign-off checks have not run. The figures below come from commit `HEAD` of this
+README's own change and the runs named; runs/ records each run.
+
+| Target | Required | Measured | Run | State |
+|---|---|---|---|---|
+| Clock `core_clk` | 941 ps | slice placed: WNS -266 ps, TNS -14.5 ns (SS, 5% OCV, 28 ps uncertainty, scan flops) | slice-place-4 | open |
+| Throughput, cycles per visibility per slice | at most 32 | 32 (`FIGURE vis_cycles`) | bench workload | met |
+| East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
+| Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
+| Slice patch read to east edge | at most 8 cycles | 7 for the west column | bench | met in simulation |
+| Slice size | about 26,000 cells | 58,777 at 8 phases; 4 phases chosen | slice-synth-1 | over plan, see specification |
+| Slice utilization at floorplan | 53% | 53.1% | slice-place-4 | met |
+| Block shape | 4:3, long side west to east | 0.90 from the current slice outline | slice-place-4 | open |
+| Channels | at most 12 um | slice: 10 and 12 um; block: not built | slice-place-4 | open at the top |
+| Skew across the hierarchy | at most 100 ps | no clock tree yet | none | open |
+| SLVT share | at most 28% of cells | not measured on a final netlist | none | open |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | no power analysis yet | none | open |
+| Trunks on trunk layers, padding, reserved tracks | 90%, zero, zero | not routed | none | open |
+| Hold at FF, every mode | no violation | not run | none | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design pass; bench see tb/pending | CI | open |
+
+## Test
+
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the sign-off command's lock, design, bench and
+mutant checks, takes the slice through global placement, runs the early sign-off on the placed slice and the synthesized top,
+and holds the placed slice to its floorplan and scan targets (`scripts/check_floorplan.tcl`). A placement check reads the placed
+slice with the committed constraints and fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro
+or an unconnected supply. Known misses stand in `signoff/pending` and `tb/pending` with their figures.
+
+`make model` runs the two Murphi models (rumur, outside CI). `make bench` runs the testbench through the sign-off command.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at both levels signs the block
+off. It also needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus
+Verilog, KLayout and rumur. `.ci/run` installs what comes from Debian's packages.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog: lib (SRAM, clock gate and synchronizer wrappers), slice, top |
+| tb/ | the self-checking testbench |
+| model/ | the Python reference model and the Murphi protocol models |
+| tests/cases/ | inputs that the project generates, with their generator named in each file |
+| constraints/ | SDC per level, both modes |
+| flow/ | flow settings per level and the hook scripts (rules, floorplan, power grid, scan) |
+| designs/, signoff/ | sign-off configuration per level, locked limits, pending items |
+| scripts/ | own checks (floorplan and placement) |
+| doc/ | specification, interface, integration notes, design review, protocol models |
+| runs/ | the table of runs and a record of each run that decided something |
