@@ -76,7 +76,12 @@ ci-layout: ci-early ci-floorplan
 
 # Function checks and the flow run side by side
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci-function.log 2>&1 & function=$$!; \
+	  $(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	  wait $$function; checks=$$?; \
+	  echo "== function checks"; cat $(SIGNOFF_OUT)/ci-function.log; \
+	  if [ $$layout -ne 0 ] || [ $$checks -ne 0 ]; then echo "CI: failed (layout $$layout, function $$checks)"; exit 1; fi
 	@echo "CI: all steps passed"
 
 # Placement picture of the slice for the README (generated; see scripts/placement_picture.py)

@@ -54,8 +54,8 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 #
-# The top's cells sit in the spine, channels and margins only, and fill
-# about 60% of the rows left there.
+# The top's cells sit in the spine, channels and margins only. With their
+# padding the placer sees them fill about 60% of the rows left there.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/scan_stitch.tcl

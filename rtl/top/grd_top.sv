@@ -665,8 +665,9 @@ module grd_top #(
     end
   end
 
+  // The east port enters reset two cycles before this history is cleared
   always_ff @(posedge core_clk) begin
-    if (reset_east_n) begin
+    if (reset_east_n && east_port_reset_n) begin
       flush_latency : assert (patch_valid || !(merge_history[4][0] || merge_history[3][1]
                                                || merge_history[2][2] || merge_history[1][3]));
     end
