@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 NUM_CORES ?= 8
 
 include flow/Makefile.include
+include flow/top.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -24,7 +25,7 @@ model:
 bench:
 	signoff run signoff/grd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/grd_top.bench
 
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 ci-function:
 	@mkdir -p $(SIGNOFF_OUT)

@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with scan flops,
 clock gates, 5% derate and 28 ps of setup uncertainty, from the flow's report after detailed placement with ideal clocks. Hold
-is at the fast corner before the clock tree. Overflow is from a trial global route. The slice is the only level placed so far.
+is at the fast corner before the clock tree. Overflow is from a trial global route. The top is placed with the slice's abstract from slice-place-4.
 
 ================  ==========  =============  =========  ===========  =========  ========  ===  ===================================
 Run               RTL         Stage reached  WNS (ps)   TNS (ns)     Hold (ps)  Overflow  DRC  Size
@@ -14,8 +14,9 @@ slice-place-2     working     placement      -260.5     -19.0        -12.4      
 slice-place-3     working     placement      -235.8     -12.8        --         --        --   8 phases
 slice-place-4     b146301     placement      -302.0     -18.6        --         --        --   4 phases, outline 98.9 x 217.6 um
 slice-place-5     b146301     placement      -265.8     -14.5        -12.6      0         --   46,566 cells, 52.7%
+top-place-1       d0154d4     placement      0.0        0.0          -6.0       --        --   34,194 cells, 439.8 x 454.8 um
 ================  ==========  =============  =========  ===========  =========  ========  ===  ===================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined. DRC is empty because nothing has been
-detail-routed. Records of the runs that decided something: slice-synth-1 (size and phase count) and slice-place-4 (sorter
-timing).
+detail-routed. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
+timing) and top-place-1 (first top placement).

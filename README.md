@@ -8,31 +8,40 @@ a top level (`grd_top`).
 
 <img src="doc/images/grd_slice_placed.png" width="300" alt="grd_slice at global placement">
 
-*The slice at global placement (run slice-place-4 in runs/), coloured by unit: twelve SRAMs in three rows of facing pairs, the
+*The slice at global placement (run slice-place-5 in runs/), coloured by unit: twelve SRAMs in three rows of facing pairs, the
 logic band along the south pin edge.*
 
-**Status: not signed off.** The RTL, testbench, protocol models and the slice's flow through global placement are in place.
-The slice misses setup at placement, the slice outline does not yet give a 4:3 block, and the top level is synthesized but not
-placed. Nothing has been routed, so most sign-off checks have not run. The figures below come from commit `HEAD` of this
-README's own change and the runs named; runs/ records each run.
+**Status: not signed off.** The RTL, testbench, protocol models and both levels through global placement are in place. The
+slice misses setup at placement, its outline does not yet give a 4:3 block, and nothing has been routed, so most sign-off
+checks have not run. The figures below come from the runs named, on the commits that runs/runs.rst gives for each.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Clock `core_clk` | 941 ps | slice placed: WNS -266 ps, TNS -14.5 ns (SS, 5% OCV, 28 ps uncertainty, scan flops) | slice-place-4 | open |
+| Clock `core_clk`, slice | 941 ps | WNS -266 ps, TNS -14.5 ns at placement (SS, 5% OCV, 28 ps uncertainty, scan flops) | slice-place-5 | open |
+| Clock `core_clk`, top | 941 ps | WNS 0, worst +13.5 ps at placement, ideal clocks | top-place-1 | met at placement |
 | Throughput, cycles per visibility per slice | at most 32 | 32 (`FIGURE vis_cycles`) | bench workload | met |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
-| Slice patch read to east edge | at most 8 cycles | 7 for the west column | bench | met in simulation |
+| Slice patch read to east edge | at most 8 cycles | 7 for the west column, by RTL assertion | bench | met in simulation |
+| Bench | every run passes | 15 of 15 items | sign-off bench | met |
+| Mutants | 85% and 70% caught | both bars passed, 7 survivors listed below | sign-off mutants | met, survivors open |
 | Slice size | about 26,000 cells | 58,777 at 8 phases; 4 phases chosen | slice-synth-1 | over plan, see specification |
-| Slice utilization at floorplan | 53% | 53.1% | slice-place-4 | met |
-| Block shape | 4:3, long side west to east | 0.90 from the current slice outline | slice-place-4 | open |
-| Channels | at most 12 um | slice: 10 and 12 um; block: not built | slice-place-4 | open at the top |
+| Slice utilization at floorplan | 53% | 52.9% | slice-place-5 | met |
+| Block shape | 4:3, long side west to east | 439.8 x 454.8 um, ratio 0.97 | top-place-1 | open |
+| Channels | at most 12 um | spine 11.8 um, channels 12.0 um, SRAM channels 10 and 12 um | top-place-1 | met |
 | Skew across the hierarchy | at most 100 ps | no clock tree yet | none | open |
-| SLVT share | at most 28% of cells | not measured on a final netlist | none | open |
+| SLVT share | at most 28% of cells | 0% at slice-place-5 (SLVT barred in that run) | slice-place-5 | not final |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | no power analysis yet | none | open |
 | Trunks on trunk layers, padding, reserved tracks | 90%, zero, zero | not routed | none | open |
-| Hold at FF, every mode | no violation | not run | none | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design pass; bench see tb/pending | CI | open |
+| Hold at FF, every mode | no violation | -12.6 ps slice, -6.0 ps top, ideal clocks | placement runs | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, mutants pass; early sign-off of the placed slice in CI | CI | open |
+
+Mutants that survived the bench (to be answered with better tests): a stuck reset on the east port's own reset synchronizer, a
+write pointer increment of the slice input FIFO, a bucket tail bit, a kernel readback word select, the chunk count of an epoch,
+a link-table write enable and the sorted-insert shift of the bucket directory.
+
+The top's early sign-off is not in CI yet: it needs the slice's timing view at the typical corner, which the abstract step does
+not write. It has not been run.
 
 ## Test
 
