@@ -254,15 +254,18 @@ Floorplan
 Utilization here is standard-cell area after the scan swap over the core area minus the SRAM footprints. Slices start at 53%.
 A ``fakeram_256x64`` is 16.72 x 42.0 um with all its pins on one edge on M4.
 
-A slice is about 99 um wide, set by a row of four SRAMs and three gaps, and about 155 um tall. Inside it the twelve SRAMs stand
+The plan had a slice of about 99 x 155 um. The measured cell area (see Size) needs about 21,500 um2 of core at 53%, so with
+the width of a row of four SRAMs and three gaps (98.9 um) the slice is 218 um tall. That makes the block 440 x 455 um, taller
+than wide, so the slice must widen to about 123 um (with a height near 191 um) to keep the block at 4:3. Until then the block
+shape is a listed miss. The rest of this section describes the arrangement, which does not depend on the outline. Inside it the twelve SRAMs stand
 in three rows of two facing pairs, pins towards each other across a 10 um channel, with a 12 um strip between the pairs and a
 logic band of about 27 um along the pin edge. The pair row nearest the band holds patch banks 0 and 1, the next row banks 2 and
 3, and the outer row the four bucket banks. Each patch pair is bank k of buffer A facing bank k of buffer B, and that bank's
 read-modify-write logic and written bits sit in their channel, so the accumulate loop stays local to its bank. The tiler,
 sorter control, kernel tables and tap multipliers sit in the band and the strip.
 
-The block is two rows of four slices, 4 x 99 + 3 x 12 + 8 = 440 um wide and 2 x 155 + 12 + 8 = 330 um tall, 4:3 with the long
-side west to east. Every gap is a channel of at most 12 um: the spine between the rows, three channels between slice columns,
+The block is two rows of four slices with 12 um channels and 4 um margins: 4 w + 3 x 12 + 8 um wide and 2 h + 12 + 8 um tall for
+a slice of w x h, so 4:3 with the long side west to east needs h = 1.5 w + 6.5 um. Every gap is a channel of at most 12 um: the spine between the rows, three channels between slice columns,
 and a 4 um margin at each edge. South-row slices are mirrored (MX), so every slice's pin edge faces the spine. The top's cells
 sit in the spine, the channels and the margins: the west port registers in the west margin, the distributor at the west end of
 the spine, a merger node in the spine at each slice column, the merger control at the east end, the east port registers along
@@ -325,3 +328,29 @@ them can shrink without changing the function.
 The size rule is to choose the phase count that comes nearest to 26,000 cells a slice. Halving the tables at 4 phases saves
 about 4,200 cells, and 16 phases would add about 8,400, so ``KERNEL_PHASES`` is 4. A slice then holds about 54,500 cells and
 the block about 445,000, twice the planned 222,000. The floorplan below is derived from the measured area, not the plan's.
+
+Verification
+------------
+
+The epoch, credit and merge protocol and the gridder's read-modify-write loop are model-checked in Murphi (``make model``); the
+document "GRD front end: protocol models" gives what each model holds and leaves out, and what it found. The Python reference
+model follows this specification bit for bit and writes the golden cases in tests/cases. The self-checking testbench drives the
+top level only through its ports, from the interface document, with these runs:
+
+===============  ==============================================================================================
+Run              What it covers
+===============  ==============================================================================================
+workload         Baseline-major uv tracks with tile crossings; ``vis_cycles``; the activity for power
+small_buckets    Buckets of a few visibilities, so the east port limits; ``patch_cycles``
+markers          17 markers and 17 off-grid visibilities in a row; every credit back at idle
+overflow         17th bucket, 33rd chunk, two slices overflowing together, a marker right after an overflow
+hold             Free-chunk hold with visibilities in flight, one free chunk and two new tiles, the epoch limit
+kernel           Kernel rows rewritten during traffic; each visibility uses the old or the new row whole
+regs             Every register, unmapped addresses, a counter read while it counts
+reset_core       Core reset alone in mid-traffic, an access in the first cycle after it, kept kernel and scales
+reset_reg        Register reset alone with a request presented, an access in the first cycle after it
+reset_min        Both resets at their minimum length, alone and together, in each cycle of a register transfer
+golden           The reference model's golden case, every east beat compared
+===============  ==============================================================================================
+
+The fixed latencies and the gridder's no-hazard schedule are RTL assertions, which every run checks.

@@ -17,12 +17,13 @@ timing.
 The fix kept the sorter's interfaces. The reader now copies the current chunk's link entry into a register the cycle after the
 chunk changes and reads only from that copy, which costs a bubble per chunk against a need of one entry per 32 cycles. A
 released chunk returns to the free list one cycle later, which only makes the free-chunk hold stricter. The sorter's unit
-testbench passed before and after on 12 seeds. The tiler's remaining endpoints (up to -13 ps) start in the slice input FIFO's
-read selection and are still open.
+testbench passed before and after on 12 seeds. The tiler's endpoints, which start in the slice input FIFO's read selection, also
+passed in slice-place-6, with +28.6 ps.
 
-=================  ==========  ==========
-Figure             Before      After
-=================  ==========  ==========
-WNS                -302.0 ps   not yet placed
-Failing endpoints  97          not yet placed
-=================  ==========  ==========
+=================  ==========  =====================
+Figure             Before      After (slice-place-6)
+=================  ==========  =====================
+WNS                -302.0 ps   +26.9 ps
+TNS                -18.6 ns    0
+Failing endpoints  97          0
+=================  ==========  =====================

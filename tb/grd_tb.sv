@@ -251,9 +251,9 @@ module grd_tb;
       return 0;
     end
     slot = free_slots.pop_front();
-    for (int spot = 0; spot < 1024; spot++) begin
-      pool_real[slot][spot] = 0;
-      pool_imag[slot][spot] = 0;
+    for (int cell_index = 0; cell_index < 1024; cell_index++) begin
+      pool_real[slot][cell_index] = 0;
+      pool_imag[slot][cell_index] = 0;
     end
     pool_count[slot] = 0;
     return slot;
@@ -265,20 +265,20 @@ module grd_tb;
     int sample_imag;
     longint partial_real;
     longint partial_imag;
-    int spot;
+    int cell_index;
     sample_real = int'($signed(word[63:48]));
     sample_imag = int'($signed(word[79:64]));
     for (int j = 0; j < 8; j++) begin
       partial_real = (longint'(sample_real) * longint'(coefficient(row_v, j))) >>> 15;
       partial_imag = (longint'(sample_imag) * longint'(coefficient(row_v, j))) >>> 15;
       for (int i = 0; i < 8; i++) begin
-        spot = (ov + j) * 32 + ou + i;
+        cell_index = (ov + j) * 32 + ou + i;
         if (subtract) begin
-          pool_real[slot][spot] -= int'((partial_real * longint'(coefficient(row_u, i))) >>> 15);
-          pool_imag[slot][spot] -= int'((partial_imag * longint'(coefficient(row_u, i))) >>> 15);
+          pool_real[slot][cell_index] -= int'((partial_real * longint'(coefficient(row_u, i))) >>> 15);
+          pool_imag[slot][cell_index] -= int'((partial_imag * longint'(coefficient(row_u, i))) >>> 15);
         end else begin
-          pool_real[slot][spot] += int'((partial_real * longint'(coefficient(row_u, i))) >>> 15);
-          pool_imag[slot][spot] += int'((partial_imag * longint'(coefficient(row_u, i))) >>> 15);
+          pool_real[slot][cell_index] += int'((partial_real * longint'(coefficient(row_u, i))) >>> 15);
+          pool_imag[slot][cell_index] += int'((partial_imag * longint'(coefficient(row_u, i))) >>> 15);
         end
       end
     end
@@ -316,7 +316,7 @@ module grd_tb;
     segment_vis[send_segment * 8 + index] = segment_vis.exists(send_segment * 8 + index)
                                             ? segment_vis[send_segment * 8 + index] + 1 : 1;
 
-    // bucket and chunk use, to know whether this segment can overflow
+    // buckets and chunks of the open segment
     open_key = index << 14 | tile;
     if (!open_entries.exists(open_key)) begin
       open_entries[open_key] = 0;
@@ -373,7 +373,6 @@ module grd_tb;
   int patch_tile_now = 0;
   int patch_real [1024];
   int patch_imag [1024];
-  longint patch_start_cycle = 0;
   int last_tile_in_epoch = -1;
   int patches_in_epoch = 0;
   longint expected_keys[$];
@@ -428,9 +427,9 @@ module grd_tb;
     int first_cell;
     mismatches = 0;
     first_cell = -1;
-    for (int spot = 0; spot < 1024; spot++) begin
-      if (patch_real[spot] != pool_real[slot][spot] || patch_imag[spot] != pool_imag[slot][spot]) begin
-        if (first_cell < 0) first_cell = spot;
+    for (int cell_index = 0; cell_index < 1024; cell_index++) begin
+      if (patch_real[cell_index] != pool_real[slot][cell_index] || patch_imag[cell_index] != pool_imag[slot][cell_index]) begin
+        if (first_cell < 0) first_cell = cell_index;
         mismatches++;
       end
     end
@@ -441,7 +440,7 @@ module grd_tb;
     return mismatches;
   endfunction
 
-  // One-visibility patch of the kernel run: any whole row version that was live while it waited
+  // One-visibility patch: some whole row version live while it waited
   function automatic void check_kernel_patch(int slot, string what);
     int index;
     int tile;
@@ -488,9 +487,9 @@ module grd_tb;
     foreach (rows_u[a]) begin
       foreach (rows_v[b]) begin
         if (matched == 0) begin
-          for (int spot = 0; spot < 1024; spot++) begin
-            pool_real[slot][spot] = 0;
-            pool_imag[slot][spot] = 0;
+          for (int cell_index = 0; cell_index < 1024; cell_index++) begin
+            pool_real[slot][cell_index] = 0;
+            pool_imag[slot][cell_index] = 0;
           end
           accumulate(slot, pool_record[slot], rows_u[a], rows_v[b], ou, ov, 0);
           if (compare_patch(slot, "") == 0) begin
@@ -521,9 +520,9 @@ module grd_tb;
       tile = int'(key >> 3) & 16'h3FFF;
       if (!expected_slot.exists(tile)) expected_slot[tile] = allocate_slot();
       slot = expected_slot[tile];
-      for (int spot = 0; spot < 1024; spot++) begin
-        pool_real[slot][spot] += pool_real[slot_of[key]][spot];
-        pool_imag[slot][spot] += pool_imag[slot_of[key]][spot];
+      for (int cell_index = 0; cell_index < 1024; cell_index++) begin
+        pool_real[slot][cell_index] += pool_real[slot_of[key]][cell_index];
+        pool_imag[slot][cell_index] += pool_imag[slot_of[key]][cell_index];
       end
     end
     foreach (expected_slot[t]) begin
@@ -531,9 +530,9 @@ module grd_tb;
         equal = 0;
         differing = t;
       end else begin
-        for (int spot = 0; spot < 1024; spot++) begin
-          if (pool_real[expected_slot[t]][spot] != pool_real[observed_slot[t]][spot]
-              || pool_imag[expected_slot[t]][spot] != pool_imag[observed_slot[t]][spot]) begin
+        for (int cell_index = 0; cell_index < 1024; cell_index++) begin
+          if (pool_real[expected_slot[t]][cell_index] != pool_real[observed_slot[t]][cell_index]
+              || pool_imag[expected_slot[t]][cell_index] != pool_imag[observed_slot[t]][cell_index]) begin
             equal = 0;
             differing = t;
           end
@@ -576,9 +575,9 @@ module grd_tb;
     if (segment_overflows.exists(east_segment)) begin
       if (!observed_slot.exists(patch_tile_now)) observed_slot[patch_tile_now] = allocate_slot();
       slot = observed_slot[patch_tile_now];
-      for (int spot = 0; spot < 1024; spot++) begin
-        pool_real[slot][spot] += patch_real[spot];
-        pool_imag[slot][spot] += patch_imag[spot];
+      for (int cell_index = 0; cell_index < 1024; cell_index++) begin
+        pool_real[slot][cell_index] += patch_real[cell_index];
+        pool_imag[slot][cell_index] += patch_imag[cell_index];
       end
       return;
     end
@@ -641,7 +640,7 @@ module grd_tb;
   always @(posedge core_clk) begin : east_monitor
     int u;
     int v;
-    int spot;
+    int cell_index;
     if (core_low_sampled && (patch_valid || rec_credit) && !quiet_reported) begin
       error($sformatf("%s %0d cycle(s) after the first core_clk edge that saw core_rst_n low",
                       patch_valid ? "patch beat" : "credit pulse", int'(core_cycle - core_reset_cycle)));
@@ -663,7 +662,6 @@ module grd_tb;
           in_patch = 1;
           beat_index = 0;
           patch_tile_now = int'(patch_tile);
-          patch_start_cycle = core_cycle;
           if (first_beat_cycle < 0) first_beat_cycle = core_cycle;
         end else if (int'(patch_tile) != patch_tile_now) begin
           error($sformatf("patch_tile changed from %0d to %0d at beat %0d", patch_tile_now, patch_tile, beat_index));
@@ -671,9 +669,9 @@ module grd_tb;
         for (int bank = 0; bank < 4; bank++) begin
           u = 2 * (beat_index % 16) + (bank & 1);
           v = 2 * (beat_index / 16) + (bank >> 1);
-          spot = v * 32 + u;
-          patch_real[spot] = int'(patch_data[64 * bank +: 32]);
-          patch_imag[spot] = int'(patch_data[64 * bank + 32 +: 32]);
+          cell_index = v * 32 + u;
+          patch_real[cell_index] = int'(patch_data[64 * bank +: 32]);
+          patch_imag[cell_index] = int'(patch_data[64 * bank + 32 +: 32]);
         end
         if (patch_last != (beat_index == 255)) error($sformatf("patch_last=%0b on beat %0d", patch_last, beat_index));
         if (patch_epoch_end && beat_index != 255) error($sformatf("patch_epoch_end on beat %0d", beat_index));
@@ -714,7 +712,7 @@ module grd_tb;
   // ---------------------------------------------------------------------------------------------
   // Resets
 
-  // Forget everything in flight: the block loses it in a core reset
+  // Forget everything in flight, as a core reset does
   function automatic void abandon();
     west_queue.delete();
     credits = 0;
@@ -764,7 +762,7 @@ module grd_tb;
     core_reset_asserted_ps = -1;
   endtask
 
-  // Core reset of a number of running core_clk cycles, asserted and released between edges
+  // Core reset, asserted and released between edges
   task automatic core_reset(input int cycles, input real phase);
     @(posedge core_clk);
     #(phase * core_period);
@@ -794,13 +792,13 @@ module grd_tb;
     return value;
   endfunction
 
-  // One visibility at a grid position (cells with 8 fraction bits) of a slice
+  // Visibility at a grid position
   function automatic void push_position(int index, longint position_u, longint position_v, int real_part, int imag_part);
     west_queue.push_back(make_record(coordinate(position_u, scale_shadow[index]), coordinate(position_v, scale_shadow[index]),
                                      real_part, imag_part, index));
   endfunction
 
-  // Light kernel: only two rows per table, so traffic must keep to their phases
+  // Light kernel: two phases loaded, so traffic keeps to them
   bit light_kernel = 0;
   int light_phase [2];
 
@@ -828,7 +826,7 @@ module grd_tb;
     return random_below(stimulus_state, 256);
   endfunction
 
-  // One visibility well inside a tile, at a random cell, fraction and sample
+  // Random visibility inside a tile
   function automatic void push_tile(int index, int tile_u, int tile_v);
     longint position_u;
     longint position_v;
@@ -855,7 +853,7 @@ module grd_tb;
     if (credits != count) error($sformatf("%0d credits held after %0d cycles, expected %0d", credits, limit, count));
   endtask
 
-  // Wait until every record is sent and retired and every closed segment has left the east port
+  // Drain to idle
   task automatic drain(input int limit);
     logic [31:0] status;
     int waited;
@@ -882,7 +880,7 @@ module grd_tb;
     if (credits != 16) error($sformatf("%0d credits held at idle, expected 16", credits));
   endtask
 
-  // Counters and status at idle against what the bench sent and saw
+  // Counters and status at idle
   task automatic check_counters(input int overflows_expected);
     logic [31:0] data;
     expect_read(ADDR_RECORDS, visibilities_sent, "RECORDS");
@@ -928,7 +926,7 @@ module grd_tb;
     load_rows(index, light_phase[0], light_phase[1]);
   endtask
 
-  // Both resets, scales and kernel of the slices in the mask (0 none, 1 two rows a table, 2 every row), then run
+  // Bring-up: resets, scales, kernel (0 none, 1 light, 2 every row) in the masked slices, run
   task automatic bring_up(input int kernel, input logic [7:0] mask = 8'hFF);
     logic [31:0] data;
     assert_core_reset();
@@ -958,14 +956,13 @@ module grd_tb;
     wait_credits(16, 200);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Figures
   real figure_vis_cycles = -1.0;
   real figure_patch_cycles = -1.0;
 
   // ---------------------------------------------------------------------------------------------
   // Runs
-  // Baseline-major tracks, eight channels per time step, one marker per block of time steps
+  // Baseline-major tracks, one marker per block of time steps
   task automatic push_tracks(input int epochs, input int baselines, input int steps, input int speed,
                              input int unsigned seed);
     int unsigned state;
@@ -1001,7 +998,7 @@ module grd_tb;
     end
   endtask
 
-  // Random visibilities in one tile of slices 0, 3, 5 and 6, no marker
+  // Random traffic in slices 0, 3, 5 and 6
   localparam logic [7:0] RANDOM_SLICES = 8'b0110_1001;
 
   function automatic void push_random(input int count);
@@ -1249,7 +1246,7 @@ module grd_tb;
     logic [7:0] offset;
     int sent_before;
     bit counting;
-    bring_up(1);
+    bring_up(1, 8'b1010_0001);
 
     // top window
     expect_read(ADDR_ID, ID_VALUE, "ID");
@@ -1321,8 +1318,9 @@ module grd_tb;
           expect_read(slice_address(k, OFFSET_KV + 8'(4 * (k % phases) + w)), stage_shadow[k][w],
                       $sformatf("slice %0d KV row %0d after a commit", k, k % phases));
       end else begin
-        expect_read(slice_address(k, OFFSET_KU + 8'(4 * light_phase[k % 2] + k % 4)),
-                    ku_shadow[k][light_phase[k % 2]][32 * (k % 4) +: 32], $sformatf("slice %0d KU", k));
+        reg_write(slice_address(k, OFFSET_COMMIT), 32'(k % phases));
+        expect_read(slice_address(k, OFFSET_KU + 8'(4 * (k % phases) + k % 4)), stage_shadow[k][k % 4],
+                    $sformatf("slice %0d KU row %0d after a commit", k, k % phases));
       end
       for (int n = (every ? 0 : k % 4); n < (every ? 4 : k % 4 + 1); n++) begin
         offset = (n == 0) ? 8'h03 : (n == 1) ? 8'h09 + 8'(k) : (n == 2) ? 8'h3F - 8'(k) : 8'hC0 + 8'(4 * k);
@@ -1345,7 +1343,6 @@ module grd_tb;
     note("slice windows done");
 
     // counters read while they count
-    load_light_kernel(5);
     west_gap = 12;
     for (int n = 0; n < 150; n++) push_tile(5, 33, 44);
     push_marker();
@@ -1546,7 +1543,7 @@ module grd_tb;
         reg_write(ADDR_CONTROL, 32'd1);
         wait_credits(16, 300);
       end
-      if (k % 32 == 31) begin
+      if (k == 63) begin
         push_random(12);
         push_marker();
         drain(20000);

@@ -104,13 +104,6 @@ package grd_tb_pkg;
     return 1;
   endfunction
 
-  // One tap: v coefficient first, then u, each with an arithmetic shift by 15
-  function automatic int tap_value(int sample, int coefficient_v, int coefficient_u);
-    longint partial;
-    partial = (longint'(sample) * longint'(coefficient_v)) >>> 15;
-    return int'((partial * longint'(coefficient_u)) >>> 15);
-  endfunction
-
   // Bench kernel row: smooth, with negative tails, one extreme coefficient
   function automatic logic [127:0] kernel_row(int phase, int phases);
     logic [127:0] row;

@@ -6,9 +6,8 @@
 # 0.32 um window every 2.56 um, VDD on the tracks at 0.080 and 0.208 and VSS
 # on those at 0.144 and 0.272. Alternating the nets keeps the V5 cuts on one
 # M5 strap 0.128 um apart. Every M6 wire is a supply pin, where the top's M7
-# grid lands. The wires start above the lowest row: one below the M5 straps
-# would have no via, and a supply pin that reaches nothing makes OpenROAD's
-# grid check fail the whole net.
+# grid lands. Only wires that cross an M5 strap are made: a supply pin that
+# reaches nothing makes OpenROAD's grid check fail the whole net.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -61,11 +60,18 @@ foreach {net_name centres} {VDD {0.080 0.208} VSS {0.144 0.272}} {
   $bterm setSigType [$net getSigType]
 
   foreach centre $centres {
-    set y [expr {round($centre * $um)}]
-    while {$y - $half_width < [$core yMin]} {
-      incr y $pitch
-    }
-    for {} {$y + $half_width <= [$core yMax]} {incr y $pitch} {
+    for {set y [expr {round($centre * $um)}]} {$y + $half_width <= [$core yMax]} {incr y $pitch} {
+      set crossings {}
+      foreach strap $straps {
+        lassign $strap x y_low y_high
+        if {$y - $half_width >= $y_low && $y + $half_width <= $y_high && ![dict exists $placed $x,$y]} {
+          lappend crossings $x
+          dict set placed $x,$y 1
+        }
+      }
+      if {![llength $crossings]} {
+        continue
+      }
       odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $half_width}] \
         [$core xMax] [expr {$y + $half_width}] STRIPE $odb::dbSBox_HORIZONTAL
       set pin [odb::dbBPin_create $bterm]
@@ -73,13 +79,9 @@ foreach {net_name centres} {VDD {0.080 0.208} VSS {0.144 0.272}} {
         [$core xMax] [expr {$y + $half_width}]
       $pin setPlacementStatus FIRM
       incr wires
-      foreach strap $straps {
-        lassign $strap x y_low y_high
-        if {$y - $half_width >= $y_low && $y + $half_width <= $y_high && ![dict exists $placed $x,$y]} {
-          odb::dbSBox_create $swire $strap_via $x $y STRIPE
-          dict set placed $x,$y 1
-          incr vias
-        }
+      foreach x $crossings {
+        odb::dbSBox_create $swire $strap_via $x $y STRIPE
+        incr vias
       }
     }
   }

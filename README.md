@@ -8,16 +8,16 @@ a top level (`grd_top`).
 
 <img src="doc/images/grd_slice_placed.png" width="300" alt="grd_slice at global placement">
 
-*The slice at global placement (run slice-place-5 in runs/), coloured by unit: twelve SRAMs in three rows of facing pairs, the
+*The slice at global placement (run slice-place-6 in runs/), coloured by unit: twelve SRAMs in three rows of facing pairs, the
 logic band along the south pin edge.*
 
-**Status: not signed off.** The RTL, testbench, protocol models and both levels through global placement are in place. The
-slice misses setup at placement, its outline does not yet give a 4:3 block, and nothing has been routed, so most sign-off
-checks have not run. The figures below come from the runs named, on the commits that runs/runs.rst gives for each.
+**Status: not signed off.** The RTL, testbench, protocol models and both levels through global placement are in place, and
+both levels meet setup at placement with ideal clocks. The slice outline does not yet give a 4:3 block, and nothing has been
+routed, so most sign-off checks have not run. The figures below come from the runs named, on the commits that runs/runs.rst gives for each.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Clock `core_clk`, slice | 941 ps | WNS -266 ps, TNS -14.5 ns at placement (SS, 5% OCV, 28 ps uncertainty, scan flops) | slice-place-5 | open |
+| Clock `core_clk`, slice | 941 ps | WNS +26.9 ps, TNS 0 at placement, ideal clocks (SS, 5% OCV, 28 ps uncertainty, scan flops) | slice-place-6 | met at placement |
 | Clock `core_clk`, top | 941 ps | WNS 0, worst +13.5 ps at placement, ideal clocks | top-place-1 | met at placement |
 | Throughput, cycles per visibility per slice | at most 32 | 32 (`FIGURE vis_cycles`) | bench workload | met |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
@@ -26,14 +26,14 @@ checks have not run. The figures below come from the runs named, on the commits 
 | Bench | every run passes | 15 of 15 items | sign-off bench | met |
 | Mutants | 85% and 70% caught | both bars passed, 7 survivors listed below | sign-off mutants | met, survivors open |
 | Slice size | about 26,000 cells | 58,777 at 8 phases; 4 phases chosen | slice-synth-1 | over plan, see specification |
-| Slice utilization at floorplan | 53% | 52.9% | slice-place-5 | met |
+| Slice utilization at floorplan | 53% | 52.6% | slice-place-6 | met |
 | Block shape | 4:3, long side west to east | 439.8 x 454.8 um, ratio 0.97 | top-place-1 | open |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um, SRAM channels 10 and 12 um | top-place-1 | met |
 | Skew across the hierarchy | at most 100 ps | no clock tree yet | none | open |
-| SLVT share | at most 28% of cells | 0% at slice-place-5 (SLVT barred in that run) | slice-place-5 | not final |
+| SLVT share | at most 28% of cells | 0% at placement (synthesis maps without SLVT) | slice-place-6 | not final |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | no power analysis yet | none | open |
 | Trunks on trunk layers, padding, reserved tracks | 90%, zero, zero | not routed | none | open |
-| Hold at FF, every mode | no violation | -12.6 ps slice, -6.0 ps top, ideal clocks | placement runs | open |
+| Hold at FF, every mode | no violation | -12.8 ps slice, -6.0 ps top, ideal clocks, not yet repaired | placement runs | open |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, mutants pass; early sign-off of the placed slice in CI | CI | open |
 
 Mutants that survived the bench (to be answered with better tests): a stuck reset on the east port's own reset synchronizer, a
