@@ -213,9 +213,20 @@ Two buffers per slice and the tile-ordered merge add a limit of their own. A sli
 merger. When its epoch ends in several short buckets, it fills both buffers quickly and then waits until the merger, which
 goes through the tiles of all eight slices in order, reaches them. The reference model measures this: with buckets of 200 and
 8 visibilities a slice stays at 32 cycles per visibility (written bits make the buffer turn round without a zero pass), but
-with several short buckets per epoch it waits through merge rounds. The testbench's workload follows baseline-major uv tracks,
-whose buckets are long, and reports ``vis_cycles``. A run with small buckets reports ``patch_cycles``, the east port's cycles
-per patch.
+with several short buckets per epoch it waits through merge rounds. The testbench's workload follows baseline-major uv tracks
+and reports ``vis_cycles``. Tile crossings leave short buckets on such tracks: over 40 epochs of the workload's tracks the
+reference model gives 33.15 cycles per visibility, 1 to 4% over the 32-cycle goal, while the bench's shorter window gives 32.00.
+
+=============================================  =====================
+Buckets per epoch and slice (reference model)  Cycles per visibility
+=============================================  =====================
+200 and 8                                      32.00
+300 and four of 8, same tiles in every slice   48.19
+300 and four of 8, staggered tiles             65.54
+100, 100 and four of 8, staggered              56.83
+=============================================  =====================
+
+A run with small buckets reports ``patch_cycles``, the east port's cycles per patch.
 
 Register block
 --------------

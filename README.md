@@ -19,7 +19,7 @@ routed, so most sign-off checks have not run. The figures below come from the ru
 |---|---|---|---|---|
 | Clock `core_clk`, slice | 941 ps | WNS +26.9 ps, TNS 0 at placement, ideal clocks (SS, 5% OCV, 28 ps uncertainty, scan flops) | slice-place-6 | met at placement |
 | Clock `core_clk`, top | 941 ps | WNS 0, worst +13.5 ps at placement, ideal clocks | top-place-1 | met at placement |
-| Throughput, cycles per visibility per slice | at most 32 | 32 (`FIGURE vis_cycles`) | bench workload | met |
+| Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's window; 33.15 over 40 epochs of the same tracks in the reference model | bench workload, model | at risk |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
 | Slice patch read to east edge | at most 8 cycles | 7 for the west column, by RTL assertion | bench | met in simulation |
@@ -39,6 +39,13 @@ routed, so most sign-off checks have not run. The figures below come from the ru
 Mutants that survived the bench (to be answered with better tests): a stuck reset on the east port's own reset synchronizer, a
 write pointer increment of the slice input FIFO, a bucket tail bit, a kernel readback word select, the chunk count of an epoch,
 a link-table write enable and the sorted-insert shift of the bucket directory.
+
+The bench's `vis_cycles` of 32.00 comes from a short window. Run over 40 epochs of the same baseline-major tracks, the
+reference model gives 33.15, and 4-epoch windows range from 30 to 38 with the seed: tile crossings leave short buckets, and
+the two patch buffers with a tile-ordered merge then hold the gridder (the condition that the specification's Throughput
+section describes). So the design is likely to miss the 32-cycle goal by 1 to 4% on realistic tracks; the bench does not show
+it yet. The bench runs take 43 to 55 s in all, over the 40 s aim. The hold run builds the case of one free chunk and two new
+tiles by construction, but nothing at the pins shows that the state was reached.
 
 The top's early sign-off is not in CI yet: it needs the slice's timing view at the typical corner, which the abstract step does
 not write. It has not been run.
