@@ -54,10 +54,12 @@ ci-flow: slice-place
 	  echo "placement check passed an SDC name that matches nothing"; exit 1; \
 	else echo "placement check fails on an SDC name that matches nothing, as it must"; fi
 
-# Early sign-off of the placed slice. The top's needs the slice's views at
-# the typical corner as well, which the abstract step does not write yet.
+# Early sign-off of the placed slice, and of the synthesized top on the
+# placed slice's views
 ci-early: ci-flow
 	signoff run signoff/grd_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/grd_slice.early
+	$(MAKE) --no-print-directory top-synth SLICE_ABSTRACT_DB=$(SLICE_RESULTS)/3_place.odb
+	signoff run signoff/grd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/grd_top.early
 
 # Floorplan and scan targets on the placed slice and the flow settings
 # It must also fail on a placed slice with one SRAM turned away from its pair.

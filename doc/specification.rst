@@ -265,15 +265,18 @@ Floorplan
 Utilization here is standard-cell area after the scan swap over the core area minus the SRAM footprints. Slices start at 53%.
 A ``fakeram_256x64`` is 16.72 x 42.0 um with all its pins on one edge on M4.
 
-The plan had a slice of about 99 x 155 um. The measured cell area (see Size) needs about 21,500 um2 of core at 53%, so with
-the width of a row of four SRAMs and three gaps (98.9 um) the slice is 218 um tall. That makes the block 440 x 455 um, taller
-than wide, so the slice must widen to about 123 um (with a height near 191 um) to keep the block at 4:3. Until then the block
-shape is a listed miss. The rest of this section describes the arrangement, which does not depend on the outline. Inside it the twelve SRAMs stand
-in three rows of two facing pairs, pins towards each other across a 10 um channel, with a 12 um strip between the pairs and a
-logic band of about 27 um along the pin edge. The pair row nearest the band holds patch banks 0 and 1, the next row banks 2 and
-3, and the outer row the four bucket banks. Each patch pair is bank k of buffer A facing bank k of buffer B, and that bank's
-read-modify-write logic and written bits sit in their channel, so the accumulate loop stays local to its bank. The tiler,
-sorter control, kernel tables and tap multipliers sit in the band and the strip.
+The plan had a slice of about 99 x 155 um. The measured cell area (see Size) needs about 21,600 um2 of core at 53%, so a
+slice as wide as its row of SRAMs (98.9 um) would be 218 um tall, and the block 440 x 455 um, taller than wide. So the outline
+is solved for both at once: w (h - 0.27) must equal the core area and h = 1.5 w + 6.5 um (derived below), which gives a slice
+of 117.9 x 183.1 um and a block of 515.7 x 386.1 um (ratio 1.336). The outline script computes this from the synthesized
+netlist at every run.
+
+Inside the slice the twelve SRAMs stand in three rows of two facing pairs, pins towards each other across a 10 um channel, with
+a 12 um strip between the pairs. The SRAM grid is centred across the slice, so a logic column of about 9.5 um runs along each
+side, and a logic band of about 56 um runs along the pin edge. The pair row nearest the band holds patch banks 0 and 1, the
+next row banks 2 and 3, and the outer row the four bucket banks. Each patch pair is bank k of buffer A facing bank k of buffer
+B, and that bank's read-modify-write logic and written bits sit in their channel, so the accumulate loop stays local to its
+bank. The tiler, sorter control, kernel tables and tap multipliers sit in the band, the strip and the side columns.
 
 The block is two rows of four slices with 12 um channels and 4 um margins: 4 w + 3 x 12 + 8 um wide and 2 h + 12 + 8 um tall for
 a slice of w x h, so 4:3 with the long side west to east needs h = 1.5 w + 6.5 um. Every gap is a channel of at most 12 um: the spine between the rows, three channels between slice columns,
@@ -304,7 +307,9 @@ A slice has M1 and M2 rails and M5 and M6 straps, which also cross its SRAMs. Th
 M9 mesh fed from the chip's bumps. Each SRAM is budgeted at 3 mW. With 96 SRAMs (288 mW) and about 150 mW of logic, the
 block draws about 0.6 A at 0.7 V. The static drop budget of 2.5% is shared between the levels, since their drops add: 0.5%
 inside a slice and 2.0% at the top. Where an SRAM's Liberty power at the workload is below 3 mW, sign-off adds the difference
-to each instance.
+to each instance. The ``fakeram_256x64`` view gives 1.345 pJ on each clock edge, about 2.86 mW with its clock running every
+cycle at 1.0625 GHz (the SRAM clocks are not gated), and a few microwatts on its other pins, so 0.15 mW is added to each
+instance in the slice's sign-off configuration.
 
 Timing budgets
 --------------

@@ -7,45 +7,48 @@
 TOP_CORES ?= 4
 SLICE_VIEWS_DIR = $(FLOW_BUILD)/grd_slice/views
 SLICE_VIEWS = $(SLICE_VIEWS_DIR)/grd_slice.lef $(SLICE_VIEWS_DIR)/grd_slice_slow.lib \
-  $(SLICE_VIEWS_DIR)/grd_slice_fast.lib
+  $(SLICE_VIEWS_DIR)/grd_slice_fast.lib $(SLICE_VIEWS_DIR)/grd_slice_typical.lib
 
 # Slice abstract
 #
+# From the routed slice by default; CI takes the placed one
+# (SLICE_ABSTRACT_DB=.../3_place.odb), since it does not route.
 # One OpenROAD session per corner, so each Liberty view gets that corner's
-# clock-to-output. The LEF comes from the slow session.
+# clock-to-output. The LEF comes from the slow session. The views are
+# rebuilt when the database, the script or the SDC change in content.
+SLICE_ABSTRACT_DB ?= $(SLICE_RESULTS)/6_final.odb
+SLICE_ABSTRACT_STAGE = $(if $(findstring 6_final,$(SLICE_ABSTRACT_DB)),slice-final,slice-place)
+SLICE_ABSTRACT_INPUTS = $(SLICE_ABSTRACT_DB) $(GRD_ROOT)/flow/scripts/top_slice_abstract.tcl \
+  $(GRD_ROOT)/constraints/grd_slice.sdc $(GRD_ROOT)/flow/grd_slice/config.mk
+
 slice_abstract = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(GRD_ROOT)/flow/grd_slice/config.mk \
   WORK_HOME=$(FLOW_BUILD)/grd_top/abstract \
   NUM_CORES=$(TOP_CORES) KIT_DIR=$(KIT_DIR) CORNERS=$(1) \
-  GRD_SLICE_ODB=$(SLICE_RESULTS)/3_place.odb GRD_SLICE_VIEWS=$(SLICE_VIEWS_DIR) \
+  GRD_SLICE_ODB=$(SLICE_ABSTRACT_DB) GRD_SLICE_VIEWS=$(SLICE_VIEWS_DIR) \
   run RUN_SCRIPT=$(GRD_ROOT)/flow/scripts/top_slice_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) \
   > $(FLOW_BUILD)/grd_top/abstract/abstract_$(1).log 2>&1 \
-  || { tail -5 $(FLOW_BUILD)/grd_top/abstract/abstract_$(1).log; exit 1; }
-
-SLICE_ABSTRACT_INPUTS = $(SLICE_RESULTS)/3_place.odb $(GRD_ROOT)/flow/scripts/top_slice_abstract.tcl \
-  $(GRD_ROOT)/constraints/grd_slice.sdc
-
-$(SLICE_VIEWS_DIR)/grd_slice_slow.lib: $(SLICE_ABSTRACT_INPUTS)
-	@mkdir -p $(FLOW_BUILD)/grd_top/abstract $(SLICE_VIEWS_DIR)
-	@$(call slice_abstract,slow)
-	@grep '^Slice abstract' $(FLOW_BUILD)/grd_top/abstract/abstract_slow.log
-
-$(SLICE_VIEWS_DIR)/grd_slice_fast.lib: $(SLICE_ABSTRACT_INPUTS)
-	@mkdir -p $(FLOW_BUILD)/grd_top/abstract $(SLICE_VIEWS_DIR)
-	@$(call slice_abstract,fast)
-	@grep '^Slice abstract' $(FLOW_BUILD)/grd_top/abstract/abstract_fast.log
-
-$(SLICE_VIEWS_DIR)/grd_slice.lef: $(SLICE_VIEWS_DIR)/grd_slice_slow.lib
+  || { tail -5 $(FLOW_BUILD)/grd_top/abstract/abstract_$(1).log; exit 1; }; \
+  grep '^Slice abstract' $(FLOW_BUILD)/grd_top/abstract/abstract_$(1).log
 
 .PHONY: slice-abstract
-slice-abstract: $(SLICE_VIEWS)
+slice-abstract: $(SLICE_ABSTRACT_STAGE)
+	@mkdir -p $(FLOW_BUILD)/grd_top/abstract $(SLICE_VIEWS_DIR)
+	@key=$$(cat $(SLICE_ABSTRACT_INPUTS) | sha256sum | cut -c1-64); \
+	if [ "$$key" = "$$(cat $(SLICE_VIEWS_DIR)/views.hash 2>/dev/null)" ] && ls $(SLICE_VIEWS) > /dev/null 2>&1; then \
+	  echo "slice abstract: inputs unchanged, keeping the views"; \
+	else \
+	  rm -f $(SLICE_VIEWS_DIR)/views.hash; \
+	  $(call slice_abstract,slow) && $(call slice_abstract,fast) && $(call slice_abstract,typical) && \
+	  echo $$key > $(SLICE_VIEWS_DIR)/views.hash; \
+	fi
 
 # Top stages
 #
 # The top reads its own RTL and the slice views; the slice RTL is not part
 # of its netlist.
 TOP_SYNTH_INPUTS = $(sort $(wildcard $(GRD_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(GRD_ROOT)/rtl/top/*.sv)) \
-  $(GRD_ROOT)/constraints/grd_top.sdc $(SLICE_VIEWS)
+  $(GRD_ROOT)/constraints/grd_top.sdc $(SLICE_VIEWS_DIR)/views.hash
 TOP_FLOORPLAN_INPUTS = $(KIT_DIR)/rules.hash \
   $(addprefix $(GRD_ROOT)/flow/scripts/,top_outline.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl top_pdn_m7.tcl)
 TOP_PLACE_INPUTS = $(GRD_ROOT)/flow/scripts/scan_stitch.tcl

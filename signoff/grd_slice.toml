@@ -17,6 +17,13 @@ sdc = ["constraints/grd_slice.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# Each SRAM must count at least 3 mW in the power that the drop analysis uses.
+# Its Liberty gives 1.345 pJ a clock edge, about 2.86 mW with the clock running
+# every cycle at 1.0625 GHz, and a few microwatts on its other pins, so the
+# difference is added to each instance (the specification's Power section).
+[power]
+macro_mw.fakeram_256x64 = 0.15
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

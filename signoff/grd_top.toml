@@ -20,9 +20,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "grd_slice"
-lef = "build/flow/grd_slice/results/asap7/grd_slice/base/grd_slice.lef"
+lef = "build/flow/grd_slice/views/grd_slice.lef"
 gds = "build/flow/grd_slice/results/asap7/grd_slice/base/6_final.gds"
-lib = { slow = "build/flow/grd_slice/views/grd_slice_slow.lib", fast = "build/flow/grd_slice/views/grd_slice_fast.lib" }
+lib = { slow = "build/flow/grd_slice/views/grd_slice_slow.lib", fast = "build/flow/grd_slice/views/grd_slice_fast.lib", typical = "build/flow/grd_slice/views/grd_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -60,6 +60,23 @@ export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(GRD_SCRIPTS)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 15
 
-# Clock tree and routing
-export PRE_CTS_TCL = $(KIT_DIR)/padding.tcl
+# Clock tree
+#
+# Timing repair after the tree is our own (clock_tree_post.tcl): it reads
+# the SDC again with the tree built, so the port budgets count from the
+# registers' mean clock arrival. ORFS unsets SDC_FILE by then.
+export GRD_SDC_FILE = $(GRD_ROOT)/constraints/grd_slice.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_post.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+
+# Routing
 export PRE_GLOBAL_ROUTE_TCL = $(KIT_DIR)/padding.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+export SKIP_REPORT_METRICS = 1
+
+# Views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -63,9 +63,22 @@ export SCAN_CHAINS = core_clk 16 core_clk 17 core_clk 18 reg_clk 19
 export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export HOLD_SLACK_MARGIN = 15
 
-# Clock tree and routing
+# Clock tree
 #
-# Clock trunks above the leaf clusters use M6 and M7 (the -clock layers of
-# the global router); leaf nets stay on the signal layers.
-export PRE_CTS_TCL = $(KIT_DIR)/padding.tcl
+# Trunks use M6 and M7 (the -clock layers of the global router); leaf nets
+# stay on the signal layers. The slices' clock pins are sinks whose
+# insertion delay comes from their Liberty view (min and max clock tree
+# path), so the tree builder delays the top's own leaves to match. Timing
+# repair after the tree is our own, with the SDC read again.
+export GRD_SDC_FILE = $(GRD_ROOT)/constraints/grd_top.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_post.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+
+# Routing
 export PRE_GLOBAL_ROUTE_TCL = $(KIT_DIR)/padding.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+export SKIP_REPORT_METRICS = 1

@@ -40,11 +40,17 @@ set sram_height 42.0
 set channel 10.0
 set strip 12.0
 set row_pitch 42.24
+
+# The grid is centred across the slice on the 0.432 um grid. The slice is
+# wider than the SRAM row (for the 4:3 block), and the rest is logic along
+# both sides, which the band and the strip join.
+set sram_row [expr {4 * $sram_width + 2 * $channel + $strip}]
+set x0 [expr {0.432 * floor(($width - $sram_row) / 2 / 0.432 + 1e-6)}]
 set columns [list \
-  [list 0.0 MY] \
-  [list [expr {$sram_width + $channel}] R0] \
-  [list [expr {2 * $sram_width + $channel + $strip}] MY] \
-  [list [expr {3 * $sram_width + 2 * $channel + $strip}] R0]]
+  [list $x0 MY] \
+  [list [expr {$x0 + $sram_width + $channel}] R0] \
+  [list [expr {$x0 + 2 * $sram_width + $channel + $strip}] MY] \
+  [list [expr {$x0 + 3 * $sram_width + 2 * $channel + $strip}] R0]]
 set outer_row [expr {0.96 * floor(($height - $sram_height) / 0.96)}]
 
 # Row 0 (next to the band): patch banks 0 and 1; row 1: banks 2 and 3;
@@ -102,8 +108,8 @@ set register_out [concat rb_ack [bus rb_rdata 32]]
 set east_patch [concat [bus patch_out 64 64] [bus patch_out 64 192]]
 set status [concat grant epoch_done st_closed st_pending st_ready st_last [bus st_tile 14]]
 
-set west_channel [expr {$sram_width + $channel / 2}]
-set east_channel [expr {3 * $sram_width + 1.5 * $channel + $strip}]
+set west_channel [expr {$x0 + $sram_width + $channel / 2}]
+set east_channel [expr {$x0 + 3 * $sram_width + 1.5 * $channel + $strip}]
 set middle [expr {$width / 2}]
 set patch_span 13.0
 set west_patch_end [expr {$west_channel + $patch_span / 2}]

@@ -28,16 +28,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Width: a row of four SRAMs, two 10 um pin channels and the 12 um strip,
-# rounded up to 0.432 um, a whole number of sites (0.054) and of M5 pitches
-# (0.048), so the core rows reach the east edge and the pins sit on track
-set sram_width 16.72
-set channel 10.0
-set strip 12.0
-set sram_row [expr {4 * $sram_width + 2 * $channel + $strip}]
-set width [expr {0.432 * ceil($sram_row / 0.432 - 1e-6)}]
-
-# Height: cells at the target utilization of the area outside the SRAMs
+# Width and height
+#
+# The block is two rows of four slices with 12 um channels, a 12 um spine
+# and 4 um margins, so it is 4w + 44 by 2h + 20 um, and 4:3 needs
+# h = 1.5 w + 6.5. We solve that with w (h - bottom) equal to the core area
+# at the target utilization. The width is rounded to 0.432 um, a whole
+# number of sites (0.054) and of M5 pitches (0.048), so the rows reach the
+# east edge and the pins sit on track. It never drops below the row of four
+# SRAMs with their two 10 um pin channels and the 12 um strip.
 #
 # The height is rounded up to 0.32 k + 0.032 um, so the M6 tracks at
 # 0.016 + 0.32 k (reserved for the top) map onto themselves when the slice
@@ -48,6 +47,10 @@ set width [expr {0.432 * ceil($sram_row / 0.432 - 1e-6)}]
 set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
 set core_area [expr {$cell_area / $utilization + $macro_area}]
 set bottom 0.27
+set sram_row [expr {4 * 16.72 + 2 * 10.0 + 12.0}]
+set b [expr {6.5 - $bottom}]
+set width [expr {(-$b + sqrt($b * $b + 6.0 * $core_area)) / 3.0}]
+set width [expr {0.432 * round(max($width, $sram_row) / 0.432)}]
 set height [expr {0.32 * ceil(($core_area / $width + $bottom - 0.032) / 0.32) + 0.032}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
