@@ -6,6 +6,7 @@ NUM_CORES ?= 8
 
 include flow/Makefile.include
 include flow/top.mk
+include scripts/checks.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -33,6 +34,7 @@ ci-function:
 	  status=$$?; tail -20 $(SIGNOFF_OUT)/grd_top.ci.log; exit $$status
 	signoff run signoff/grd_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/grd_slice.ci > $(SIGNOFF_OUT)/grd_slice.ci.log 2>&1; \
 	  status=$$?; tail -20 $(SIGNOFF_OUT)/grd_slice.ci.log; exit $$status
+	$(MAKE) --no-print-directory reset-sim
 
 # Flow through global placement of the slice.
 # The placed slice is then read with the committed SDC: any unconstrained

@@ -63,6 +63,25 @@ top-floorplan: top-synth flow-kit
 top-place: top-floorplan
 	$(call flow_stage,grd_top,place,floorplan,Clock tree,$(TOP_PLACE_INPUTS),do-place,$(TOP_RESULTS)/3_place.odb,$(FLOW_DONT_USE))
 
+TOP_CTS_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl) \
+  $(GRD_ROOT)/constraints/grd_top.sdc
+TOP_FINAL_INPUTS = $(GRD_ROOT)/flow/scripts/top_layer_rc.tcl $(SLICE_RESULTS)/6_final.gds
+
+top-cts top-grt top-route top-final: NUM_CORES = $(TOP_CORES)
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: top-place
+	$(call flow_stage,grd_top,cts,place,Routing,$(TOP_CTS_INPUTS),do-cts,$(TOP_RESULTS)/4_cts.odb,$(FLOW_DONT_USE))
+
+top-grt: top-cts
+	$(call flow_stage,grd_top,grt,cts,Final,$(KIT_DIR)/rules.hash,do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,$(FLOW_DONT_USE))
+
+top-route: top-grt
+	$(call flow_stage,grd_top,route,grt,Final,/dev/null,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb,$(FLOW_DONT_USE))
+
+top-final: top-route slice-final
+	$(call flow_stage,grd_top,final,route,End of file,$(TOP_FINAL_INPUTS),do-finish do-gds,$(TOP_RESULTS)/6_final.gds,$(FLOW_DONT_USE))
+
 # Slack, worst paths and a picture of the placed top
 top-report: top-place
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(GRD_ROOT)/flow/grd_top/config.mk \

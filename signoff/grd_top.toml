@@ -1,4 +1,4 @@
-include = "signoff/grd_top.limits.toml"
+include = ["signoff/grd_top.limits.toml", "signoff/grd_top_bumps.toml"]
 design = "designs/grd_top.json"
 patience = 4
 

@@ -80,3 +80,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Final
+#
+# The kit's fakeram has a LEF and Liberty but no GDS, so the merge leaves
+# its cells empty.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -82,3 +82,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(KIT_DIR)/padding.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_REPORT_METRICS = 1
+
+# Final
+#
+# The slices' GDS is merged in; the SRAM cells inside it stay empty, since
+# the kit's fakeram has no GDS. The platform gives M8 and M9 no
+# resistance, which stops the final report's drop analysis.
+export ADDITIONAL_GDS = $(GRD_ROOT)/build/flow/grd_slice/results/asap7/grd_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(GRD_SCRIPTS)/top_layer_rc.tcl
