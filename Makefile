@@ -7,6 +7,7 @@ NUM_CORES ?= 8
 include flow/Makefile.include
 include flow/top.mk
 include scripts/checks.mk
+include scripts/rules.mk
 
 SIGNOFF_OUT := build/signoff
 

@@ -49,7 +49,7 @@ slice-abstract: $(SLICE_ABSTRACT_STAGE)
 # of its netlist.
 TOP_SYNTH_INPUTS = $(sort $(wildcard $(GRD_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(GRD_ROOT)/rtl/top/*.sv)) \
   $(GRD_ROOT)/constraints/grd_top.sdc $(SLICE_VIEWS_DIR)/views.hash
-TOP_FLOORPLAN_INPUTS = $(KIT_DIR)/rules.hash \
+TOP_FLOORPLAN_INPUTS = $(KIT_DIR)/rules.hash $(KIT_DIR)/make_tracks_grd_top.tcl \
   $(addprefix $(GRD_ROOT)/flow/scripts/,top_outline.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl top_pdn_m7.tcl)
 TOP_PLACE_INPUTS = $(GRD_ROOT)/flow/scripts/scan_stitch.tcl
 
@@ -74,7 +74,7 @@ top-cts: top-place
 	$(call flow_stage,grd_top,cts,place,Routing,$(TOP_CTS_INPUTS),do-cts,$(TOP_RESULTS)/4_cts.odb,$(FLOW_DONT_USE))
 
 top-grt: top-cts
-	$(call flow_stage,grd_top,grt,cts,Final,$(KIT_DIR)/rules.hash,do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,$(FLOW_DONT_USE))
+	$(call flow_stage,grd_top,grt,cts,Final,$(KIT_DIR)/rules.hash $(GRD_ROOT)/flow/scripts/global_route_pre.tcl,do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,$(FLOW_DONT_USE))
 
 top-route: top-grt
 	$(call flow_stage,grd_top,route,grt,Final,/dev/null,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb,$(FLOW_DONT_USE))

@@ -77,6 +77,25 @@ foreach inst [$block getInsts] {
     incr plain_flops
   }
 }
+# Reserved M6 tracks: the floorplan must have no M6 routing track at
+# 0.016 + 0.32 k um, and must have the four free ones in between
+set m6 [[$floorplan_db getTech] findLayer M6]
+set grid [$block findTrackGrid $m6]
+set on_reserved 0
+set free_tracks 0
+if {$grid ne "NULL"} {
+  foreach y [$grid getGridY] {
+    set phase [expr {fmod(double($y) / $um - 0.016 + 1e-4, 0.32)}]
+    if {$phase < 2e-4} {
+      incr on_reserved
+    } else {
+      incr free_tracks
+    }
+  }
+}
+result reserved_tracks [expr {$grid ne "NULL" && $on_reserved == 0 && $free_tracks > 0}] \
+  "$on_reserved M6 tracks on reserved positions, $free_tracks free"
+
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 result utilization [expr {abs($utilization - 53.0) <= 1.0}] [format "%.1f%% of the area outside the SRAMs (53 +- 1)" $utilization]
 result scan_swap [expr {$plain_flops == 0}] "$plain_flops plain flops left outside the synchronizers"

@@ -40,7 +40,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export PRE_FLOORPLAN_TCL = $(GRD_SCRIPTS)/slice_outline.tcl
 export FOOTPRINT_TCL = $(GRD_SCRIPTS)/slice_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(GRD_SCRIPTS)/scan_swap.tcl
-export MAKE_TRACKS = $(KIT_DIR)/make_tracks_grd_slice.tcl
+# Routing tracks: make_tracks_grd_slice.tcl of the rule script, passed on the
+# command line by flow/Makefile.include, since the platform overwrites
+# MAKE_TRACKS
 export FASTROUTE_TCL = $(KIT_DIR)/fastroute_grd_slice.tcl
 export SLICE_UTILIZATION = 53
 export MACRO_ROWS_HALO_X = 1
@@ -58,7 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk 0 core_clk 1
 export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(GRD_SCRIPTS)/connect_supplies.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 
 # Clock tree
 #
@@ -73,7 +75,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(KIT_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GRD_SCRIPTS)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_REPORT_METRICS = 1

@@ -46,7 +46,9 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(GRD_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(GRD_SCRIPTS)/top_pdn_m7.tcl
-export MAKE_TRACKS = $(KIT_DIR)/make_tracks_grd_top.tcl
+# Routing tracks: make_tracks_grd_top.tcl of the rule script, passed on the
+# command line by flow/Makefile.include, since the platform overwrites
+# MAKE_TRACKS
 export FASTROUTE_TCL = $(KIT_DIR)/fastroute_grd_top.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M6
@@ -78,7 +80,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(KIT_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GRD_SCRIPTS)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_REPORT_METRICS = 1

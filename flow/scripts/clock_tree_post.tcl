@@ -5,9 +5,12 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the nearest leaf net
 #
 # A leaf net is one driven by a clock buffer whose loads include registers.
-# Each SRAM takes the leaf whose driver is nearest its clock pin, so it is
-# clocked with the flops around it.
+# Each SRAM takes the leaf of the ungated register tree (core_clk_regs)
+# whose driver is nearest its clock pin, so it is clocked with the flops
+# around it. Leaves of the tree that feeds the clock gates arrive about
+# 150 ps earlier (slice-cts-1), so they serve only if there is no other.
 set leaves {}
+set register_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -24,7 +27,13 @@ foreach net [$block getNets] {
   if {$driver ne "" && $registers > 0
       && [string match BUF* [[$driver getMaster] getName]]} {
     lappend leaves [list $net {*}[$driver getLocation]]
+    if {[string match *core_clk_regs* [$net getName]]} {
+      lappend register_leaves [list $net {*}[$driver getLocation]]
+    }
   }
+}
+if {[llength $register_leaves]} {
+  set leaves $register_leaves
 }
 if {[llength $::grd_sram_clocks] && ![llength $leaves]} {
   utl::error FLW 931 "No leaf clock net to take the SRAM clocks"
