@@ -118,3 +118,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks c
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] 941
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# Flow only: scan_en and test_mode also reach the reg_clk flops. Their
+# input delay is on core_clk, so the bound above would give that fan-out
+# 941 ps less the input delay. They get the same ten core_clk periods as
+# their paths inside core_clk. Sign-off holds both constant.
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk] [expr {10 * $core_period}]
+}

@@ -11,13 +11,14 @@ SLICE_VIEWS = $(SLICE_VIEWS_DIR)/grd_slice.lef $(SLICE_VIEWS_DIR)/grd_slice_slow
 
 # Slice abstract
 #
-# From the routed slice by default; CI takes the placed one
+# From the routed slice by default. The top can start from the slice's clock
+# tree (SLICE_ABSTRACT_DB=.../4_cts.odb), and CI takes the placed one
 # (SLICE_ABSTRACT_DB=.../3_place.odb), since it does not route.
 # One OpenROAD session per corner, so each Liberty view gets that corner's
 # clock-to-output. The LEF comes from the slow session. The views are
 # rebuilt when the database, the script or the SDC change in content.
 SLICE_ABSTRACT_DB ?= $(SLICE_RESULTS)/6_final.odb
-SLICE_ABSTRACT_STAGE = $(if $(findstring 6_final,$(SLICE_ABSTRACT_DB)),slice-final,slice-place)
+SLICE_ABSTRACT_STAGE = $(if $(findstring 6_final,$(SLICE_ABSTRACT_DB)),slice-final,$(if $(findstring 4_cts,$(SLICE_ABSTRACT_DB)),slice-cts,slice-place))
 SLICE_ABSTRACT_INPUTS = $(SLICE_ABSTRACT_DB) $(GRD_ROOT)/flow/scripts/top_slice_abstract.tcl \
   $(GRD_ROOT)/constraints/grd_slice.sdc $(GRD_ROOT)/flow/grd_slice/config.mk
 
@@ -63,7 +64,7 @@ top-floorplan: top-synth flow-kit
 top-place: top-floorplan
 	$(call flow_stage,grd_top,place,floorplan,Clock tree,$(TOP_PLACE_INPUTS),do-place,$(TOP_RESULTS)/3_place.odb,$(FLOW_DONT_USE))
 
-TOP_CTS_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,clock_tree_pre.tcl clock_tree_post.tcl) \
+TOP_CTS_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,clock_tree_pre.tcl top_clock_tree_post.tcl) \
   $(GRD_ROOT)/constraints/grd_top.sdc
 TOP_FINAL_INPUTS = $(GRD_ROOT)/flow/scripts/top_layer_rc.tcl $(SLICE_RESULTS)/6_final.gds
 

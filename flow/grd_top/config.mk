@@ -63,7 +63,7 @@ export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk 16 core_clk 17 core_clk 18 reg_clk 19
 export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 
 # Clock tree
 #
@@ -75,7 +75,7 @@ export HOLD_SLACK_MARGIN = 15
 export GRD_SDC_FILE = $(GRD_ROOT)/constraints/grd_top.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_pre.tcl
-export POST_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_post.tcl
+export POST_CTS_TCL = $(GRD_SCRIPTS)/top_clock_tree_post.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 

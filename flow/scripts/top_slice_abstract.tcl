@@ -29,7 +29,23 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $model_file
+# With the clock tree built, clocks are propagated, so every arc of the
+# model counts from the slice's clock pin through its own tree. Left ideal,
+# the output arcs miss the insertion delay (about 260 ps at the slow
+# corner), while the top's tree is still balanced to it: the top then saw
+# hold misses of 200 ps on the slices' outputs that were not there.
+set tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+set ::clock_tree_built $tree_built
 read_sdc $model_sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Parasitics: extracted once the slice is routed, estimated before
 set routed 0
