@@ -11,7 +11,7 @@ include scripts/rules.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help model bench picture ci ci-function ci-flow ci-early ci-floorplan ci-layout
+.PHONY: help model bench picture signoff ci ci-function ci-flow ci-early ci-floorplan ci-layout
 
 help:
 	@echo "make ci         the test command: sign-off front checks, slice placement, early sign-off, floorplan check"
@@ -89,6 +89,26 @@ ci:
 	  echo "== function checks"; cat $(SIGNOFF_OUT)/ci-function.log; \
 	  if [ $$layout -ne 0 ] || [ $$checks -ne 0 ]; then echo "CI: failed (layout $$layout, function $$checks)"; exit 1; fi
 	@echo "CI: all steps passed"
+
+# Full build and sign-off
+#
+# Both levels to GDS, the slice's views from its routed database, then the
+# sign-off command at each level (slice first) and the project's own checks
+# on the final netlists and databases. It takes hours and runs outside CI.
+signoff:
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory slice-abstract
+	signoff run signoff/grd_slice.toml --out $(SIGNOFF_OUT)/grd_slice; \
+	  slice=$$?; \
+	  signoff run signoff/grd_top.toml --out $(SIGNOFF_OUT)/grd_top; \
+	  top=$$?; \
+	  $(MAKE) --no-print-directory scan-sim SCAN_STAGE=final; scan=$$?; \
+	  $(MAKE) --no-print-directory reset-sim; reset=$$?; \
+	  $(MAKE) --no-print-directory rule-report; rules=$$?; \
+	  $(MAKE) --no-print-directory flat-timing; flat=$$?; \
+	  echo "sign-off: slice $$slice, top $$top, scan $$scan, reset $$reset, rules $$rules, flat timing $$flat"; \
+	  [ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$scan -eq 0 ] && [ $$reset -eq 0 ] && [ $$rules -eq 0 ] && [ $$flat -eq 0 ]
 
 # Placement picture of the slice for the README (generated; see scripts/placement_picture.py)
 picture:

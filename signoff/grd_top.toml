@@ -29,3 +29,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "grd_kernel"
+text = ["default: read_data = '0;"]
+reason = "read_table comes from the slice register decode, which gives only 0 (u table), 1 (v table) or 2 (staging row)"
+
+# Clock-domain crossings (the specification's Register block and Resets sections)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.acknowledge", "u_reg_port.request"]
+reason = "four-phase request and acknowledge, each a level held until the other side answers, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_we", "u_reg_port.access_wdata", "u_reg_port.access_addr"]
+to = ["u_reg_core.rb_we", "u_reg_core.rb_wdata", "u_reg_core.rb_addr"]
+reason = "direction, address and write data are held while the request is up and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data are held while the acknowledge is up and taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, released through its own two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, released through two-flop synchronizers on core_clk (core, west and east ports) and on reg_clk (core ready)"
