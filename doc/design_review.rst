@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and had only the
-requirements and the plan. A second review of the plan followed (rows S1 to S3). Each row gives the failing case, the fix that
+requirements and the plan. A second review of the plan followed (rows S1 to S3). Rows P1 to P4 were found by the project's own runs and checks. Each row gives the failing case, the fix that
 the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 ===  ========  ===========================================================  ====================================================  ==========================================
@@ -35,13 +35,14 @@ R7   serious   A zero pass after each flush costs 256 cycles per buffer,    Writ
                epoch hold both buffers through merge rounds (43 cycles).    specification.                                        ``small_buckets`` (``patch_cycles``).
 R8   major     A 24 um spine breaks the 12 um channel rule, a 12 um spine   12 um spine; the buses also run over the slice rows   Floorplan check in CI (channel widths,
                cannot carry the record and patch buses, and 440 x 328 um    on the top's M6 tracks; slices 99 x 155 um; block     ratio, pin sides); top global route
-               is not 4:3.                                                  440 x 330 um.                                         without overflow (open).
+               is not 4:3.                                                  440 x 330 um.                                         without overflow (open, row P4).
 R9   major     The slice was sized before the scan swap, which adds 25%     Utilization is counted after the scan swap; the       Utilization at the floorplan of the
                per flop, so placement starts near 58%.                      slice grows in height.                                placed slice (runs/ record).
 R10  major     At about 3 W/mm2 a 1.7% top share of the IR drop cannot be   0.5% slice and 2.0% top; bumps at most about 40 um    Sign-off ``ir`` at both levels with the
                met.                                                         apart per rail, stated in the integration notes.      bump sources (open until routing).
 R11  major     Stock M6 and M7 straps are wider than the gap between two    Power on M6 (slice) and M7 (top) from minimum-width   Reserved-track report from each routed
-               reserved tracks and land on them.                            wires on free tracks; trunks at most double width.    database (open until routing).
+               reserved tracks and land on them.                            wires on free tracks; trunks at most double width.    database (0 shapes in the slice at global
+                                                                                                                                  route; routed databases open).
 S1   major     A visibility for a 17th tile leaves the distributor, a       The distributor holds a marker until every earlier    Protocol model (a); bench ``overflow``
                marker follows; the slice's overflow moves the visibility    visibility has retired and any overflow report is     (a visibility that overflows followed by
                into the epoch after the marker, where it is summed with     handled, then tags it. A report leaves the slice no   a marker at once).
@@ -54,6 +55,22 @@ S3   major     With one free chunk and an empty slice, the hold rule        Admi
                "fewer free chunks than records inside" admits two           the visibilities admitted and not yet written or      free chunk, two new tiles).
                visibilities for two new tiles, and the second finds no      dropped.
                chunk.
+P1   major     The platform's config.mk assigns MAKE_TRACKS with a plain    MAKE_TRACKS is passed on make's command line for      Floorplan check in CI (reserved_tracks
+               "=", so the rule script's track files were never used and    each level.                                           reads the M6 track grid; it failed on the
+               the reserved M6 tracks were routable in the slice.                                                                 old database with 573 tracks); rule
+                                                                                                                                  report.
+P2   major     The slice's timing views were written with ideal clocks, so  The views are written with propagated clocks once     Run top-cts-2 (no such misses); flat
+               the output arcs missed the slice's own clock insertion       the slice has a tree.                                 timing across the hierarchy.
+               (about 350 ps at SS), while the top's tree was balanced to
+               it. The top then showed hold misses of 200 ps that do not
+               exist and spent its buffer budget on them.
+P3   major     The stock tree builder clocks the slice's clock gates 150    None yet. Open: a tree of our own or balanced gate    Runs slice-cts-1 and slice-route-2; skew
+               to 200 ps before the flops and balances gated branches       branches.                                             across the hierarchy by the flat timing
+               coarsely. The flops' arrival spreads over about 90 ps, and                                                         script (open).
+               shift paths then need about 6,600 hold buffers.
+P4   major     Global routing of the top overflows over the slices near     None yet. Open: see run top-route-1.                  Top global route without overflow (open).
+               their pin edges, with no capacity left there in either
+               direction.
 ===  ========  ===========================================================  ====================================================  ==========================================
 
 Smaller corrections made with the first review: the stage budget is about 740 ps with scan flops, not 780 ps, and the port

@@ -215,7 +215,9 @@ goes through the tiles of all eight slices in order, reaches them. The reference
 8 visibilities a slice stays at 32 cycles per visibility (written bits make the buffer turn round without a zero pass), but
 with several short buckets per epoch it waits through merge rounds. The testbench's workload follows baseline-major uv tracks
 and reports ``vis_cycles``. Tile crossings leave short buckets on such tracks: over 40 epochs of the workload's tracks the
-reference model gives 33.15 cycles per visibility, 1 to 4% over the 32-cycle goal, while the bench's shorter window gives 32.00.
+reference model gives 33.15 cycles per visibility, 1 to 4% over the 32-cycle goal. The bench's workload run (three epochs of
+72 time steps, measured over the last two) gives 32.46, and the reference model 32.33 for the same shape, so the design misses
+the goal on such tracks. The miss is listed as open.
 
 =============================================  =====================
 Buckets per epoch and slice (reference model)  Cycles per visibility

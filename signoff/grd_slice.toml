@@ -38,3 +38,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 input_ns = [0.0, 0.430]
 output_ns = [0.0, 0.430]
+
+[[coverage.exclude]]
+module = "grd_kernel"
+text = ["default: read_data = '0;"]
+reason = "read_table comes from the slice register decode, which gives only 0 (u table), 1 (v table) or 2 (staging row)"

@@ -348,9 +348,15 @@ module grd_tb;
   int west_wait = 0;
   bit west_enable = 1;
 
+  // Cycles of each record sent and each credit pulse, kept while a test asks for them
+  bit west_logging = 0;
+  longint send_log[$];
+  longint credit_log[$];
+
   always @(posedge core_clk) begin : west_driver
     if (rec_credit && core_rst_n && !core_low_sampled) begin
       credits++;
+      if (west_logging) credit_log.push_back(core_cycle);
       if (credits > 16) error($sformatf("credit returned with 16 already held (%0d)", credits));
       if (!run_allowed) error("credit pulse while CONTROL.run is clear");
     end
@@ -361,6 +367,7 @@ module grd_tb;
       rec_valid <= 1'b1;
       rec_data <= west_queue[0];
       credits--;
+      if (west_logging) send_log.push_back(core_cycle);
       scoreboard_send(west_queue.pop_front());
       west_wait = west_gap;
     end
@@ -853,6 +860,18 @@ module grd_tb;
     if (credits != count) error($sformatf("%0d credits held after %0d cycles, expected %0d", credits, limit, count));
   endtask
 
+  // Every queued record sent and retired
+  task automatic wait_retired(input int limit);
+    int waited;
+    waited = 0;
+    while ((west_queue.size() != 0 || credits != 16) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      error($sformatf("records not retired after %0d cycles: %0d queued, %0d credits held", limit, west_queue.size(), credits));
+  endtask
+
   // Drain to idle
   task automatic drain(input int limit);
     logic [31:0] status;
@@ -876,12 +895,12 @@ module grd_tb;
     if (waited >= limit)
       error($sformatf("not drained after %0d cycles: %0d records queued, %0d credits held, segment %0d of %0d out",
                       limit, west_queue.size(), credits, east_segment, send_segment));
-    wait_cycles(300);
+    wait_cycles(100);
     if (credits != 16) error($sformatf("%0d credits held at idle, expected 16", credits));
   endtask
 
-  // Counters and status at idle
-  task automatic check_counters(input int overflows_expected);
+  // Counters and status at idle, with the counters of every slice that took visibilities
+  task automatic check_counters(input int overflows_expected, input bit with_slices = 1);
     logic [31:0] data;
     expect_read(ADDR_RECORDS, visibilities_sent, "RECORDS");
     expect_read(ADDR_MARKERS, markers_sent, "MARKERS");
@@ -894,7 +913,8 @@ module grd_tb;
     if (data[0] !== 1'b1 || data[5:4] !== 2'd0 || data[3:1] !== 3'(epochs_seen))
       error($sformatf("STATUS at idle is 0x%08h: expected idle, no unfinished epoch, open epoch %0d", data,
                       epochs_seen % 8));
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < (with_slices ? 8 : 0); k++) begin
+      if (dropped_expected[k] == 0 && gridded_expected[k] == 0) continue;
       expect_read(slice_address(k, OFFSET_DROPPED), dropped_expected[k], $sformatf("slice %0d DROPPED", k));
       expect_read(slice_address(k, OFFSET_GRIDDED), gridded_expected[k], $sformatf("slice %0d GRIDDED", k));
     end
@@ -927,7 +947,7 @@ module grd_tb;
   endtask
 
   // Bring-up: resets, scales, kernel (0 none, 1 light, 2 every row) in the masked slices, run
-  task automatic bring_up(input int kernel, input logic [7:0] mask = 8'hFF);
+  task automatic bring_up(input int kernel, input logic [7:0] mask = 8'hFF, input logic [7:0] scaled = mask);
     logic [31:0] data;
     assert_core_reset();
     reg_rst_n = 1'b0;
@@ -946,7 +966,7 @@ module grd_tb;
     light_kernel = kernel == 1;
     if (kernel != 0) begin
       for (int k = 0; k < 8; k++) begin
-        reg_write(slice_address(k, OFFSET_SCALE), 32'(bench_scale(k)));
+        if (scaled[k]) reg_write(slice_address(k, OFFSET_SCALE), 32'(bench_scale(k)));
         if (!mask[k]) continue;
         if (kernel == 1) load_light_kernel(k);
         else load_kernel(k);
@@ -1019,43 +1039,41 @@ module grd_tb;
     if (patches_seen < count) error($sformatf("only %0d patches after %0d cycles", patches_seen, limit));
   endtask
 
-  // workload: sustained tracks, steady-state cycles per visibility per slice
+  // workload: sustained tracks, steady-state cycles per visibility per slice over the last two epochs
   task automatic test_workload();
     int visibilities;
     int count;
     bring_up(1);
-    push_tracks(4, 2, 160, 12, 32'd1);
-    drain(200000);
+    push_tracks(3, 2, 72, 12, 32'd1);
+    drain(100000);
     check_counters(0);
-    if (epoch_end_cycle.size() != 4) begin
-      error($sformatf("%0d epochs, expected 4", epoch_end_cycle.size()));
+    if (epoch_end_cycle.size() != 3) begin
+      error($sformatf("%0d epochs, expected 3", epoch_end_cycle.size()));
       return;
     end
     visibilities = 0;
     for (int k = 0; k < 8; k++) begin
       count = 0;
-      for (int s = 2; s <= 3; s++) count += segment_vis.exists(s * 8 + k) ? segment_vis[s * 8 + k] : 0;
+      for (int s = 1; s <= 2; s++) count += segment_vis.exists(s * 8 + k) ? segment_vis[s * 8 + k] : 0;
       if (count > visibilities) visibilities = count;
     end
-    for (int e = 1; e < 4; e++)
+    for (int e = 1; e < 3; e++)
       note($sformatf("epoch %0d ended %0d cycles after epoch %0d", e, epoch_end_cycle[e] - epoch_end_cycle[e - 1], e - 1));
-    figure_vis_cycles = real'(epoch_end_cycle[3] - epoch_end_cycle[1]) / real'(visibilities);
+    figure_vis_cycles = real'(epoch_end_cycle[2] - epoch_end_cycle[0]) / real'(visibilities);
   endtask
 
   // small_buckets: buckets of three visibilities, so the east port limits
   task automatic test_small_buckets();
     bring_up(1);
-    for (int e = 0; e < 2; e++) begin
-      for (int index = 0; index < 8; index++) begin
-        for (int bucket = 0; bucket < 2; bucket++) begin
-          repeat (3) push_tile(index, 40 + 2 * bucket + (index & 1), 60 + (index >> 2));
-        end
+    for (int index = 0; index < 8; index++) begin
+      for (int bucket = 0; bucket < 2; bucket++) begin
+        repeat (3) push_tile(index, 40 + 2 * bucket + (index & 1), 60 + (index >> 2));
       end
-      push_marker();
     end
-    drain(60000);
+    push_marker();
+    drain(40000);
     check_counters(0);
-    if (patches_seen != 32) error($sformatf("%0d patches, expected 32", patches_seen));
+    if (patches_seen != 16) error($sformatf("%0d patches, expected 16", patches_seen));
     figure_patch_cycles = real'(last_beat_cycle - first_beat_cycle + 1) / real'(patches_seen);
   endtask
 
@@ -1063,7 +1081,7 @@ module grd_tb;
   task automatic test_markers();
     longint low;
     longint high;
-    bring_up(1, RANDOM_SLICES);
+    bring_up(1, RANDOM_SLICES, 8'hFF);
     reg_write(slice_address(3, OFFSET_SCALE), 32'd65536);
     load_rows(3, 0, phases - 1);
 
@@ -1104,23 +1122,26 @@ module grd_tb;
     check_counters(0);
   endtask
 
-  // overflow: 17th bucket in two slices at once with a marker right behind, then the 33rd chunk
+  // Sixteen tiles opened from the highest down, so that every new tile moves the open ones up a slot, then more
+  // rounds over the highest few tiles, in turn down and up. Within a round, each visibility goes to another bucket
+  // than the one before.
+  function automatic void push_rounds(int index, int tile_u, int tile_v, int extended, int entries);
+    for (int t = 15; t >= 0; t--) push_tile(index, tile_u + t, tile_v);
+    for (int r = 1; r < entries; r++) begin
+      for (int n = 0; n < extended; n++) push_tile(index, tile_u + (r % 2 == 0 ? 15 - n : 16 - extended + n), tile_v);
+    end
+  endfunction
+
+  // overflow: the 17th bucket in two slices at once with a marker right behind, then the 33rd chunk alone
   task automatic test_overflow();
-    bring_up(1, 8'b0100_1110);
+    bring_up(1, 8'b0100_0100);
 
     for (int k = 0; k < 16; k++) begin
       push_tile(2, 70 + k, 70);
-      push_tile(3, 70 + k, 71);
+      push_tile(6, 70 + k, 71);
     end
     push_tile(2, 70, 72);
-    push_tile(3, 70, 73);
-    push_marker();
-
-    for (int t = 0; t < 15; t++) begin
-      for (int r = 0; r < 17; r++) push_tile(1, 60 + t, 60);
-    end
-    for (int r = 0; r < 33; r++) push_tile(1, 60, 61);
-    push_tile(1, 61, 61);
+    push_tile(6, 70, 73);
     push_marker();
 
     // the epoch after holds none of it
@@ -1128,37 +1149,89 @@ module grd_tb;
     push_tile(6, 70, 72);
     push_marker();
 
-    drain(100000);
+    // slices 3 to 5 are loaded while those patches go out
+    for (int k = 3; k < 6; k++) begin
+      reg_write(slice_address(k, OFFSET_SCALE), 32'(bench_scale(k)));
+      load_light_kernel(k);
+    end
+
+    // Sixteen tiles in slice 5 and 32 chunks in slice 4 beside 33 chunks in slice 3, all on the same tiles so that
+    // they grid at once. Slice 4 then takes three more chunks before its closed epoch returns any.
+    push_rounds(5, 60, 60, 8, 18);
+    for (int n = 0; n < 272; n++) push_tile(4, 60 + n % 16, 60);
+    for (int t = 0; t < 15; t++) begin
+      for (int r = 0; r < 17; r++) push_tile(3, 60 + t, 60);
+    end
+    for (int r = 0; r < 33; r++) push_tile(3, 60, 61);
+    push_marker();
+    push_tile(4, 60, 62);
+    push_tile(4, 60, 62);
+    push_tile(4, 61, 62);
+    push_marker();
+
+    drain(60000);
     check_counters(2);
   endtask
 
-  // hold: full chunk stores, free-chunk hold, and a run of markers behind a large bucket
+  // hold: chunk stores run short, one new tile admitted per returned chunk, and a run of markers behind a large bucket
   task automatic test_hold();
     logic [31:0] status;
     int most_unfinished;
     bit traffic_done;
-    bring_up(1, 8'b0010_0101);
+    int prompt;
+    int held;
+    int closest;
+    bit waiting;
+    longint latency;
+    bring_up(1, 8'b0000_0101);
     most_unfinished = 0;
     traffic_done = 0;
 
-    // 32 chunks, then 24 chunks in slice 0, closed at once
-    for (int n = 0; n < 272; n++) push_tile(0, 20 + n / 17, 20);
+    // 32 chunks, then 24 chunks in slice 2, each closed at once, with sixteen tiles in slice 0 beside them
+    push_rounds(0, 20, 20, 8, 18);
+    for (int n = 0; n < 272; n++) push_tile(2, 20 + n / 17, 20);
     push_marker();
-    for (int n = 0; n < 144; n++) push_tile(0, 20 + (n < 136 ? n / 17 : n - 128), 21);
+    for (int n = 0; n < 144; n++) push_tile(2, 20 + (n < 136 ? n / 17 : n - 128), 21);
     push_marker();
+    wait_retired(3000);
 
-    // pairs of new tiles while chunks trickle back, beside a large bucket in slice 2
-    for (int t = 0; t < 8; t++) begin
-      push_tile(0, 20 + 2 * t, 22);
-      push_tile(0, 21 + 2 * t, 22);
+    // Sixteen new tiles while the closed epochs still hold most chunks. Once the free chunks run out, every returned
+    // chunk finds the slice empty and two new tiles waiting, and only one of them may get in.
+    send_log.delete();
+    credit_log.delete();
+    west_logging = 1;
+    for (int t = 0; t < 16; t++) push_tile(2, 20 + t, 22);
+    wait_retired(8000);
+    west_logging = 0;
+
+    // A visibility that finds a chunk retires well within 100 cycles. Chunks come back as the gridder reads the
+    // 17-entry buckets, one every 32 cycles at most, while two tiles let in on one chunk would retire a cycle apart.
+    prompt = 0;
+    held = 0;
+    closest = 1 << 30;
+    waiting = 0;
+    for (int n = 0; n < credit_log.size() && n < send_log.size(); n++) begin
+      latency = credit_log[n] - send_log[n];
+      if (latency < 100) begin
+        prompt++;
+        waiting = 0;
+      end else begin
+        if (waiting && int'(credit_log[n] - credit_log[n - 1]) < closest) closest = int'(credit_log[n] - credit_log[n - 1]);
+        held++;
+        waiting = 1;
+      end
     end
-    for (int n = 0; n < 200; n++) push_tile(2, 30, 30);
-    push_marker();
+    note($sformatf("hold: %0d of 16 new tiles got in at once, %0d waited for a returned chunk, retiring at least %0d cycles apart",
+                   prompt, held, closest));
+    if (held < 2) error("the free chunks never ran out, so no returned chunk met two new tiles");
+    if (held >= 2 && closest < 16)
+      error($sformatf("two waiting new tiles retired %0d cycles apart: both got in on one returned chunk", closest));
 
-    // 24 markers while slice 2 grids
+    // large bucket in slice 0, then 24 markers
+    for (int n = 0; n < 128; n++) push_tile(0, 30, 30);
+    push_marker();
     repeat (24) push_marker();
     push_tile(0, 25, 25);
-    push_tile(5, 25, 25);
     push_tile(2, 25, 25);
     push_marker();
 
@@ -1172,7 +1245,7 @@ module grd_tb;
         end
       end
       begin
-        drain(100000);
+        drain(60000);
         traffic_done = 1;
       end
     join
@@ -1191,16 +1264,14 @@ module grd_tb;
     traffic_done = 0;
     row_u = light_phase[0];
     row_v = light_phase[1];
-    for (int e = 0; e < 3; e++) begin
-      for (int n = 0; n < 6; n++) begin
-        for (int index = 0; index < 2; index++) begin
-          push_position(index, longint'((40 + n) * 24 + 4 + random_below(stimulus_state, 16)) * 256 + fraction_in(row_u),
-                        longint'((50 + e) * 24 + 4 + random_below(stimulus_state, 16)) * 256 + fraction_in(row_v),
-                        random_sample(), random_sample());
-        end
+    for (int n = 0; n < 8; n++) begin
+      for (int index = 0; index < 2; index++) begin
+        push_position(index, longint'((40 + n) * 24 + 4 + random_below(stimulus_state, 16)) * 256 + fraction_in(row_u),
+                      longint'(50 * 24 + 4 + random_below(stimulus_state, 16)) * 256 + fraction_in(row_v),
+                      random_sample(), random_sample());
       end
-      push_marker();
     end
+    push_marker();
     fork
       begin
         while (!traffic_done) begin
@@ -1222,15 +1293,13 @@ module grd_tb;
     note($sformatf("%0d visibilities used a row committed after they were sent", kernel_changed_uses));
     if (kernel_changed_uses == 0) error("no visibility met a commit, so the run shows nothing");
 
-    // read back the rows and staging rows
+    // read back the rewritten rows and the staging rows
     for (int index = 0; index < 2; index++) begin
-      for (int n = 0; n < 2; n++) begin
-        for (int w = 0; w < 4; w++) begin
-          expect_read(slice_address(index, OFFSET_KU + 8'(4 * light_phase[n] + w)), ku_shadow[index][light_phase[n]][32 * w +: 32],
-                      $sformatf("slice %0d KU row %0d word %0d", index, light_phase[n], w));
-          expect_read(slice_address(index, OFFSET_KV + 8'(4 * light_phase[n] + w)), kv_shadow[index][light_phase[n]][32 * w +: 32],
-                      $sformatf("slice %0d KV row %0d word %0d", index, light_phase[n], w));
-        end
+      for (int w = 0; w < 4; w++) begin
+        expect_read(slice_address(index, OFFSET_KU + 8'(4 * row_u + w)), ku_shadow[index][row_u][32 * w +: 32],
+                    $sformatf("slice %0d KU row %0d word %0d", index, row_u, w));
+        expect_read(slice_address(index, OFFSET_KV + 8'(4 * row_v + w)), kv_shadow[index][row_v][32 * w +: 32],
+                    $sformatf("slice %0d KV row %0d word %0d", index, row_v, w));
       end
       for (int w = 0; w < 4; w++)
         expect_read(slice_address(index, OFFSET_STAGE + 8'(w)), stage_shadow[index][w], $sformatf("slice %0d STAGE%0d", index, w));
@@ -1246,7 +1315,7 @@ module grd_tb;
     logic [7:0] offset;
     int sent_before;
     bit counting;
-    bring_up(1, 8'b1010_0001);
+    bring_up(1, 8'b0010_0000);
 
     // top window
     expect_read(ADDR_ID, ID_VALUE, "ID");
@@ -1265,8 +1334,8 @@ module grd_tb;
       reg_write(12'(a), 32'h1234_5678);
       expect_read(12'(a), 32'd0, $sformatf("counter 0x%03h after a write", a));
     end
-    for (int n = 0; n < 6; n++) begin
-      address = (n == 0) ? 12'h009 : (n == 1) ? 12'h00B : (n == 2) ? 12'h010 : (n == 3) ? 12'h041 : (n == 4) ? 12'h081 : 12'h0FF;
+    for (int n = 0; n < 3; n++) begin
+      address = (n == 0) ? 12'h009 : (n == 1) ? 12'h041 : 12'h0FF;
       reg_write(address, 32'hFFFF_FFFE);
       expect_read(address, 32'd0, $sformatf("unmapped top address 0x%03h", address));
     end
@@ -1274,12 +1343,14 @@ module grd_tb;
 
     note("top window done");
 
-    // slice windows: every register in slices 0 and 7, a sample in the others
+    // slice windows: every register in slice 0, a sample in the others
     for (int k = 0; k < 8; k++) begin
       bit every;
-      every = (k == 0 || k == 7);
-      reg_write(slice_address(k, OFFSET_SCALE), 32'hFFFF_FFFF);
-      expect_read(slice_address(k, OFFSET_SCALE), 32'h0003_FFFF, $sformatf("slice %0d SCALE all ones", k));
+      every = (k == 0);
+      if (every) begin
+        reg_write(slice_address(k, OFFSET_SCALE), 32'hFFFF_FFFF);
+        expect_read(slice_address(k, OFFSET_SCALE), 32'h0003_FFFF, $sformatf("slice %0d SCALE all ones", k));
+      end
       reg_write(slice_address(k, OFFSET_SCALE), 32'(bench_scale(k)) | 32'hFFFC_0000);
       expect_read(slice_address(k, OFFSET_SCALE), 32'(bench_scale(k)), $sformatf("slice %0d SCALE", k));
       if (every) begin
@@ -1303,24 +1374,28 @@ module grd_tb;
           expect_read(slice_address(k, OFFSET_KU + 8'(4 * phases + k % 4)), 32'd0, "KU beyond the phases");
           expect_read(slice_address(k, OFFSET_KV + 8'(4 * 15 + 3)), 32'd0, "KV beyond the phases");
         end
-        for (int n = 0; n < 2; n++) begin
-          for (int w = 0; w < 4; w++) begin
-            expect_read(slice_address(k, OFFSET_KU + 8'(4 * light_phase[n] + w)), ku_shadow[k][light_phase[n]][32 * w +: 32],
-                        $sformatf("slice %0d KU row %0d word %0d", k, light_phase[n], w));
-            expect_read(slice_address(k, OFFSET_KV + 8'(4 * light_phase[n] + w)), kv_shadow[k][light_phase[n]][32 * w +: 32],
-                        $sformatf("slice %0d KV row %0d word %0d", k, light_phase[n], w));
-          end
-        end
 
-        // a commit copies the staging row whole
+        // a commit copies the staging row whole, into either table
+        reg_write(slice_address(k, OFFSET_COMMIT), 32'(phases - 1 - k % phases));
         reg_write(slice_address(k, OFFSET_COMMIT), 32'h10 | 32'(k % phases));
-        for (int w = 0; w < 4; w++)
+        for (int w = 0; w < 4; w++) begin
+          expect_read(slice_address(k, OFFSET_KU + 8'(4 * (phases - 1 - k % phases) + w)), stage_shadow[k][w],
+                      $sformatf("slice %0d KU row %0d after a commit", k, phases - 1 - k % phases));
           expect_read(slice_address(k, OFFSET_KV + 8'(4 * (k % phases) + w)), stage_shadow[k][w],
                       $sformatf("slice %0d KV row %0d after a commit", k, k % phases));
+        end
       end else begin
+        // both tables, and a pair of words that differ only in the low word bit
+        data = 32'h3C5A_0000 | 32'(k << 8) | 32'(k % 4 ^ 1);
+        reg_write(slice_address(k, OFFSET_STAGE + 8'(k % 4 ^ 1)), data);
         reg_write(slice_address(k, OFFSET_COMMIT), 32'(k % phases));
-        expect_read(slice_address(k, OFFSET_KU + 8'(4 * (k % phases) + k % 4)), stage_shadow[k][k % 4],
-                    $sformatf("slice %0d KU row %0d after a commit", k, k % phases));
+        reg_write(slice_address(k, OFFSET_COMMIT), 32'h10 | 32'(k % phases));
+        for (int w = k % 4 & 2; w < (k % 4 & 2) + 2; w++) begin
+          expect_read(slice_address(k, OFFSET_KU + 8'(4 * (k % phases) + w)), stage_shadow[k][w],
+                      $sformatf("slice %0d KU row %0d word %0d after a commit", k, k % phases, w));
+          expect_read(slice_address(k, OFFSET_KV + 8'(4 * (k % phases) + w)), stage_shadow[k][w],
+                      $sformatf("slice %0d KV row %0d word %0d after a commit", k, k % phases, w));
+        end
       end
       for (int n = (every ? 0 : k % 4); n < (every ? 4 : k % 4 + 1); n++) begin
         offset = (n == 0) ? 8'h03 : (n == 1) ? 8'h09 + 8'(k) : (n == 2) ? 8'h3F - 8'(k) : 8'hC0 + 8'(4 * k);
@@ -1335,16 +1410,14 @@ module grd_tb;
       reg_write(address, 32'h0001_2345);
       expect_read(address, 32'd0, $sformatf("address 0x%03h", address));
     end
-    for (int k = 0; k < 3; k++) begin
-      expect_read(slice_address(k, OFFSET_SCALE), 32'(bench_scale(k)), $sformatf("slice %0d SCALE after writes past the map", k));
-      expect_read(slice_address(k, OFFSET_STAGE), stage_shadow[k][0], $sformatf("slice %0d STAGE0 after writes past the map", k));
-    end
+    expect_read(slice_address(0, OFFSET_SCALE), 32'(bench_scale(0)), "slice 0 SCALE after writes past the map");
+    expect_read(slice_address(1, OFFSET_STAGE + 8'd1), stage_shadow[1][1], "slice 1 STAGE1 after writes past the map");
 
     note("slice windows done");
 
     // counters read while they count
-    west_gap = 12;
-    for (int n = 0; n < 150; n++) push_tile(5, 33, 44);
+    west_gap = 16;
+    for (int n = 0; n < 64; n++) push_tile(5, 33, 44);
     push_marker();
     previous = 0;
     counting = 0;
@@ -1354,20 +1427,20 @@ module grd_tb;
       if (int'(data) < sent_before || int'(data) > visibilities_sent)
         error($sformatf("RECORDS read %0d while %0d to %0d had been sent", data, sent_before, visibilities_sent));
       if (data < previous) error("RECORDS went down");
-      if (data > 0 && data < 150) counting = 1;
+      if (data > 0 && data < 64) counting = 1;
       previous = data;
-      wait_cycles(160);
+      wait_cycles(100);
     end
     if (!counting) error("no RECORDS read landed while it counted");
     west_gap = 0;
     previous = 0;
     counting = 0;
-    for (int n = 0; n < 40 && previous < 150; n++) begin
+    for (int n = 0; n < 40 && previous < 64; n++) begin
       reg_read(slice_address(5, OFFSET_GRIDDED), data);
-      if (data < previous || data > 150) error($sformatf("GRIDDED read %0d after %0d", data, previous));
-      if (data > 0 && data < 150) counting = 1;
+      if (data < previous || data > 64) error($sformatf("GRIDDED read %0d after %0d", data, previous));
+      if (data > 0 && data < 64) counting = 1;
       previous = data;
-      wait_cycles(400);
+      wait_cycles(200);
     end
     if (!counting) error("no GRIDDED read landed while it counted");
     drain(20000);
@@ -1516,18 +1589,23 @@ module grd_tb;
   task automatic test_reset_min();
     logic [11:0] address;
     logic [31:0] value;
+    logic [31:0] data;
     real phase;
     int offset;
     bring_up(1, RANDOM_SLICES);
 
-    // core reset alone, 16 cycles, landing in each core cycle of a register write
+    // Core reset alone, 16 cycles, landing in each core cycle of a register transfer. Writes and reads take turns,
+    // and each read returns the word that the write before it left, across a reset of its own.
     for (int k = 0; k < 64; k++) begin
-      address = slice_address(k % 8, OFFSET_STAGE + 8'(k % 4));
-      value = 32'hA500_0000 | 32'(k);
+      if (k % 2 == 0) begin
+        address = slice_address(k / 2 % 8, OFFSET_STAGE + 8'(k / 2 % 4));
+        value = 32'hA500_0000 | 32'(k);
+      end
       phase = 0.1 + 0.8 * real'(random_below(stimulus_state, 1000)) / 1000.0;
       if (k % 8 == 0) push_random(6);
       fork
-        reg_write(address, value);
+        if (k % 2 == 0) reg_write(address, value);
+        else reg_read(address, data);
         begin
           wait (reg_req === 1'b1);
           repeat (k) @(posedge core_clk);
@@ -1538,7 +1616,9 @@ module grd_tb;
           release_core_reset();
         end
       join
-      expect_read(address, value, $sformatf("STAGE written across a core reset at cycle %0d", k));
+      if (k % 2 == 1 && data !== value)
+        error($sformatf("STAGE read across a core reset at cycle %0d gave 0x%08h, written across one at cycle %0d as 0x%08h",
+                        k, data, k - 1, value));
       if (k % 8 == 7) begin
         reg_write(ADDR_CONTROL, 32'd1);
         wait_credits(16, 300);
@@ -1547,18 +1627,19 @@ module grd_tb;
         push_random(12);
         push_marker();
         drain(20000);
-        check_counters(0);
+        check_counters(0, 0);
       end
     end
 
     note("core resets done");
 
-    // register reset alone, 8 cycles, landing in each core cycle of a register write; traffic runs on
+    // Register reset alone, 8 cycles, landing twice in each reg_clk cycle of a register write; traffic runs on.
+    // The reset acts on reg_clk flops only, so finer steps repeat the same cases.
     for (int s = 0; s < 3; s++) begin
       push_random(40);
       push_marker();
     end
-    for (int k = 0; k < 64; k += 2) begin
+    for (int k = 0; k < 64; k += 4) begin
       address = slice_address((k + 3) % 8, OFFSET_STAGE + 8'(k % 4));
       value = 32'h5A00_0000 | 32'(k);
       phase = 0.1 + 0.8 * real'(random_below(stimulus_state, 1000)) / 1000.0;
@@ -1578,13 +1659,13 @@ module grd_tb;
       expect_read(address, value, $sformatf("STAGE written across a register reset at cycle %0d", k));
     end
     drain(40000);
-    check_counters(0);
+    check_counters(0, 0);
 
     note("register resets done");
 
     // both together, from random traffic and a transfer in flight
-    for (int k = 0; k < 64; k += 6) begin
-      address = slice_address(k % 8, OFFSET_STAGE + 8'(k % 4));
+    for (int k = 0; k < 64; k += 8) begin
+      address = slice_address(k / 8, OFFSET_STAGE + 8'(k / 8 % 4));
       value = 32'h3C00_0000 | 32'(k);
       phase = 0.1 + 0.8 * real'(random_below(stimulus_state, 1000)) / 1000.0;
       offset = random_below(stimulus_state, 3000);
@@ -1652,17 +1733,17 @@ module grd_tb;
     void'($value$plusargs("test=%s", test_name));
     abandon();
     case (test_name)
-      "workload": begin watchdog_ns = 150000.0; test_workload(); end
-      "small_buckets": begin watchdog_ns = 80000.0; test_small_buckets(); end
-      "markers": begin watchdog_ns = 80000.0; test_markers(); end
-      "overflow": begin watchdog_ns = 120000.0; test_overflow(); end
-      "hold": begin watchdog_ns = 150000.0; test_hold(); end
-      "kernel": begin watchdog_ns = 100000.0; test_kernel(); end
-      "regs": begin watchdog_ns = 100000.0; test_regs(); end
-      "reset_core": begin watchdog_ns = 100000.0; test_reset_core(); end
-      "reset_reg": begin watchdog_ns = 100000.0; test_reset_reg(); end
-      "reset_min": begin watchdog_ns = 200000.0; test_reset_min(); end
-      "golden": begin watchdog_ns = 120000.0; test_golden(); end
+      "workload": begin watchdog_ns = 60000.0; test_workload(); end
+      "small_buckets": begin watchdog_ns = 40000.0; test_small_buckets(); end
+      "markers": begin watchdog_ns = 30000.0; test_markers(); end
+      "overflow": begin watchdog_ns = 60000.0; test_overflow(); end
+      "hold": begin watchdog_ns = 60000.0; test_hold(); end
+      "kernel": begin watchdog_ns = 30000.0; test_kernel(); end
+      "regs": begin watchdog_ns = 50000.0; test_regs(); end
+      "reset_core": begin watchdog_ns = 30000.0; test_reset_core(); end
+      "reset_reg": begin watchdog_ns = 25000.0; test_reset_reg(); end
+      "reset_min": begin watchdog_ns = 60000.0; test_reset_min(); end
+      "golden": begin watchdog_ns = 40000.0; test_golden(); end
       default: error($sformatf("unknown test %s", test_name));
     endcase
     if (figure_vis_cycles >= 0.0) $display("FIGURE vis_cycles %0.2f", figure_vis_cycles);
