@@ -35,6 +35,68 @@ module = "grd_kernel"
 text = ["default: read_data = '0;"]
 reason = "read_table comes from the slice register decode, which gives only 0 (u table), 1 (v table) or 2 (staging row)"
 
+# Port budgets that the specification leaves to the project: the scan ports
+# (half of the core period outside, as at the slice boundary), and every
+# port in the shift mode, which keeps the functional budgets (the SDC
+# writes the same delays in both modes)
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "rec_valid"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "rec_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "rec_credit*"
+modes = ["shift"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "patch_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "reg_req"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "reg_we"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "reg_addr*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "reg_wdata*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
 # Clock-domain crossings (the specification's Register block and Resets sections)
 [[crossing]]
 scheme = "synchroniser"

@@ -8,47 +8,51 @@ a top level (`grd_top`).
 
 <img src="doc/images/grd_slice_placed.png" width="300" alt="grd_slice at global placement">
 
-*The slice at global placement (run slice-place-6 in runs/), coloured by unit: twelve SRAMs in three rows of facing pairs, the
-logic band along the south pin edge.*
+*The slice at global placement (run slice-place-7 in runs/), coloured by unit: twelve SRAMs in three rows of facing pairs with
+logic columns along both sides, and the logic band along the south pin edge.*
 
-**Status: not signed off.** The RTL, testbench, protocol models and both levels through global placement are in place, and
-both levels meet setup at placement with ideal clocks. The slice outline does not yet give a 4:3 block, and nothing has been
-routed, so most sign-off checks have not run. The figures below come from the runs named, on the commits that runs/runs.rst gives for each.
+**Status: not signed off.** The RTL, testbench, protocol models, both levels through placement and clock tree, and the slice
+through global routing are in place. The slice's first detailed route on the reserved tracks was still running when these
+figures were taken; the top's global route overflows over the slices, so the top has not been detail-routed, and no level has a
+GDS or a whole `signoff run` yet. The figures below come from the runs named (runs/runs.rst gives the commit of each), all on
+the RTL of commit f7ec492.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Clock `core_clk`, slice | 941 ps | WNS +26.9 ps, TNS 0 at placement, ideal clocks (SS, 5% OCV, 28 ps uncertainty, scan flops) | slice-place-6 | met at placement |
-| Clock `core_clk`, top | 941 ps | WNS 0, worst +13.5 ps at placement, ideal clocks | top-place-1 | met at placement |
-| Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's window; 33.15 over 40 epochs of the same tracks in the reference model | bench workload, model | at risk |
+| Clock `core_clk`, slice | 941 ps | setup +10.2 ps, hold +8.0 ps at FF after repair at global route (flow margins 10 and 8 ps, estimated parasitics) | slice-grt-2 | met before detailed routing |
+| Clock `core_clk`, top | 941 ps | setup -99.8 ps on 11 scan paths into the slices, hold +7.0 ps after the clock tree | top-cts-3 | open |
+| Throughput, cycles per visibility per slice | at most 32 | 32.46 in the bench's workload run; 33.15 over 40 epochs of the same tracks in the reference model | bench workload, model | missed, listed in signoff/pending |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
 | Slice patch read to east edge | at most 8 cycles | 7 for the west column, by RTL assertion | bench | met in simulation |
-| Bench | every run passes | 15 of 15 items | sign-off bench | met |
-| Mutants | 85% and 70% caught | both bars passed, 7 survivors listed below | sign-off mutants | met, survivors open |
-| Slice size | about 26,000 cells | 58,777 at 8 phases; 4 phases chosen | slice-synth-1 | over plan, see specification |
-| Slice utilization at floorplan | 53% | 52.6% | slice-place-6 | met |
-| Block shape | 4:3, long side west to east | 439.8 x 454.8 um, ratio 0.97 | top-place-1 | open |
-| Channels | at most 12 um | spine 11.8 um, channels 12.0 um, SRAM channels 10 and 12 um | top-place-1 | met |
-| Skew across the hierarchy | at most 100 ps | no clock tree yet | none | open |
-| SLVT share | at most 28% of cells | 0% at placement (synthesis maps without SLVT) | slice-place-6 | not final |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | no power analysis yet | none | open |
-| Trunks on trunk layers, padding, reserved tracks | 90%, zero, zero | not routed | none | open |
-| Hold at FF, every mode | no violation | -12.8 ps slice, -6.0 ps top, ideal clocks, not yet repaired | placement runs | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, mutants pass; early sign-off of the placed slice in CI | CI | open |
+| Bench | every run passes, under 40 s | 15 of 15 items, 33.7 s of simulation | sign-off bench | met |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; one survivor (below) | sign-off mutants | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion with its reason | sign-off coverage | met (not yet in CI) |
+| Slice size | about 26,000 cells | 58,777 at 8 phases; 4 phases chosen, 46,500 placed, 55,875 after the tree and repair | slice-synth-1, slice-grt-2 | over plan, see specification |
+| Slice utilization at floorplan | 53% | 52.9% | slice-place-7 | met |
+| Block shape | 4:3, long side west to east | 515.8 x 386.3 um, ratio 1.335 | top-place-2 | met |
+| Channels | at most 12 um | spine 11.8 um, channels 12.0 um, SRAM channels 10 and 12 um | top-place-2 | met |
+| Skew across the hierarchy | at most 100 ps | not measured; flops inside the slice spread over about 90 ps at SS | slice-cts-1 | open |
+| SLVT share | at most 28% of cells | 1.2% of the slice | slice-grt-2 | met so far |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | not run (needs a routed level) | none | open |
+| Padding, reserved tracks | zero, zero | 0 of 1,415 padded cells, 0 shapes on reserved M6 tracks (slice before detailed routing) | slice-grt-2 | met so far |
+| Trunks on trunk layers | at least 90% | not measured (nothing detail-routed) | none | open |
+| Scan shift through every chain | every chain | 2 slice chains of 4,014 flops and 20 top chains shift, on the placed netlists | scan-sim | met at placement |
+| Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, mutants pass in CI; early sign-off of the placed slice and the synthesized top in CI; crossings of the top pass | CI | open |
 
-Mutants that survived the bench (to be answered with better tests): a stuck reset on the east port's own reset synchronizer, a
-write pointer increment of the slice input FIFO, a bucket tail bit, a kernel readback word select, the chunk count of an epoch,
-a link-table write enable and the sorted-insert shift of the bucket directory.
+The surviving mutant holds the first stage of the east port's reset synchronizer out of reset. It only releases the east-port
+flops one cycle earlier, while the merger logic that feeds them is still in reset, so no port differs for any core reset of
+the specified minimum length. Only a reset of about one cycle, which the specification does not define, would show it.
 
-The bench's `vis_cycles` of 32.00 comes from a short window. Run over 40 epochs of the same baseline-major tracks, the
-reference model gives 33.15, and 4-epoch windows range from 30 to 38 with the seed: tile crossings leave short buckets, and
-the two patch buffers with a tile-ordered merge then hold the gridder (the condition that the specification's Throughput
-section describes). So the design is likely to miss the 32-cycle goal by 1 to 4% on realistic tracks; the bench does not show
-it yet. The bench runs take 43 to 55 s in all, over the 40 s aim. The hold run builds the case of one free chunk and two new
-tiles by construction, but nothing at the pins shows that the state was reached.
+The throughput goal is missed on realistic tracks. Tile crossings leave short buckets, and the two patch buffers with a
+tile-ordered merge then hold the gridder (the condition that the specification's Throughput section describes). The bench
+measures 32.46 cycles per visibility and the reference model 33.15 over 40 epochs.
 
-The top's early sign-off is not in CI yet: it needs the slice's timing view at the typical corner, which the abstract step does
-not write. It has not been run.
+Known weaknesses of the project's own checks: the bench time has about 6 s of headroom under 40 s and less on a busy machine;
+the four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing
+stays unknown, not that the minimum lengths are right; the scan simulation has no delays, so shift-path hold is left to
+timing.
 
 ## Test
 
@@ -56,9 +60,17 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 mutant checks, takes the slice through global placement, runs the early sign-off on the placed slice and the synthesized top,
 and holds the placed slice to its floorplan and scan targets (`scripts/check_floorplan.tcl`). A placement check reads the placed
 slice with the committed constraints and fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro
-or an unconnected supply. Known misses stand in `signoff/pending` and `tb/pending` with their figures.
+or an unconnected supply. CI also runs the four-state reset simulation. Known misses stand in `signoff/pending` with their
+figures.
 
 `make model` runs the two Murphi models (rumur, outside CI). `make bench` runs the testbench through the sign-off command.
+`make signoff` builds both levels to GDS and runs the sign-off command at each level, then the project's own checks: scan shift
+through every chain (`make scan-sim`), the four-state reset simulation (`make reset-sim`), the rule report of each routed level
+(`make rule-report`: utilization, SLVT share, padding, reserved tracks, trunk layers) and flat timing across the hierarchy with
+skew per domain (`make flat-timing`). Each of these is shown failing on a bad input that it makes itself. It takes hours and
+has not yet been run to its end. The flow stages can also be run one at a time (`make slice-route`, `make top-cts`, ...); the
+top can start from the slice's clock-tree views with `SLICE_ABSTRACT_DB=build/flow/grd_slice/results/asap7/grd_slice/base/4_cts.odb`.
+`scripts/bump_sources.tcl` regenerates the top's bump feed points (`signoff/grd_top_bumps.toml`) from its floorplan.
 
 ## Tools
 
@@ -73,10 +85,10 @@ Verilog, KLayout and rumur. `.ci/run` installs what comes from Debian's packages
 | rtl/ | SystemVerilog: lib (SRAM, clock gate and synchronizer wrappers), slice, top |
 | tb/ | the self-checking testbench |
 | model/ | the Python reference model and the Murphi protocol models |
-| tests/cases/ | inputs that the project generates, with their generator named in each file |
+| tests/cases/, tests/reset/ | inputs that the project generates, with their generator named in each file; the four-state reset bench |
 | constraints/ | SDC per level, both modes |
 | flow/ | flow settings per level and the hook scripts (rules, floorplan, power grid, scan) |
 | designs/, signoff/ | sign-off configuration per level, locked limits, pending items |
-| scripts/ | own checks (floorplan and placement) |
+| scripts/ | own checks (floorplan, placement, scan shift, reset, rule report, flat timing) and generators |
 | doc/ | specification, interface, integration notes, design review, protocol models |
 | runs/ | the table of runs and a record of each run that decided something |
