@@ -4,7 +4,8 @@ Runs
 Every run of the flow that decided something, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with scan flops,
 clock gates, 5% derate and 28 ps of setup uncertainty. Up to placement it is the flow's report with ideal clocks; from the clock
 tree on it is the repair's final line with placement or global-route parasitics, which includes the flow's margins (setup 10 ps,
-hold 15 ps up to slice-cts-1 and 8 ps after). Hold is at the fast corner. Overflow is from global routing, DRC the detailed
+hold 15 ps up to slice-cts-1 and 8 ps after). After detailed routing it is our own timing of the routed database with
+parasitics extracted by OpenRCX and the functional-mode SDC. Hold is at the fast corner. Overflow is from global routing, DRC the detailed
 router's violation count after its last finished pass.
 
 =============  =======  =============  ========  ========  =========  ========  =====  ========================================
@@ -24,7 +25,7 @@ slice-grt-1    f7ec492  global route   +10.0     0.0       +15.0      0         
 slice-route-1  f7ec492  detail route   --        --        --         0         14570  stopped in its second pass
 slice-cts-2    f7ec492  clock tree     +10.2     0.0       +4.4       --        --     reserved tracks, 6,597 hold buffers
 slice-grt-2    f7ec492  global route   +10.2     0.0       +8.0       0         --     55,875 cells, 59.7%, SLVT 1.2%
-slice-route-2  f7ec492  detail route   --        --        --         0         3771   see its record
+slice-route-2  f7ec492  detail route   +95.1     0.0       -33.6      0         0      55,875 cells, hold ECO needed
 top-place-2    f7ec492  placement      0.0       0.0       --         --        --     515.8 x 386.3 um, ratio 1.335
 top-cts-1      f7ec492  clock tree     --        --        -186.6     --        --     stopped (RSZ-0060), ideal-clock views
 top-cts-2      f7ec492  clock tree     --        --        -78.6      --        --     stopped (RSZ-0060)

@@ -6,20 +6,21 @@ into 32 x 32 patches of complex accumulators, and the top level merges the patch
 built on ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts, as one hardened slice (`grd_slice`) placed eight times and
 a top level (`grd_top`).
 
-<img src="doc/images/grd_slice_placed.png" width="300" alt="grd_slice at global placement">
+<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing">
 
-*The slice at global placement (run slice-place-7 in runs/), coloured by unit: twelve SRAMs in three rows of facing pairs with
-logic columns along both sides, and the logic band along the south pin edge.*
+*The slice after detailed routing (run slice-route-2 in runs/), cells coloured by unit: twelve SRAMs in three rows of facing
+pairs with logic columns along both sides, and the logic band along the south pin edge.*
 
-**Status: not signed off.** The RTL, testbench, protocol models, both levels through placement and clock tree, and the slice
-through global routing are in place. The slice's first detailed route on the reserved tracks was still running when these
-figures were taken; the top's global route overflows over the slices, so the top has not been detail-routed, and no level has a
-GDS or a whole `signoff run` yet. The figures below come from the runs named (runs/runs.rst gives the commit of each), all on
-the RTL of commit f7ec492.
+**Status: not signed off.** The RTL, testbench, protocol models and both levels through placement and clock tree are in
+place. The slice is routed with no router violation and has a GDS (slice-route-2); it meets setup, misses hold at the fast
+corner by up to 33.6 ps until a hold ECO is written, and has not had a whole `signoff run`. The top's global route overflows
+over the slices, so the top has no detailed route or GDS yet. The figures below come from the runs named (runs/runs.rst gives
+the commit of each), all on the RTL of commit f7ec492.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Clock `core_clk`, slice | 941 ps | setup +10.2 ps, hold +8.0 ps at FF after repair at global route (flow margins 10 and 8 ps, estimated parasitics) | slice-grt-2 | met before detailed routing |
+| Clock `core_clk`, slice, setup | 941 ps at SS | +95.1 ps after detailed routing, extracted parasitics, functional mode (own check) | slice-route-2 | met |
+| Hold, slice | no violation at FF or SS | -33.6 ps at FF (SRAM write data, shift paths), TNS -4.95 ns | slice-route-2 | open (hold ECO) |
 | Clock `core_clk`, top | 941 ps | setup -99.8 ps on 11 scan paths into the slices, hold +7.0 ps after the clock tree | top-cts-3 | open |
 | Throughput, cycles per visibility per slice | at most 32 | 32.46 in the bench's workload run; 33.15 over 40 epochs of the same tracks in the reference model | bench workload, model | missed, listed in signoff/pending |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
@@ -33,10 +34,11 @@ the RTL of commit f7ec492.
 | Block shape | 4:3, long side west to east | 515.8 x 386.3 um, ratio 1.335 | top-place-2 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um, SRAM channels 10 and 12 um | top-place-2 | met |
 | Skew across the hierarchy | at most 100 ps | not measured; flops inside the slice spread over about 90 ps at SS | slice-cts-1 | open |
-| SLVT share | at most 28% of cells | 1.2% of the slice | slice-grt-2 | met so far |
+| SLVT share | at most 28% of cells | 1.2% of the routed slice | slice-route-2 | met at the slice |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | not run (needs a routed level) | none | open |
-| Padding, reserved tracks | zero, zero | 0 of 1,415 padded cells, 0 shapes on reserved M6 tracks (slice before detailed routing) | slice-grt-2 | met so far |
-| Trunks on trunk layers | at least 90% | not measured (nothing detail-routed) | none | open |
+| Padding, reserved tracks | zero, zero | 0 of 1,415 padded cells, 0 shapes on reserved M6 tracks, routed slice | slice-route-2 | met at the slice |
+| Trunks on trunk layers | at least 90% | 89.6% of the routed slice's trunk length on M5 and M6 | slice-route-2 | missed by 0.4 points |
+| Detailed routing | no violation | 0 after 22 passes, 312,918 um of wire | slice-route-2 | met at the slice |
 | Scan shift through every chain | every chain | 2 slice chains of 4,014 flops and 20 top chains shift, on the placed netlists | scan-sim | met at placement |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, mutants pass in CI; early sign-off of the placed slice and the synthesized top in CI; crossings of the top pass | CI | open |
