@@ -52,3 +52,18 @@ the worst endpoints are the bucket SRAMs' write-data pins (``u_sorter/g_bank[2].
 where the SRAM's view asks for about 50 ps, then shift paths into SI pins and the sorter's bank address. These need a hold ECO
 on the routed database, which is not written yet. The flow's own final report gave a static drop of 2.19% on VDD with its
 default feed and activity; the sign-off ``ir`` check has not been run.
+
+The sign-off command's layout checks then ran on the routed database and its GDS
+(``signoff run signoff/grd_slice.toml --only placement,macros,grid,routing,antenna,drc,lvs``)::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  macros       7 of 7 items passed, 131 s
+    PASS  lvs          7 of 7 items passed, 192 s
+    PASS  routing      6 of 6 items passed, 574 s
+    PASS  drc          3 of 3 items passed, 596 s
+
+Its notes: the DRC deck ran on 46 of the die's 228 windows, 16,548 markers lie in 14 rules that stock blocks break too and are
+not judged, and the SRAMs are black boxes taken as their LEF pins (ASAP7 has no LVS deck, so the GDS's metal and vias were
+traced to the cells' pins). The function, timing, power and IR checks were not run on it yet.

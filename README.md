@@ -13,7 +13,8 @@ pairs with logic columns along both sides, and the logic band along the south pi
 
 **Status: not signed off.** The RTL, testbench, protocol models and both levels through placement and clock tree are in
 place. The slice is routed with no router violation and has a GDS (slice-route-2); it meets setup, misses hold at the fast
-corner by up to 33.6 ps until a hold ECO is written, and has not had a whole `signoff run`. The top's global route overflows
+corner by up to 33.6 ps until a hold ECO is written, and passes the sign-off command's layout checks (placement, grid, macros,
+routing, DRC, LVS), but has not had a whole `signoff run`. The top's global route overflows
 over the slices, so the top has no detailed route or GDS yet. The figures below come from the runs named (runs/runs.rst gives
 the commit of each), all on the RTL of commit f7ec492.
 
@@ -39,6 +40,7 @@ the commit of each), all on the RTL of commit f7ec492.
 | Padding, reserved tracks | zero, zero | 0 of 1,415 padded cells, 0 shapes on reserved M6 tracks, routed slice | slice-route-2 | met at the slice |
 | Trunks on trunk layers | at least 90% | 89.6% of the routed slice's trunk length on M5 and M6 | slice-route-2 | missed by 0.4 points |
 | Detailed routing | no violation | 0 after 22 passes, 312,918 um of wire | slice-route-2 | met at the slice |
+| Layout sign-off of the slice | placement, grid, macros, routing, DRC, LVS pass | all six pass on the routed slice and its GDS (antenna not applicable on ASAP7) | slice-route-2 | met; function, timing, power and IR not run |
 | Scan shift through every chain | every chain | 2 slice chains of 4,014 flops and 20 top chains shift, on the placed netlists | scan-sim | met at placement |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | lock, design, bench, mutants pass in CI; early sign-off of the placed slice and the synthesized top in CI; crossings of the top pass | CI | open |
