@@ -92,11 +92,12 @@ ci:
 
 # Full build and sign-off
 #
-# Both levels to GDS, the slice's views from its routed database, then the
-# sign-off command at each level (slice first) and the project's own checks
-# on the final netlists and databases. It takes hours and runs outside CI.
+# Both levels to GDS (the slice with its hold ECO), the slice's views from
+# its routed database, then the sign-off command at each level (slice
+# first) and the project's own checks on the final netlists and databases.
+# It takes hours and runs outside CI.
 signoff:
-	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-eco
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory slice-abstract
 	signoff run signoff/grd_slice.toml --out $(SIGNOFF_OUT)/grd_slice; \

@@ -68,9 +68,20 @@ P3   major     The stock tree builder clocks the slice's clock gates 150    None
                to 200 ps before the flops and balances gated branches       branches.                                             across the hierarchy by the flat timing
                coarsely. The flops' arrival spreads over about 90 ps, and                                                         script (open).
                shift paths then need about 6,600 hold buffers.
-P4   major     Global routing of the top overflows over the slices near     None yet. Open: see run top-route-1.                  Top global route without overflow (open).
-               their pin edges, with no capacity left there in either
-               direction.
+P4   major     Global routing of the top overflows over the slices near     The slice LEF blocks M6 by one minimum-width          Run probe-grt; top global and detailed
+               their pin edges, with no capacity left there in either       rectangle per slice track. The top flow reads it      route (top-route-2).
+               direction. The global router blocks M6, and most of M7,      without them, cuts M6 capacity over each slice, and
+               over a macro that has any M6 obstruction.                    adds them back before detailed routing.
+P5   major     On the routed slice a buffer ECO makes the detailed router   The hold ECO swaps cells on failing paths for their   Run slice-eco-1; sign-off slack and LVS
+               route every net again (two hours), and the ECO's own         slower Vt twins, which keep footprint and pins, and   on the ECO database.
+               extraction reorders the wires and drops the router's         reads the final report's SPEF.
+               patches, which sign-off LVS then misses in the GDS.
+P6   major     The stock tree gives the gated schedule clock only two       None yet. Open: a new tree (split long leaves) and    Sign-off clocks check on the slice (open).
+               levels; one BUFx8 leaf drives 18 flops over 129 um, with     a new route.
+               153 ps of clock slew at TT against 60.
+P7   minor     Scan chains are stitched after the flow buffers the ports,   A buffer at each scan output after stitching          Sign-off electrical check (slice open
+               so the last flop of a chain drives scan_out directly.        (scan_port_buffers.tcl); the top runs it, the slice   until its next placement).
+                                                                            needs a new placement.
 ===  ========  ===========================================================  ====================================================  ==========================================
 
 Smaller corrections made with the first review: the stage budget is about 740 ps with scan flops, not 780 ps, and the port

@@ -6,19 +6,20 @@
 
 TOP_CORES ?= 4
 SLICE_VIEWS_DIR = $(FLOW_BUILD)/grd_slice/views
-SLICE_VIEWS = $(SLICE_VIEWS_DIR)/grd_slice.lef $(SLICE_VIEWS_DIR)/grd_slice_slow.lib \
+SLICE_VIEWS = $(SLICE_VIEWS_DIR)/grd_slice.lef $(SLICE_VIEWS_DIR)/grd_slice_top_flow.lef \
+  $(SLICE_VIEWS_DIR)/grd_slice_slow.lib \
   $(SLICE_VIEWS_DIR)/grd_slice_fast.lib $(SLICE_VIEWS_DIR)/grd_slice_typical.lib
 
 # Slice abstract
 #
-# From the routed slice by default. The top can start from the slice's clock
+# From the routed slice after its ECO by default. The top can start from the slice's clock
 # tree (SLICE_ABSTRACT_DB=.../4_cts.odb), and CI takes the placed one
 # (SLICE_ABSTRACT_DB=.../3_place.odb), since it does not route.
 # One OpenROAD session per corner, so each Liberty view gets that corner's
 # clock-to-output. The LEF comes from the slow session. The views are
 # rebuilt when the database, the script or the SDC change in content.
-SLICE_ABSTRACT_DB ?= $(SLICE_RESULTS)/6_final.odb
-SLICE_ABSTRACT_STAGE = $(if $(findstring 6_final,$(SLICE_ABSTRACT_DB)),slice-final,$(if $(findstring 4_cts,$(SLICE_ABSTRACT_DB)),slice-cts,slice-place))
+SLICE_ABSTRACT_DB ?= $(SLICE_ECO_RESULTS)/6_final.odb
+SLICE_ABSTRACT_STAGE = $(if $(findstring $(SLICE_ECO_VARIANT)/6_final,$(SLICE_ABSTRACT_DB)),slice-eco,$(if $(findstring 6_final,$(SLICE_ABSTRACT_DB)),slice-final,$(if $(findstring 4_cts,$(SLICE_ABSTRACT_DB)),slice-cts,slice-place)))
 SLICE_ABSTRACT_INPUTS = $(SLICE_ABSTRACT_DB) $(GRD_ROOT)/flow/scripts/top_slice_abstract.tcl \
   $(GRD_ROOT)/constraints/grd_slice.sdc $(GRD_ROOT)/flow/grd_slice/config.mk
 
@@ -52,7 +53,7 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard $(GRD_ROOT)/rtl/lib/*.sv)) $(sort $(wildcar
   $(GRD_ROOT)/constraints/grd_top.sdc $(SLICE_VIEWS_DIR)/views.hash
 TOP_FLOORPLAN_INPUTS = $(KIT_DIR)/rules.hash $(KIT_DIR)/make_tracks_grd_top.tcl \
   $(addprefix $(GRD_ROOT)/flow/scripts/,top_outline.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl top_pdn_m7.tcl)
-TOP_PLACE_INPUTS = $(GRD_ROOT)/flow/scripts/scan_stitch.tcl
+TOP_PLACE_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,scan_stitch.tcl scan_port_buffers.tcl top_global_place_post.tcl)
 
 top-synth top-floorplan top-place top-report: NUM_CORES = $(TOP_CORES)
 top-synth: slice-abstract
@@ -66,7 +67,9 @@ top-place: top-floorplan
 
 TOP_CTS_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,clock_tree_pre.tcl top_clock_tree_post.tcl) \
   $(GRD_ROOT)/constraints/grd_top.sdc
-TOP_FINAL_INPUTS = $(GRD_ROOT)/flow/scripts/top_layer_rc.tcl $(SLICE_RESULTS)/6_final.gds
+TOP_GRT_INPUTS = $(KIT_DIR)/rules.hash $(addprefix $(GRD_ROOT)/flow/scripts/,global_route_pre.tcl top_global_route_pre.tcl)
+TOP_ROUTE_INPUTS = $(GRD_ROOT)/flow/scripts/top_detail_route_pre.tcl $(SLICE_VIEWS_DIR)/grd_slice.lef
+TOP_FINAL_INPUTS = $(GRD_ROOT)/flow/scripts/top_layer_rc.tcl $(SLICE_ECO_RESULTS)/6_final.gds
 
 top-cts top-grt top-route top-final: NUM_CORES = $(TOP_CORES)
 
@@ -75,12 +78,12 @@ top-cts: top-place
 	$(call flow_stage,grd_top,cts,place,Routing,$(TOP_CTS_INPUTS),do-cts,$(TOP_RESULTS)/4_cts.odb,$(FLOW_DONT_USE))
 
 top-grt: top-cts
-	$(call flow_stage,grd_top,grt,cts,Final,$(KIT_DIR)/rules.hash $(GRD_ROOT)/flow/scripts/global_route_pre.tcl,do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,$(FLOW_DONT_USE))
+	$(call flow_stage,grd_top,grt,cts,Final,$(TOP_GRT_INPUTS),do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,$(FLOW_DONT_USE))
 
 top-route: top-grt
-	$(call flow_stage,grd_top,route,grt,Final,/dev/null,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb,$(FLOW_DONT_USE))
+	$(call flow_stage,grd_top,route,grt,Final,$(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb,$(FLOW_DONT_USE))
 
-top-final: top-route slice-final
+top-final: top-route slice-eco
 	$(call flow_stage,grd_top,final,route,End of file,$(TOP_FINAL_INPUTS),do-finish do-gds,$(TOP_RESULTS)/6_final.gds,$(FLOW_DONT_USE))
 
 # Slack, worst paths and a picture of the placed top

@@ -25,18 +25,23 @@ slice-grt-1    f7ec492  global route   +10.0     0.0       +15.0      0         
 slice-route-1  f7ec492  detail route   --        --        --         0         14570  stopped in its second pass
 slice-cts-2    f7ec492  clock tree     +10.2     0.0       +4.4       --        --     reserved tracks, 6,597 hold buffers
 slice-grt-2    f7ec492  global route   +10.2     0.0       +8.0       0         --     55,875 cells, 59.7%, SLVT 1.2%
-slice-route-2  f7ec492  detail route   +95.1     0.0       -33.6      0         0      55,875 cells, hold ECO needed
+slice-route-2  f7ec492  detail route   +25.8     0.0       -6.8       0         0      55,875 cells, sign-off timing
 top-place-2    f7ec492  placement      0.0       0.0       --         --        --     515.8 x 386.3 um, ratio 1.335
 top-cts-1      f7ec492  clock tree     --        --        -186.6     --        --     stopped (RSZ-0060), ideal-clock views
 top-cts-2      f7ec492  clock tree     --        --        -78.6      --        --     stopped (RSZ-0060)
 top-cts-3      f7ec492  clock tree     -99.8     -0.63     +7.0       --        --     8,994 hold buffers
 top-grt-1      f7ec492  global route   --        --        --         yes       --     stopped: no capacity over slices
+slice-eco-1    f7ec492  hold ECO       +25.8     0.0       +1.9       0         0      12 Vt swaps, sign-off timing
+top-cts-4      3cbaf3d  clock tree     -117.8    -0.60     +5.9       --        --     9,517 hold buffers, ECO slice views
+top-grt-2      3cbaf3d  global route   --        --        --         48,705    --     stopped: horizontal overflow
 =============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
 timing), top-place-1 (first top placement), slice-place-7 (outline for a 4:3 block), slice-cts-1 (first clock tree, and the
-reserved tracks that the platform dropped), slice-route-2 (first detailed route on the reserved tracks) and top-route-1 (the
-top's clock tree and global route on the slice's clock-tree views). Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
+reserved tracks that the platform dropped), slice-route-2 (first detailed route on the reserved tracks), top-route-1 (the
+top's clock tree and global route on the slice's clock-tree views), probe-grt (the global router and the reserved tracks),
+slice-eco-1 (sign-off timing of the routed slice and its hold ECO) and top-route-2 (top-cts-4 and top-grt-2). From
+slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only
 multicycle on ``scan_en`` and ``test_mode``, which drove 561 scan-enable endpoints at 941 ps; sign-off holds both constant in
 each mode. Run 6 places the sorter fix: no endpoint fails, and the worst paths (+26.9 ps) run from the tiler's tile output to

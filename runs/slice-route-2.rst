@@ -37,8 +37,10 @@ The trunk figure misses by 0.4 points. The global router gives the M5 and M6 ran
 gates. Most of the rest is probably the drops from M5 down to the clock pins of the buffers and gates that a trunk drives,
 which was not measured.
 
-Timing of the routed database, with parasitics extracted by OpenRCX and the sign-off SDC in the functional mode (one session
-with both corners, a check of our own before sign-off):
+Timing of the routed database with the sign-off SDC in the functional mode (one session with both corners, a check of our
+own before sign-off). Its figures below are wrong: the extracted parasitics did not reach the timer in that session, and the
+same figures (+95.1 ps) come out of a session that reads no parasitics at all. The sign-off command's own timing of this
+database, in slice-eco-1, gives +25.8 ps setup at SS and -6.8 ps hold at FF on three endpoints:
 
 =========================  =========  ===========
 Check                      Slack      TNS
@@ -47,10 +49,8 @@ Setup, SS                  +95.1 ps   0
 Hold, FF                   -33.6 ps   -4.95 ns
 =========================  =========  ===========
 
-Setup gained 85 ps over the estimate at global route, and the worst paths are now the tiler's product sums. Hold got worse:
-the worst endpoints are the bucket SRAMs' write-data pins (``u_sorter/g_bank[2].u_bank/u_ram/wd_in[35]``, -33.6 ps at FF),
-where the SRAM's view asks for about 50 ps, then shift paths into SI pins and the sorter's bank address. These need a hold ECO
-on the routed database, which is not written yet. The flow's own final report gave a static drop of 2.19% on VDD with its
+With no parasitics, the worst hold endpoints were the bucket SRAMs' write-data pins (``u_sorter/g_bank[2].u_bank/u_ram/wd_in[35]``,
+-33.6 ps at FF), where the SRAM's view asks for about 50 ps, then shift paths into SI pins and the sorter's bank address. The flow's own final report gave a static drop of 2.19% on VDD with its
 default feed and activity; the sign-off ``ir`` check has not been run.
 
 The sign-off command's layout checks then ran on the routed database and its GDS

@@ -9,9 +9,10 @@ RESET_OUT := $(SIMS_OUT)/reset
 SIM_THREADS ?= 4
 
 # Placed netlists by default. SCAN_STAGE=final takes the flow's 6_final.v,
-# which the final stage must have written.
+# which the final stage must have written (for the slice, its ECO variant's).
 SCAN_STAGE ?= place
-scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(call flow_results,$(1))/6_final.v,$(call flow_results,$(1))/3_place.odb)
+final_results = $(if $(filter grd_slice,$(1)),$(SLICE_ECO_RESULTS),$(call flow_results,$(1)))
+scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(call final_results,$(1))/6_final.v,$(call flow_results,$(1))/3_place.odb)
 scan_stitch_report = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.txt
 scan_shift = python3 scripts/scan_shift.py --threads $(SIM_THREADS)
 

@@ -12,7 +12,7 @@ RULES_OUT = $(GRD_ROOT)/build/rules
 .PHONY: rule-report flat-timing flat-timing-runs
 
 # Rule report
-RULES_SLICE_ODB ?= $(FLOW_BUILD)/grd_slice/results/asap7/grd_slice/base/6_final.odb
+RULES_SLICE_ODB ?= $(FLOW_BUILD)/grd_slice/results/asap7/grd_slice/eco/6_final.odb
 RULES_TOP_ODB ?= $(FLOW_BUILD)/grd_top/results/asap7/grd_top/base/6_final.odb
 rule_script = openroad -no_init -threads 1 -exit $(GRD_ROOT)/scripts/rule_report.tcl
 

@@ -3,8 +3,8 @@ design = "designs/grd_slice.json"
 
 [files]
 synth = "build/flow/grd_slice/results/asap7/grd_slice/base/1_2_yosys.v"
-odb = "build/flow/grd_slice/results/asap7/grd_slice/base/6_final.odb"
-gds = "build/flow/grd_slice/results/asap7/grd_slice/base/6_final.gds"
+odb = "build/flow/grd_slice/results/asap7/grd_slice/eco/6_final.odb"
+gds = "build/flow/grd_slice/results/asap7/grd_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -21,7 +21,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "grd_slice"
 lef = "build/flow/grd_slice/views/grd_slice.lef"
-gds = "build/flow/grd_slice/results/asap7/grd_slice/base/6_final.gds"
+gds = "build/flow/grd_slice/results/asap7/grd_slice/eco/6_final.gds"
 lib = { slow = "build/flow/grd_slice/views/grd_slice_slow.lib", fast = "build/flow/grd_slice/views/grd_slice_fast.lib", typical = "build/flow/grd_slice/views/grd_slice_typical.lib" }
 
 [[inserted]]

@@ -9,14 +9,16 @@ SLICE_VIEWS ?= $(GRD_ROOT)/build/flow/grd_slice/views
 #
 # Only the top's own RTL is read. grd_slice comes in as its abstract (LEF and
 # one Liberty view per corner), and the flow takes the Liberty cell as a black
-# box.
+# box. The flow reads the slice LEF without its M6 obstruction until detailed
+# routing (top_global_route_pre.tcl says why).
 export DESIGN_NAME = grd_top
 export DESIGN_NICKNAME = grd_top
 export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(GRD_ROOT)/rtl/lib/*.sv)) \
                        $(sort $(wildcard $(GRD_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(GRD_ROOT)/constraints/grd_top.sdc
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/grd_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/grd_slice_top_flow.lef
+export GRD_SLICE_LEF = $(SLICE_VIEWS)/grd_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/grd_slice_slow.lib
 
 # Libraries and corners
@@ -60,7 +62,7 @@ export MAX_ROUTING_LAYER = M7
 # padding the placer sees them fill about 60% of the rows left there.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/top_global_place_post.tcl
 export SCAN_CHAINS = core_clk 16 core_clk 17 core_clk 18 reg_clk 19
 export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export HOLD_SLACK_MARGIN = 8
@@ -80,16 +82,17 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(GRD_SCRIPTS)/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GRD_SCRIPTS)/top_global_route_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(GRD_SCRIPTS)/top_detail_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_REPORT_METRICS = 1
 
 # Final
 #
-# The slices' GDS is merged in; the SRAM cells inside it stay empty, since
+# The slices' GDS, after their ECO, is merged in; the SRAM cells inside it stay empty, since
 # the kit's fakeram has no GDS. The platform gives M8 and M9 no
 # resistance, which stops the final report's drop analysis.
-export ADDITIONAL_GDS = $(GRD_ROOT)/build/flow/grd_slice/results/asap7/grd_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(GRD_ROOT)/build/flow/grd_slice/results/asap7/grd_slice/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(GRD_SCRIPTS)/top_layer_rc.tcl

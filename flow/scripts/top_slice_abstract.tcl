@@ -68,40 +68,50 @@ write_timing_model -scene $corner -library_name grd_slice_$corner \
 
 # LEF with our own obstructions
 #
-# M1 to M5 are blocked whole, except a 0.3 um strip along the south edge
-# where the signal pins stand on M5. On M6 only the bands between the
-# reserved tracks are blocked, 0.032 um clear of each reserved wire, so the
-# top can route over the slice on the reserved tracks (0.016 + 0.32 k um).
+# M1 to M4 are blocked whole, and M5 too except a 0.3 um strip along the
+# south edge, where the signal pins stand. On M6 each of the slice's own
+# tracks (four in five, 0.016 + 0.064 k um, but not 0.016 + 0.32 k) is
+# blocked by a minimum-width rectangle, so the reserved tracks stay open to
+# the top. One wide band between two reserved tracks would be read by the
+# detailed router as wide metal, which needs more than the 0.032 um spacing
+# that a wire on the reserved track keeps (probe-grt in the run records).
+#
+# The global router blocks a macro's whole area on any layer on which the
+# macro has an obstruction, however small, so the top flow reads a second
+# LEF without the M6 rectangles, models the reserved tracks by a capacity
+# adjustment, and adds the rectangles back before detailed routing.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set um [$block getDbUnitsPerMicron]
   set width [expr {double([[$block getDieArea] dx]) / $um}]
   set height [expr {double([[$block getDieArea] dy]) / $um}]
-  set obstruction "  OBS\n"
+  set lower "  OBS\n"
   foreach layer {M1 M2 M3 M4} {
-    append obstruction [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;\n" $layer $width $height]
+    append lower [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;\n" $layer $width $height]
   }
-  append obstruction [format "    LAYER M5 ;\n      RECT 0 0.300 %.3f %.3f ;\n" $width $height]
-  append obstruction "    LAYER M6 ;\n"
-  for {set base 0.0} {$base + 0.064 < $height} {set base [expr {$base + 0.32}]} {
-    set low [expr {$base + 0.064}]
-    set high [expr {min($base + 0.288, $height)}]
-    if {$high > $low} {
-      append obstruction [format "      RECT 0 %.3f %.3f %.3f ;\n" $low $width $high]
+  append lower [format "    LAYER M5 ;\n      RECT 0 0.300 %.3f %.3f ;\n" $width $height]
+  set m6 "    LAYER M6 ;\n"
+  for {set track 0} {0.016 + 0.064 * $track + 0.016 <= $height} {incr track} {
+    if {$track % 5 == 0} {
+      continue
     }
+    set centre [expr {0.016 + 0.064 * $track}]
+    append m6 [format "      RECT 0 %.3f %.3f %.3f ;\n" [expr {$centre - 0.016}] $width [expr {$centre + 0.016}]]
   }
-  append obstruction "  END\n"
 
   write_abstract_lef $views/grd_slice_stock.lef
   set stock_file [open $views/grd_slice_stock.lef]
-  set lef [read $stock_file]
+  set stock [read $stock_file]
   close $stock_file
-  if {![regsub {\n  OBS\n.*?\n  END\n} $lef "\n$obstruction" lef]} {
-    regsub {\nEND grd_slice} $lef "\n${obstruction}END grd_slice" lef
+  foreach {name obstruction} [list grd_slice.lef "$lower$m6  END\n" grd_slice_top_flow.lef "$lower  END\n"] {
+    set lef $stock
+    if {![regsub {\n  OBS\n.*?\n  END\n} $lef "\n$obstruction" lef]} {
+      regsub {\nEND grd_slice} $lef "\n${obstruction}END grd_slice" lef
+    }
+    set lef_file [open $views/$name w]
+    puts -nonewline $lef_file $lef
+    close $lef_file
   }
-  set lef_file [open $views/grd_slice.lef w]
-  puts -nonewline $lef_file $lef
-  close $lef_file
 }
 
 set block [ord::get_db_block]

@@ -1,0 +1,127 @@
+# Hold ECO on the routed slice by threshold-voltage swaps
+#
+# Once extracted, the routed slice misses hold at the fast corner by a few
+# picoseconds on three endpoints (first sign-off timing run on slice-route-2).
+# Each cell on a failing path, the launching flop included, is swapped for
+# its slower twin (LVT for SLVT, RVT for LVT). The twins share footprint and
+# pins, so the routing stays exactly as it is and only the final report and
+# the GDS are made again. A cell is swapped only where setup through it has
+# room to spare at the slow corner. Added buffers would need a new
+# detailed route, which the router does from scratch on this block (two
+# hours, run slice-eco-1).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(GRD_ECO_SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(GRD_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed slice at both corners
+#
+# The final report's SPEF is read, not extracted here: extraction puts each
+# net's wire in order and drops the router's patches (small M2 and M3
+# rectangles at pins), and the database is written again below. ASAP7 has
+# one set of extraction rules, so one SPEF serves both corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(GRD_ECO_SPEF)
+}
+
+proc timing_summary {label} {
+  puts [format "%s: hold fast %.1f ps, setup slow %.1f ps, hold TNS %.1f ps" $label \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow] \
+    [sta::total_negative_slack -min]]
+}
+timing_summary "Before ECO"
+
+# Slower twin of a cell, or nothing
+proc slower_twin {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match "*$from" $master_name]} {
+      set twin [[ord::get_db] findMaster [string range $master_name 0 end-[string length $from]]$to]
+      if {$twin ne "NULL"} {
+        return $twin
+      }
+    }
+  }
+  return ""
+}
+
+# Data-path cells of a hold path, from the endpoint back to the launching
+# flop, each with its output pin on the path (the first of its pins met)
+proc path_cells {path_end} {
+  set cells {}
+  set seen {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      break
+    }
+    if {[lsearch -exact $seen $inst] < 0} {
+      lappend seen $inst
+      lappend cells [list $inst $pin]
+    }
+    if {[[$inst getMaster] isSequential]} {
+      break
+    }
+  }
+  return $cells
+}
+
+set hold_margin $::env(GRD_ECO_HOLD_MARGIN)
+set setup_margin $::env(GRD_ECO_SETUP_MARGIN)
+
+# A swap slows a cell by some picoseconds, so a cell is taken only where
+# setup through it has that much more than the margin. Slacks are read
+# before the swaps of a round, and timing is updated once a round.
+set swap_allowance 20
+set swapped 0
+set refused 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set end_count [llength $ends]
+
+  # The path ends are gone once slacks are read, so their cells come first
+  set cells {}
+  foreach end $ends {
+    lappend cells {*}[path_cells $end]
+  }
+  set swaps {}
+  foreach cell $cells {
+    lassign $cell inst pin
+    set twin [slower_twin [[$inst getMaster] getName]]
+    if {$twin eq "" || [dict exists $swaps $inst]} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $setup_margin + $swap_allowance} {
+      incr refused
+      continue
+    }
+    dict set swaps $inst $twin
+  }
+  puts "ECO round $round: $end_count endpoints under the hold margin, [dict size $swaps] swaps"
+  if {[dict size $swaps] == 0} {
+    break
+  }
+  dict for {inst twin} $swaps {
+    puts "  [$inst getName]: [[$inst getMaster] getName] to [$twin getName]"
+    $inst swapMaster $twin
+    incr swapped
+  }
+  timing_summary "After round $round"
+}
+puts "ECO swaps: $swapped made, $refused cells left for setup"
+timing_summary "After ECO"
+if {[sta::worst_slack -max -corner slow] < $setup_margin} {
+  utl::error FLW 940 "The ECO took setup below its margin"
+}
+report_checks -path_delay min -corner fast -group_path_count 3 -format end
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
