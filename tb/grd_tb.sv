@@ -99,6 +99,29 @@ module grd_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
+  // Monitor arming
+
+  // From a random start, the outputs mean nothing until the first reset of their domain has run for its minimum
+  // length, so each monitor judges only from the edge after that. The flags are set by nonblocking assignment so
+  // that every monitor on the same edge sees the old value.
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int REG_RESET_CYCLES = 8;
+  int core_low_edges = 0;
+  int reg_low_edges = 0;
+  bit core_armed = 0;
+  bit reg_armed = 0;
+
+  always @(posedge core_clk) begin : core_arming
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    if (core_low_edges >= CORE_RESET_CYCLES) core_armed <= 1'b1;
+  end
+
+  always @(posedge reg_clk) begin : reg_arming
+    reg_low_edges = reg_rst_n ? 0 : reg_low_edges + 1;
+    if (reg_low_edges >= REG_RESET_CYCLES) reg_armed <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // Register shadow
   int phases = 8;
   bit run_allowed = 0;
@@ -354,7 +377,7 @@ module grd_tb;
   longint credit_log[$];
 
   always @(posedge core_clk) begin : west_driver
-    if (rec_credit && core_rst_n && !core_low_sampled) begin
+    if (core_armed && rec_credit && core_rst_n && !core_low_sampled) begin
       credits++;
       if (west_logging) credit_log.push_back(core_cycle);
       if (credits > 16) error($sformatf("credit returned with 16 already held (%0d)", credits));
@@ -648,13 +671,13 @@ module grd_tb;
     int u;
     int v;
     int cell_index;
-    if (core_low_sampled && (patch_valid || rec_credit) && !quiet_reported) begin
+    if (core_armed && core_low_sampled && (patch_valid || rec_credit) && !quiet_reported) begin
       error($sformatf("%s %0d cycle(s) after the first core_clk edge that saw core_rst_n low",
                       patch_valid ? "patch beat" : "credit pulse", int'(core_cycle - core_reset_cycle)));
       quiet_reported = 1;
     end
     core_low_sampled = !core_rst_n;
-    if (!core_rst_n) begin
+    if (!core_rst_n || !core_armed) begin
       in_patch = 0;
     end else if (patch_valid) begin
       if (golden_mode) golden_beat();
@@ -703,14 +726,16 @@ module grd_tb;
   bit req_sampled = 0;
 
   always @(posedge reg_clk) begin : reg_monitor
-    if (reg_low_sampled && reg_ack) error("reg_ack high while reg_rst_n is asserted");
-    if (reg_ack && !ack_sampled) begin
-      if (!req_sampled) error("reg_ack rose with no request");
-      if (core_reset_asserted_ps >= 0 && now_ps() - core_reset_asserted_ps > longint'(4.0 * reg_period * 1000.0))
-        error("reg_ack rose while core_rst_n is asserted");
+    if (reg_armed) begin
+      if (reg_low_sampled && reg_ack) error("reg_ack high while reg_rst_n is asserted");
+      if (reg_ack && !ack_sampled) begin
+        if (!req_sampled) error("reg_ack rose with no request");
+        if (core_reset_asserted_ps >= 0 && now_ps() - core_reset_asserted_ps > longint'(4.0 * reg_period * 1000.0))
+          error("reg_ack rose while core_rst_n is asserted");
+      end
+      if (!reg_ack && ack_sampled && req_sampled && reg_rst_n && !reg_low_sampled)
+        error("reg_ack fell while reg_req was still high");
     end
-    if (!reg_ack && ack_sampled && req_sampled && reg_rst_n && !reg_low_sampled)
-      error("reg_ack fell while reg_req was still high");
     reg_low_sampled = !reg_rst_n;
     ack_sampled = reg_ack;
     req_sampled = reg_req;
@@ -951,9 +976,14 @@ module grd_tb;
     logic [31:0] data;
     assert_core_reset();
     reg_rst_n = 1'b0;
-    wait_cycles(24);
-    #(0.37 * core_period);
-    release_core_reset();
+    fork
+      begin
+        wait_cycles(24);
+        #(0.37 * core_period);
+        release_core_reset();
+      end
+      repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    join
     @(posedge reg_clk);
     #(0.2 * reg_period);
     reg_rst_n = 1'b1;
@@ -1557,7 +1587,9 @@ module grd_tb;
     reg_write(slice_address(6, OFFSET_STAGE + 8'd1), 32'h0BAD_CAFE);
     expect_read(slice_address(6, OFFSET_STAGE + 8'd1), 32'h0BAD_CAFE, "STAGE1 written in the first cycle after a register reset");
 
-    // a reset in mid-transfer with the request dropped: the write may or may not be done
+    // A reset in mid-transfer with the request dropped: the write may or may not be done. The staging row has no
+    // reset and slice 7 took no kernel, so its word gets a known value first.
+    reg_write(slice_address(7, OFFSET_STAGE + 8'd2), 32'h7700_00FF);
     for (int d = 0; d < 7; d++) begin
       old = stage_shadow[7][2];
       reg_lock();

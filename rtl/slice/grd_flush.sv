@@ -76,9 +76,19 @@ module grd_flush (
     end
   end
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A grant may meet the last read of the previous flush, for back-to-back patches
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       no_grant_during_flush : assert (!(start && flush_enable && !flush_done));
     end
   end

@@ -219,9 +219,19 @@ module grd_gridder #(
     .patch_out     (patch_out)
   );
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Stream entries carry phases below PHASES and zero spare bits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       entry_format : assert (!(sv_valid && sv_ready && !sv_empty &&
         ({1'b0, sv_entry[45:42]} >= 5'(PHASES) || {1'b0, sv_entry[49:46]} >= 5'(PHASES) || sv_entry[63:50] != 14'd0)));
     end

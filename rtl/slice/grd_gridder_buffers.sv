@@ -186,8 +186,18 @@ module grd_gridder_buffers (
     end
   end
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       grant_only_when_ready : assert (!(grant && buffer_state[grant_pointer] != READY));
       events_spaced : assert (!((grant || epoch_done) && (|event_history)));
     end

@@ -231,9 +231,19 @@ module grd_rmw (
 
   assign flush_data = flush_issued_buffer ? b_read_data : a_read_data;
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // No-hazard schedule checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       no_read_during_write : assert (!(a_write && (a_read || a_flush)) && !(b_write && (b_read || b_flush)));
 
       no_read_of_pending_write : assert (

@@ -116,8 +116,18 @@ module grd_slice_input (
     end
   end
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       // The distributor keeps at most four beats in flight to a slice
       assert (!(push && !pop && (count == 3'(DEPTH))));
 

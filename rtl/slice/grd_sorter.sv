@@ -420,8 +420,18 @@ module grd_sorter (
     .sv_ready       (sv_ready)
   );
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       // Admission leaves a chunk for every visibility inside the slice
       assert (!take || spare_valid);
 

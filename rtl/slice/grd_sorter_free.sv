@@ -92,8 +92,18 @@ module grd_sorter_free (
   assign spare_valid = (spare_count != 2'd0);
   assign spare_chunk = spare[0];
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!returned_valid || !free_map[returned_chunk]);
     end
   end

@@ -237,8 +237,18 @@ module grd_sorter_reader (
   assign sv_tile = head[63:50];
   assign sv_entry = {14'd0, head[49:0]};
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!read_grant || read_request);
       assert (!(back_valid && (buffer_count == 2'd2)));
     end

@@ -243,8 +243,18 @@ module grd_distributor (
 
   assign credits_in_block = 7'(west_valid) + 7'(fifo_count) + 7'(visibilities_out) + 7'(markers_out) + 7'(owed);
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       credits_bounded : assert (credits_in_block <= 7'd16);
       fifo_no_overrun : assert (!(west_valid && fifo_count == 16));
       unfinished_bounded : assert (!(advance && unfinished == 3));
@@ -253,7 +263,7 @@ module grd_distributor (
 
   for (genvar i = 0; i < 8; i++) begin : gen_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed && rst_n) begin
         assert (slice_credit[i] <= 3'd4 && !(slice_credit[i] == 0 && send_to[i]));
         assert (!(slot_return[i] && slice_credit[i] == 3'd4));
       end
@@ -276,7 +286,7 @@ module grd_distributor (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && expect_beat) begin
+    if (checks_armed && rst_n && expect_beat) begin
       record_latency : assert (beat_valid != 0 && beat_kind == KIND_VISIBILITY);
     end
   end

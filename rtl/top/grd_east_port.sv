@@ -58,8 +58,18 @@ module grd_east_port (
 
   assign patch_sent = patch_valid && patch_last;
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       empty_beat_alone : assert (!(empty_beat && node_valid));
     end
   end

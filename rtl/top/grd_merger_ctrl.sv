@@ -229,9 +229,19 @@ module grd_merger_ctrl (
     end
   end
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       grant_ready_only : assert (!grant_now || (winner.ready && winner.valid && all_closed));
       one_grant : assert ($onehot0(grant));
     end

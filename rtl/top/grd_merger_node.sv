@@ -48,9 +48,19 @@ module grd_merger_node (
     node_data <= north_data | south_data | (chain_data & {256{chain_valid}});
   end
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Bursts of two columns never meet in a node
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       no_collision : assert (!(column_valid && chain_valid));
     end
   end

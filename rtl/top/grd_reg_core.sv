@@ -114,9 +114,19 @@ module grd_reg_core (
     read_data <= rb_response;
   end
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Slices answer only at the fixed return time
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       answer_in_time : assert (!rb_answered || answer);
     end
   end

@@ -132,8 +132,18 @@ module grd_reg_port (
     reg_rdata <= read_data & {32{!clear_read}};
   end
 
+  // A random start state can show rst_n already released, so the checks
+  // wait for the first reset.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       ack_only_when_requested : assert (!(state == TAKE && core_ready) || request_in);
     end
   end

@@ -644,8 +644,22 @@ module grd_top #(
     end
   end
 
+  // A random start state can show the resets already released, so each
+  // check waits for the first assertion of its reset.
+  logic west_checks_armed = 1'b0;
+  logic east_checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (reset_west_n) begin
+    if (!reset_west_n) begin
+      west_checks_armed <= 1'b1;
+    end
+    if (!reset_east_n) begin
+      east_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (west_checks_armed && reset_west_n) begin
       spine_latency : assert (in_valid == beat_history[2]);
     end
   end
@@ -667,7 +681,7 @@ module grd_top #(
 
   // The east port enters reset two cycles before this history is cleared
   always_ff @(posedge core_clk) begin
-    if (reset_east_n && east_port_reset_n) begin
+    if (east_checks_armed && reset_east_n && east_port_reset_n) begin
       flush_latency : assert (patch_valid || !(merge_history[4][0] || merge_history[3][1]
                                                || merge_history[2][2] || merge_history[1][3]));
     end
