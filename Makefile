@@ -27,7 +27,7 @@ model:
 bench:
 	signoff run signoff/grd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/grd_top.bench
 
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci-function:
 	@mkdir -p $(SIGNOFF_OUT)

@@ -372,3 +372,15 @@ golden           The reference model's golden case, every east beat compared
 ===============  ==============================================================================================
 
 The fixed latencies and the gridder's no-hazard schedule are RTL assertions, which every run checks.
+
+From a random start state nothing is judged before reset has acted. Each module's assertions are armed on the first clock edge
+that sees its reset asserted (a flag for simulation only, with no load in synthesis), and each of the testbench's port monitors
+starts once the first reset of its domain has lasted the minimum length in the interface document. The sign-off command's gate
+runs use such starts (three random and one all ones).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bc7f656, the first at which the sign-off command's gate runs pass. From then on coverage is part of
+CI, and a change to rtl/ is made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off
+configuration, while the frozen RTL and scripts stay as they are.

@@ -83,7 +83,7 @@ top-grt: top-cts
 top-route: top-grt
 	$(call flow_stage,grd_top,route,grt,Final,$(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb,$(FLOW_DONT_USE))
 
-top-final: top-route slice-eco
+top-final: top-route $(SLICE_ABSTRACT_STAGE)
 	$(call flow_stage,grd_top,final,route,End of file,$(TOP_FINAL_INPUTS),do-finish do-gds,$(TOP_RESULTS)/6_final.gds,$(FLOW_DONT_USE))
 
 # Slack, worst paths and a picture of the placed top

@@ -84,8 +84,16 @@ export SETUP_SLACK_MARGIN = 10
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(GRD_SCRIPTS)/top_global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(GRD_SCRIPTS)/top_detail_route_pre.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export DETAILED_ROUTE_END_ITERATION = 64
+# The spine's buses do not yet leave the spine for the reserved M6 tracks over
+# the slices, so global routing overflows there (top-route-2). Until the
+# floorplan moves them, the top is routed as a first pass: global routing may
+# end with overflow, the repairs and antenna fixes that reroute incrementally
+# are skipped, and detailed routing stops after its first pass, leaving its
+# violations in the DRC report.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_REPORT_METRICS = 1
 
 # Final

@@ -74,7 +74,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 921 "Scan flop [$inst getName] has no clock from a port"
   }
   set box [$inst getBBox]
-  dict lappend by_clock $clock [list [expr {double([$box xMin]) / $um}] [expr {double([$box yMin]) / $um}] $inst]
+  dict lappend by_clock $clock [list [expr {double([$box xMin]) / $um}] [expr {double([$box yMin]) / $um}] $inst \
+    [$clock_net getName]]
 }
 
 set chains {}
@@ -103,15 +104,28 @@ dict for {clock numbers} $chains {
     set scan_out [$block findBTerm "scan_out\[$number\]"]
     set pin_x [expr {double([[[lindex [$scan_in getBPins] 0] getBBox] xMin]) / $um}]
 
-    # Half nearer the pins goes up, the other half comes back down
-    set members [lsort -real -index 0 $members]
-    set half [expr {[llength $members] / 2}]
-    set west [lrange $members 0 [expr {$half - 1}]]
-    set east [lrange $members $half end]
-    if {abs([lindex $west end 0] - $pin_x) < abs([lindex $east 0 0] - $pin_x)} {
-      set order [concat [serpentine $west 1] [serpentine $east 0]]
-    } else {
-      set order [concat [serpentine $east 1] [serpentine $west 0]]
+    # Flops of one clock branch (one clock net before the tree) stay
+    # together. A link between two branches needs hold buffers for their
+    # skew, and in location order alone such links made most of the top's
+    # 12,000 hold buffers (top-cts-5). Branches go in order of their mean
+    # distance from the pins, each in stripes.
+    set branches {}
+    foreach flop $members {
+      dict lappend branches [lindex $flop 3] $flop
+    }
+    set keyed {}
+    dict for {branch branch_flops} $branches {
+      set sum 0.0
+      foreach flop $branch_flops {
+        set sum [expr {$sum + [lindex $flop 0]}]
+      }
+      lappend keyed [list [expr {abs($sum / [llength $branch_flops] - $pin_x)}] $branch_flops]
+    }
+    set order {}
+    set upward 1
+    foreach entry [lsort -real -index 0 $keyed] {
+      lappend order {*}[serpentine [lindex $entry 1] $upward]
+      set upward [expr {!$upward}]
     }
 
     # scan_in to the first SI, each QN to the next SI

@@ -12,8 +12,10 @@ estimate_parasitics -placement
 
 repair_timing_helper -max_buffer_percent 60
 
+# The hold buffers crowd the west end of the spine and the west margin, where
+# the stock search window of 27 um found no room for 90 of them (top-cts-5).
 source $::env(KIT_DIR)/padding.tcl
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

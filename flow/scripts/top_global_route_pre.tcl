@@ -24,3 +24,32 @@ foreach inst [$block getInsts] {
     [expr {double([$box xMax]) / $um}] [expr {double([$box yMax]) / $um}]]
   set_global_routing_region_adjustment $area -layer M6 -adjustment 0.3
 }
+
+# Clock nets without their non-default rule
+#
+# With the spine overflowing, the router drops the rule of a few clock nets
+# at a time and starts its iterations again each time (eight restarts and 35
+# nets after 70 minutes in top-route-3), so the rules come off here at once.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Global route: non-default rule taken off $ndr_nets clock nets"
+
+# Incremental passes with overflow allowed
+#
+# The flow's incremental pass after power recovery stops on the overflow that
+# the first pass was allowed to leave, so while the top is routed as a first
+# pass, every pass that ends an incremental route allows it too.
+if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS) && [info commands ::grd_global_route] eq ""} {
+  rename ::global_route ::grd_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::grd_global_route {*}$args
+  }
+}

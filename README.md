@@ -16,8 +16,8 @@ place. The slice is routed, has a hold ECO by threshold-voltage swaps and a GDS,
 (slice-eco-1): 23 checks pass, among them slack in both modes at both corners, DRC, LVS, equivalence, bench, coverage and
 mutants; gate-level simulation, clock slew, port buffering of the scan outputs and the slice's share of the static drop fail,
 each listed in signoff/pending with its cause. The top's global route no longer lacks capacity over the slices, but does not
-converge horizontally (top-route-2), so the top has no detailed route or GDS yet. RTL freeze is not declared: gate-level
-simulation calls for a change to how the RTL's assertions are armed. The figures below come from the runs named
+converge horizontally (top-route-2), so the top has no detailed route or GDS yet. The RTL is frozen at commit bc7f656,
+after the change to how its assertions are armed that gate-level simulation called for. The figures below come from the runs named
 (runs/runs.rst gives the RTL commit of each); those of slice-eco-1 and top-route-2 were made with the flow scripts of the
 commit that added these two records, on the RTL of commit 3cbaf3d.
 
@@ -32,7 +32,7 @@ commit that added these two records, on the RTL of commit 3cbaf3d.
 | Slice patch read to east edge | at most 8 cycles | 7 for the west column, by RTL assertion | bench | met in simulation |
 | Bench | every run passes, under 40 s | 15 of 15 items, 33.7 s of simulation | sign-off bench | met |
 | Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; one survivor (below) | sign-off mutants | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion with its reason | sign-off coverage, slice-eco-1 | met (not in CI until RTL freeze) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion with its reason | sign-off coverage, slice-eco-1 | met, in CI since RTL freeze |
 | Slice size | about 26,000 cells | 58,777 at 8 phases; 4 phases chosen, 46,500 placed, 55,875 after the tree and repair | slice-synth-1, slice-grt-2 | over plan, see specification |
 | Slice utilization at floorplan | 53% | 52.9% | slice-place-7 | met |
 | Block shape | 4:3, long side west to east | 515.8 x 386.3 um, ratio 1.335 | top-place-2 | met |
@@ -65,8 +65,8 @@ timing.
 
 ## Test
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the sign-off command's lock, design, bench and
-mutant checks, takes the slice through global placement, runs the early sign-off on the placed slice and the synthesized top,
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the sign-off command's lock, design, bench,
+mutant and coverage checks, takes the slice through global placement, runs the early sign-off on the placed slice and the synthesized top,
 and holds the placed slice to its floorplan and scan targets (`scripts/check_floorplan.tcl`). A placement check reads the placed
 slice with the committed constraints and fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro
 or an unconnected supply. CI also runs the four-state reset simulation. Known misses stand in `signoff/pending` with their
