@@ -8,39 +8,48 @@ hold 15 ps up to slice-cts-1 and 8 ps after). After detailed routing it is our o
 parasitics extracted by OpenRCX and the functional-mode SDC. Hold is at the fast corner. Overflow is from global routing, DRC the detailed
 router's violation count after its last finished pass.
 
-=============  =======  =============  ========  ========  =========  ========  =====  ========================================
-Run            RTL      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Size
-=============  =======  =============  ========  ========  =========  ========  =====  ========================================
-slice-synth-1  41a367e  synthesis      --        --        --         --        --     58,777 cells, 7,640 um2 + SRAM, 8 phases
-slice-place-1  41a367e  placement      -169.6    -25.0     --         --        --     outline 98.9 x 238.8 um
-slice-place-2  working  placement      -260.5    -19.0     -12.4      --        --     53,605 cells, SLVT 24.1%, 53.4%
-slice-place-3  working  placement      -235.8    -12.8     --         --        --     8 phases
-slice-place-4  b146301  placement      -302.0    -18.6     --         --        --     4 phases, outline 98.9 x 217.6 um
-slice-place-5  b146301  placement      -265.8    -14.5     -12.6      0         --     46,566 cells, 52.7%
-slice-place-6  f7ec492  placement      +26.9     0.0       -12.8      0         --     46,478 cells, 52.6%, SLVT 0%
-top-place-1    d0154d4  placement      0.0       0.0       -6.0       --        --     34,194 cells, 439.8 x 454.8 um
-slice-place-7  f7ec492  placement      -32.8     -0.14     --         --        --     outline 117.9 x 183.1 um, 52.9%
-slice-cts-1    f7ec492  clock tree     +9.3      0.0       +12.3      --        --     8,550 hold buffers, 57,312 cells
-slice-grt-1    f7ec492  global route   +10.0     0.0       +15.0      0         --     stock M6 tracks (reserved ones open)
-slice-route-1  f7ec492  detail route   --        --        --         0         14570  stopped in its second pass
-slice-cts-2    f7ec492  clock tree     +10.2     0.0       +4.4       --        --     reserved tracks, 6,597 hold buffers
-slice-grt-2    f7ec492  global route   +10.2     0.0       +8.0       0         --     55,875 cells, 59.7%, SLVT 1.2%
-slice-route-2  f7ec492  detail route   +25.8     0.0       -6.8       0         0      55,875 cells, sign-off timing
-top-place-2    f7ec492  placement      0.0       0.0       --         --        --     515.8 x 386.3 um, ratio 1.335
-top-cts-1      f7ec492  clock tree     --        --        -186.6     --        --     stopped (RSZ-0060), ideal-clock views
-top-cts-2      f7ec492  clock tree     --        --        -78.6      --        --     stopped (RSZ-0060)
-top-cts-3      f7ec492  clock tree     -99.8     -0.63     +7.0       --        --     8,994 hold buffers
-top-grt-1      f7ec492  global route   --        --        --         yes       --     stopped: no capacity over slices
-slice-eco-1    f7ec492  hold ECO       +25.8     0.0       +1.9       0         0      12 Vt swaps, sign-off timing
-top-cts-4      3cbaf3d  clock tree     -117.8    -0.60     +5.9       --        --     9,517 hold buffers, ECO slice views
-top-grt-2      3cbaf3d  global route   --        --        --         48,705    --     stopped: horizontal overflow
-=============  =======  =============  ========  ========  =========  ========  =====  ========================================
+===============  =======  =============  ========  ========  =========  ========  =====  ========================================
+Run              RTL      Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Size
+===============  =======  =============  ========  ========  =========  ========  =====  ========================================
+slice-synth-1    41a367e  synthesis      --        --        --         --        --     58,777 cells, 7,640 um2 + SRAM, 8 phases
+slice-place-1    41a367e  placement      -169.6    -25.0     --         --        --     outline 98.9 x 238.8 um
+slice-place-2    working  placement      -260.5    -19.0     -12.4      --        --     53,605 cells, SLVT 24.1%, 53.4%
+slice-place-3    working  placement      -235.8    -12.8     --         --        --     8 phases
+slice-place-4    b146301  placement      -302.0    -18.6     --         --        --     4 phases, outline 98.9 x 217.6 um
+slice-place-5    b146301  placement      -265.8    -14.5     -12.6      0         --     46,566 cells, 52.7%
+slice-place-6    f7ec492  placement      +26.9     0.0       -12.8      0         --     46,478 cells, 52.6%, SLVT 0%
+top-place-1      d0154d4  placement      0.0       0.0       -6.0       --        --     34,194 cells, 439.8 x 454.8 um
+slice-place-7    f7ec492  placement      -32.8     -0.14     --         --        --     outline 117.9 x 183.1 um, 52.9%
+slice-cts-1      f7ec492  clock tree     +9.3      0.0       +12.3      --        --     8,550 hold buffers, 57,312 cells
+slice-grt-1      f7ec492  global route   +10.0     0.0       +15.0      0         --     stock M6 tracks (reserved ones open)
+slice-route-1    f7ec492  detail route   --        --        --         0         14570  stopped in its second pass
+slice-cts-2      f7ec492  clock tree     +10.2     0.0       +4.4       --        --     reserved tracks, 6,597 hold buffers
+slice-grt-2      f7ec492  global route   +10.2     0.0       +8.0       0         --     55,875 cells, 59.7%, SLVT 1.2%
+slice-route-2    f7ec492  detail route   +25.8     0.0       -6.8       0         0      55,875 cells, sign-off timing
+top-place-2      f7ec492  placement      0.0       0.0       --         --        --     515.8 x 386.3 um, ratio 1.335
+top-cts-1        f7ec492  clock tree     --        --        -186.6     --        --     stopped (RSZ-0060), ideal-clock views
+top-cts-2        f7ec492  clock tree     --        --        -78.6      --        --     stopped (RSZ-0060)
+top-cts-3        f7ec492  clock tree     -99.8     -0.63     +7.0       --        --     8,994 hold buffers
+top-grt-1        f7ec492  global route   --        --        --         yes       --     stopped: no capacity over slices
+slice-eco-1      f7ec492  hold ECO       +25.8     0.0       +1.9       0         0      12 Vt swaps, sign-off timing
+top-cts-4        3cbaf3d  clock tree     -117.8    -0.60     +5.9       --        --     9,517 hold buffers, ECO slice views
+top-grt-2        3cbaf3d  global route   --        --        --         48,705    --     stopped: horizontal overflow
+top-cts-5        bc7f656  clock tree     --        --        --         --        --     stopped: 12,118 hold buffers not legal
+top-cts-6        bc7f656  clock tree     -199.7    -2.10     +6.0       --        --     6,019 hold buffers, chains by clock net
+probe-bus-place  bc7f656  global route   --        --        --         >47,807   --     stopped: bus registers in channels
+top-grt-3        bc7f656  global route   --        --        --         38,220    --     overflow allowed, no clock NDR
+top-route-3      bc7f656  detail route   TOPWNS    TOPTNS    TOPHOLD    38,220    TOPDRC first detailed pass only, GDS
+slice-signoff-2  bc7f656  sign-off       +25.8     0.0       +1.9       0         0      slice-eco-1 database, frozen RTL
+slice-cts-3      bc7f656  clock tree     -9.8      --        +7.4       --        --     3,458 hold buffers, leaves split, trial
+===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
 timing), top-place-1 (first top placement), slice-place-7 (outline for a 4:3 block), slice-cts-1 (first clock tree, and the
 reserved tracks that the platform dropped), slice-route-2 (first detailed route on the reserved tracks), top-route-1 (the
 top's clock tree and global route on the slice's clock-tree views), probe-grt (the global router and the reserved tracks),
-slice-eco-1 (sign-off timing of the routed slice and its hold ECO) and top-route-2 (top-cts-4 and top-grt-2). From
+slice-eco-1 (sign-off timing of the routed slice and its hold ECO), top-route-2 (top-cts-4 and top-grt-2), probe-bus-place
+(bus registers in the channels), top-route-3 (top-cts-5 to the top's first GDS and sign-off run) slice-signoff-2 (the slice's
+sign-off run on the frozen RTL) and slice-cts-3 (the slice's open fixes through its clock tree). From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only
 multicycle on ``scan_en`` and ``test_mode``, which drove 561 scan-enable endpoints at 941 ps; sign-off holds both constant in

@@ -24,6 +24,12 @@ lef = "build/flow/grd_slice/views/grd_slice.lef"
 gds = "build/flow/grd_slice/results/asap7/grd_slice/eco/6_final.gds"
 lib = { slow = "build/flow/grd_slice/views/grd_slice_slow.lib", fast = "build/flow/grd_slice/views/grd_slice_fast.lib", typical = "build/flow/grd_slice/views/grd_slice_typical.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["rec_data[84]", "rec_data[85]", "rec_data[86]", "rec_data[87]", "rec_data[88]", "rec_data[89]",
+         "rec_data[90]", "rec_data[91]", "rec_data[92]", "rec_data[93]", "rec_data[94]", "rec_data[95]"]
+reason = "record bits 95 to 84 are reserved and ignored (GRD front end: interface, Record format)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

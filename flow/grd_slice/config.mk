@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/slice_global_place_post.tcl
 export SCAN_CHAINS = core_clk 0 core_clk 1
 export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(GRD_SCRIPTS)/connect_supplies.tcl

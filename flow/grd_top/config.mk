@@ -88,12 +88,13 @@ export PRE_DETAIL_ROUTE_TCL = $(GRD_SCRIPTS)/top_detail_route_pre.tcl
 # the slices, so global routing overflows there (top-route-2). Until the
 # floorplan moves them, the top is routed as a first pass: global routing may
 # end with overflow, the repairs and antenna fixes that reroute incrementally
-# are skipped, and detailed routing stops after its first pass, leaving its
-# violations in the DRC report.
+# are skipped, and detailed routing stops after its first pass (iteration
+# 0), leaving its violations in the DRC report. A second pass would have
+# taken about two hours (top-route-3).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_REPORT_METRICS = 1
 
 # Final
@@ -104,3 +105,8 @@ export SKIP_REPORT_METRICS = 1
 export ADDITIONAL_GDS = $(GRD_ROOT)/build/flow/grd_slice/results/asap7/grd_slice/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(GRD_SCRIPTS)/top_layer_rc.tcl
+# The flow's own drop analysis stops on two M7 edge straps of VDD that
+# nothing connects (PSM-0069, top-route-3), so it is left to sign-off's ir and
+# grid checks, which read the bumps.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
