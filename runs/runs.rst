@@ -38,7 +38,7 @@ top-cts-5        bc7f656  clock tree     --        --        --         --      
 top-cts-6        bc7f656  clock tree     -199.7    -2.10     +6.0       --        --     6,019 hold buffers, chains by clock net
 probe-bus-place  bc7f656  global route   --        --        --         >47,807   --     stopped: bus registers in channels
 top-grt-3        bc7f656  global route   --        --        --         38,220    --     overflow allowed, no clock NDR
-top-route-3      bc7f656  detail route   TOPWNS    TOPTNS    TOPHOLD    38,220    TOPDRC first detailed pass only, GDS
+top-route-3      bc7f656  detail route   -295.1    -9.98     -367.9     38,220    40721  first detailed pass only, GDS, sign-off
 slice-signoff-2  bc7f656  sign-off       +25.8     0.0       +1.9       0         0      slice-eco-1 database, frozen RTL
 slice-cts-3      bc7f656  clock tree     -9.8      --        +7.4       --        --     3,458 hold buffers, leaves split, trial
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================

@@ -65,4 +65,32 @@ The flow's final report stopped on its own drop analysis: two M7 edge straps of 
 nothing (``PSM-0069``). The top's settings now leave the drop to sign-off, which reads the bumps; the straps themselves are an
 open fault of the top's power grid. The GDS, with the eight slices merged, is 154 MB.
 
-SIGNOFF_RESULTS
+The whole ``signoff run signoff/grd_top.toml`` (73 minutes at 12 jobs, most of it DRC) ends ``SIGNOFF FAIL grd_top (not signed
+off): 18 passed; failed: structure, grid, routing, ir, drc, lvs, slack, clocks, electrical; open: levels, goals``. The
+function checks pass on the top's netlists (equivalence, gatesim 22 of 22, bench, coverage, mutants, rtl), as do placement,
+macros, parasitics, corners, crossings, the SDC checks and power (388 mW, 380 mW of it the slices). The misses, each in
+signoff/pending:
+
+==============  ==========================================================================================
+Check           Figure
+==============  ==========================================================================================
+structure       12 record bits (95 to 84) unread, which the interface reserves; now listed as allowed, and a
+                rerun of this check alone passes
+grid            the M7 edge straps of VDD and VSS connect to nothing
+ir              not measured, since neither supply is in one piece
+routing, drc    41 of 45 router items and 19 of 22 DRC items fail, 5,303 DRC markers
+lvs             449 shorts, VDD to VSS among them
+slack           setup -295 ps and hold -368 ps at SS (151 and 857 endpoints)
+clocks          port skew 325 ps at the west port registers, clock slew 206 ps at TT
+electrical      978 pins over the slew limit at SS, 5 over the capacitance limit
+levels, goals   the slice's own run is open; 32.46 cycles per visibility
+==============  ==========================================================================================
+
+The project's own checks on the same layout: the rule report passes at the top (SLVT 0.7%, 0 padding violations among 145
+padded cells, 0 shapes on reserved M7 tracks, 93.6% of trunk length on M6 and M7) and fails the slice's trunk layers (89.6%);
+scan shift passes through all 20 chains (69,106 scan flops) on the final netlists; flat timing fails with setup -295.1 ps
+(SS) and -36.0 ps (FF), hold -370.8 ps and -323.3 ps, core_clk skew 540.4 ps at SS across the hierarchy, and 4,725 top
+drivers without parasitics, while its bad case fails as it must.
+
+Next: a floorplan in which the spine's buses leave the spine (design review P11), the edge straps, a top clock tree that
+holds the top's registers and the slices to 100 ps, and the repairs after global routing once it has no overflow.

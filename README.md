@@ -21,10 +21,12 @@ with the routed netlist, slack in both modes at both corners, DRC, LVS, bench, c
 listed in signoff/pending with their figures: clock slew on one long leaf of a gated clock, a buffer at the scan outputs, and
 the slice's share of the static drop. The top reaches a GDS only as a first pass (top-route-3): its spine's buses do not
 leave the spine for the reserved tracks over the slices, global routing ends with 38,220 of overflow, and detailed routing
-is stopped after two passes with its violations left in the layout. The slice database was built from the RTL before the
+stops after its first pass with its violations left in the layout. Its whole `signoff run` is on record and fails as
+expected for such a layout (routing, DRC, LVS shorts, slack, clocks, electrical, the power grid), while its function checks
+pass on the top's netlists. The slice database was built from the RTL before the
 freeze, which differs from it only in the simulation-only arming of the checks; a rebuild from the frozen RTL, with the
 slice's open fixes, is the next run. The figures below come from the runs named (runs/runs.rst gives the RTL commit of
-each).
+each); those of top-route-3, slice-signoff-2 and slice-cts-3 were made with the flow of the commit that added their records.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -44,7 +46,7 @@ each).
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um, SRAM channels 10 and 12 um | top-place-2 | met |
 | Skew across the hierarchy | at most 100 ps | core_clk 540.4 ps at SS over 69,028 registers, reg_clk 10.9 ps | flat timing on top-route-3 | open |
 | SLVT share | at most 28% of cells | 1.2% of the routed slice, 0.7% of the top's cells | slice-route-2, top-route-3 | met |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.98% on VSS, 0.85% on VDD; top not routed | slice-eco-1 | missed at the slice |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.98% on VSS, 0.85% on VDD; top not measured, its supplies are not in one piece (unconnected M7 edge straps) | slice-signoff-2, top-route-3 | missed at the slice, open at the top |
 | Padding, reserved tracks | zero, zero | slice: 0 of 1,415 padded cells, 0 shapes on reserved M6 tracks; top: 0 of 145, 0 on reserved M7 tracks | slice-route-2, top-route-3 | met |
 | Trunks on trunk layers | at least 90% | slice 89.6% on M5 and M6; top 93.6% on M6 and M7 | slice-route-2, top-route-3 | missed by 0.4 points at the slice |
 | Detailed routing | no violation | slice 0 after 22 passes, 312,918 um of wire; top 38,220 global overflow and 40,721 violations after the first detailed pass | slice-route-2, top-route-3 | met at the slice |
@@ -52,7 +54,7 @@ each).
 | Sign-off of the slice | SIGNOFF PASS | 25 checks pass; clocks, electrical (scan output buffers) and ir open | slice-signoff-2 | open |
 | Scan shift through every chain | every chain | 20 chains with 69,106 scan flops shift on the top's and the slice's final netlists | scan-sim, top-route-3 | met |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: see above; top: TOPSIGNOFF; lock, design, bench, mutants and coverage pass in CI, with the early sign-off of the placed slice and the synthesized top | CI, slice-signoff-2, top-route-3 | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: see above; top: SIGNOFF FAIL on its first routing pass, 18 checks pass (equivalence, gatesim, bench, coverage, mutants among them), 9 fail and 2 are open, each in signoff/pending; lock, design, bench, mutants and coverage pass in CI, with the early sign-off of the placed slice and the synthesized top | CI, slice-signoff-2, top-route-3 | open |
 
 The top's surviving mutant holds the first stage of the east port's reset synchronizer out of reset. It only releases the
 east-port flops one cycle earlier, while the merger logic that feeds them is still in reset, so no port differs for any core
