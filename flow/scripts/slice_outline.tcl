@@ -1,4 +1,4 @@
-# Slice outline from the synthesized netlist, before initialize_floorplan
+# Slice outline, before initialize_floorplan
 
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
@@ -30,28 +30,23 @@ foreach inst [$block getInsts] {
 
 # Width and height
 #
-# The block is two rows of four slices with 12 um channels, a 12 um spine
-# and 4 um margins, so it is 4w + 44 by 2h + 20 um, and 4:3 needs
-# h = 1.5 w + 6.5. We solve that with w (h - bottom) equal to the core area
-# at the target utilization. The width is rounded to 0.432 um, a whole
-# number of sites (0.054) and of M5 pitches (0.048), so the rows reach the
-# east edge and the pins sit on track. It never drops below the row of four
-# SRAMs with their two 10 um pin channels and the 12 um strip.
-#
-# The height is rounded up to 0.32 k + 0.032 um, so the M6 tracks at
-# 0.016 + 0.32 k (reserved for the top) map onto themselves when the slice
-# is mirrored about its horizontal axis (MX copies in the south row).
+# The outline was sized at the first synthesis and is frozen with the RTL:
+# 117.936 x 183.072 um. The block is two rows of four slices with 12 um
+# channels, a 12 um spine and 4 um margins, so it is 4w + 44 by 2h + 20 um,
+# and 4:3 needs h = 1.5 w + 6.5. With w (h - bottom) equal to the core area at
+# 53% utilization that gave the width, rounded to 0.432 um (a whole number
+# of sites and of M5 pitches, so the rows reach the east edge and the pins
+# sit on track), and the height, rounded up to 0.32 k + 0.032 um, so the M6
+# tracks at 0.016 + 0.32 k (reserved for the top) map onto themselves when
+# the slice is mirrored about its horizontal axis (MX copies in the south
+# row). Later netlists are checked against it here: the utilization they
+# give is reported, and the outline stays.
 #
 # The rows start one row (0.27 um) above the south edge: pdngen stops the M5
 # straps short of the pins there, so a rail on the edge itself gets no via.
-set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+set width 117.936
+set height 183.072
 set bottom 0.27
-set sram_row [expr {4 * 16.72 + 2 * 10.0 + 12.0}]
-set b [expr {6.5 - $bottom}]
-set width [expr {(-$b + sqrt($b * $b + 6.0 * $core_area)) / 3.0}]
-set width [expr {0.432 * round(max($width, $sram_row) / 0.432)}]
-set height [expr {0.32 * ceil(($core_area / $width + $bottom - 0.032) / 0.32) + 0.032}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $bottom $width $height]

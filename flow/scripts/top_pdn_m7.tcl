@@ -67,28 +67,28 @@ proc slice_pin_shapes {block net_name layer} {
 }
 
 # Vias from one M7 wire into the horizontal shapes that it crosses; at most
-# one cut across a minimum-width shape, a column of cuts along a wider one
-proc drop_vias {swire via x half_width shapes cut_pitch cut_margin} {
-  set count 0
+# one cut across a minimum-width shape, a column of cuts along a wider one.
+# Returns their centres.
+proc via_places {x half_width shapes cut_pitch cut_margin} {
+  set places {}
   foreach shape $shapes {
     lassign $shape y_low y_high x_low x_high
     if {$x - 2 * $half_width < $x_low || $x + 2 * $half_width > $x_high} {
       continue
     }
     if {$y_high - $y_low < 2 * $cut_margin + $cut_pitch} {
-      odb::dbSBox_create $swire $via $x [expr {($y_low + $y_high) / 2}] STRIPE
-      incr count
+      lappend places [expr {($y_low + $y_high) / 2}]
       continue
     }
     for {set y [expr {$y_low + $cut_margin}]} {$y <= $y_high - $cut_margin} {incr y $cut_pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-      incr count
+      lappend places $y
     }
   }
-  return $count
+  return $places
 }
 
 set wires 0
+set skipped 0
 set slice_vias 0
 set strap_vias 0
 set mesh_vias 0
@@ -100,15 +100,31 @@ foreach {net_name centre} {VDD 0.080 VSS 0.208} {
   set swire [odb::dbSWire_create $net ROUTED]
 
   for {set x [expr {round($centre * $um)}]} {$x + $half_width <= [$die xMax]} {incr x $pitch} {
+    set slice_places [via_places $x $half_width $slice_shapes $cut_pitch $cut_margin]
+    set strap_places [via_places $x $half_width $strap_shapes $cut_pitch $cut_margin]
+    set mesh_places [via_places $x $half_width $mesh_shapes $cut_pitch $cut_margin]
+
+    # A wire that meets no shape of its net would be a floating piece of the
+    # supply, as the edge wires of top-route-3 were
+    if {![llength $mesh_places] && ![llength $slice_places] && ![llength $strap_places]} {
+      incr skipped
+      continue
+    }
     odb::dbSBox_create $swire $m7 [expr {$x - $half_width}] [$die yMin] \
       [expr {$x + $half_width}] [$die yMax] STRIPE $odb::dbSBox_VERTICAL
     incr wires
-    incr slice_vias [drop_vias $swire $via67 $x $half_width $slice_shapes $cut_pitch $cut_margin]
-    incr strap_vias [drop_vias $swire $via67 $x $half_width $strap_shapes $cut_pitch $cut_margin]
-    incr mesh_vias [drop_vias $swire $via78 $x $half_width $mesh_shapes $cut_pitch $cut_margin]
+    foreach y [concat $slice_places $strap_places] {
+      odb::dbSBox_create $swire $via67 $x $y STRIPE
+    }
+    foreach y $mesh_places {
+      odb::dbSBox_create $swire $via78 $x $y STRIPE
+    }
+    incr slice_vias [llength $slice_places]
+    incr strap_vias [llength $strap_places]
+    incr mesh_vias [llength $mesh_places]
   }
   puts "Top M7 power: $net_name meets [llength $slice_shapes] slice pin wires"
 }
 
 puts "Top M7 power: $wires minimum-width wires, $slice_vias V6 vias to slice pins,\
-  $strap_vias V6 vias to spine straps, $mesh_vias V7 vias to the mesh"
+  $strap_vias V6 vias to spine straps, $mesh_vias V7 vias to the mesh, $skipped tracks left empty"

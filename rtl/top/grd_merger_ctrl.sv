@@ -1,18 +1,22 @@
 // Merger control at the east end of the spine.
-// Once every slice has closed the merger's epoch, we pick the lowest pending
-// tile (ties by slice index), wait until it is ready and grant it early by its
-// column's latency, so that bursts meet back to back at the east register.
+// Once every slice has closed the merger's epoch, we take the lowest pending
+// tile (ties by slice index) from the status stages, wait until it is ready
+// and grant it early by its column's latency, so that bursts meet back to
+// back at the east register.
 // When no slice has a patch pending the epoch is finished: an epoch without
 // any patch first gets its empty beat, then epoch_done goes to every slice.
 module grd_merger_ctrl (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic [7:0]   st_closed,
-  input  logic [7:0]   st_pending,
-  input  logic [7:0]   st_ready,
-  input  logic [7:0]   st_last,
-  input  logic [111:0] st_tile,
+  // Best candidate of the west columns (0, 1) and of the east columns (2, 3)
+  input  logic [1:0]   half_valid,
+  input  logic [27:0]  half_tile,
+  input  logic [5:0]   half_index,
+  input  logic [1:0]   half_ready,
+  input  logic [1:0]   half_last,
+  input  logic [1:0]   half_closed,
+  input  logic [3:0]   half_count,
 
   output logic [7:0]   grant,
   output logic         epoch_done,
@@ -34,7 +38,7 @@ module grd_merger_ctrl (
   localparam int SLICE_STATUS_DELAY = 4;
 
   // Registers from here to the slice pins (grant register, column stage) and
-  // back (column stage, east stage), as built in grd_top
+  // back (column status stage, half status stage), as built in grd_top
   localparam int GRANT_STAGES = 2;
   localparam int STATUS_STAGES = 2;
 
@@ -61,34 +65,17 @@ module grd_merger_ctrl (
   } candidate_t;
 
   function automatic candidate_t lower(input candidate_t a, input candidate_t b);
-    if (b.valid && (!a.valid || b.tile < a.tile)) begin
+    if (b.valid && (!a.valid || {b.tile, b.index} < {a.tile, a.index})) begin
       lower = b;
     end else begin
       lower = a;
     end
   endfunction
 
-  // Selection, first two levels
-  candidate_t slice_candidate [8];
-  candidate_t pair_winner [4];
-  candidate_t finalist [2];
+  // Selection register
   candidate_t finalist_q [2];
-  logic [7:0] pending;
   logic       all_closed;
   logic       single_pending;
-
-  assign pending = st_closed & st_pending;
-
-  for (genvar i = 0; i < 8; i++) begin : gen_candidate
-    assign slice_candidate[i] = {pending[i], st_tile[14*i +: 14], 3'(i), st_ready[i], st_last[i]};
-  end
-
-  for (genvar p = 0; p < 4; p++) begin : gen_pair
-    assign pair_winner[p] = lower(slice_candidate[2*p], slice_candidate[2*p+1]);
-  end
-
-  assign finalist[0] = lower(pair_winner[0], pair_winner[1]);
-  assign finalist[1] = lower(pair_winner[2], pair_winner[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,10 +84,11 @@ module grd_merger_ctrl (
       all_closed <= 1'b0;
       single_pending <= 1'b0;
     end else begin
-      finalist_q[0] <= finalist[0];
-      finalist_q[1] <= finalist[1];
-      all_closed <= &st_closed;
-      single_pending <= pending != 0 && (pending & (pending - 8'd1)) == 0;
+      for (int h = 0; h < 2; h++) begin
+        finalist_q[h] <= {half_valid[h], half_tile[14*h +: 14], half_index[3*h +: 3], half_ready[h], half_last[h]};
+      end
+      all_closed <= &half_closed;
+      single_pending <= 3'(half_count[1:0]) + 3'(half_count[3:2]) == 3'd1;
     end
   end
 

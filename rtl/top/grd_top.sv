@@ -221,9 +221,18 @@ module grd_top #(
     .close_sent     (close_sent)
   );
 
-  // Record spine: west end, middle, then one stage per column
-  logic [7:0]  spine_valid [2];
-  logic [84:0] spine_beat [2];
+  // Record spine
+  //
+  // The beat passes each point of the spine once: the west stage feeds the
+  // two west columns and the middle stage, which feeds the two east columns.
+  // The west columns take one stage more of their own, so every slice sees
+  // a beat three cycles after the distributor.
+  logic [7:0]  spine_valid;
+  logic [84:0] spine_beat;
+  logic [3:0]  middle_valid;
+  logic [84:0] middle_beat;
+  logic [1:0]  column_valid [4];
+  logic [84:0] column_input [4];
 
   grd_spine_stage #(
     .CONTROL_WIDTH (8),
@@ -235,23 +244,44 @@ module grd_top #(
     .test_mode   (test_mode),
     .control_in  (beat_valid),
     .data_in     ({beat_kind, beat_epoch, beat_payload}),
-    .control_out (spine_valid[0]),
-    .data_out    (spine_beat[0])
+    .control_out (spine_valid),
+    .data_out    (spine_beat)
   );
 
+  for (genvar c = 0; c < 2; c++) begin : gen_record_near
+    grd_spine_stage #(
+      .CONTROL_WIDTH (2),
+      .DATA_WIDTH    (85),
+      .GATED         (1'b1)
+    ) u_record_near (
+      .clk         (core_clk),
+      .rst_n       (reset_column_n[c]),
+      .test_mode   (test_mode),
+      .control_in  ({spine_valid[c+4], spine_valid[c]}),
+      .data_in     (spine_beat),
+      .control_out (column_valid[c]),
+      .data_out    (column_input[c])
+    );
+  end
+
   grd_spine_stage #(
-    .CONTROL_WIDTH (8),
+    .CONTROL_WIDTH (4),
     .DATA_WIDTH    (85),
     .GATED         (1'b1)
   ) u_record_middle (
     .clk         (core_clk),
     .rst_n       (reset_middle_n),
     .test_mode   (test_mode),
-    .control_in  (spine_valid[0]),
-    .data_in     (spine_beat[0]),
-    .control_out (spine_valid[1]),
-    .data_out    (spine_beat[1])
+    .control_in  ({spine_valid[7:6], spine_valid[3:2]}),
+    .data_in     (spine_beat),
+    .control_out (middle_valid),
+    .data_out    (middle_beat)
   );
+
+  assign column_valid[2] = {middle_valid[2], middle_valid[0]};
+  assign column_valid[3] = {middle_valid[3], middle_valid[1]};
+  assign column_input[2] = middle_beat;
+  assign column_input[3] = middle_beat;
 
   for (genvar c = 0; c < 4; c++) begin : gen_record_column
     grd_spine_stage #(
@@ -262,8 +292,8 @@ module grd_top #(
       .clk         (core_clk),
       .rst_n       (reset_column_n[c]),
       .test_mode   (test_mode),
-      .control_in  ({spine_valid[1][c+4], spine_valid[1][c]}),
-      .data_in     (spine_beat[1]),
+      .control_in  (column_valid[c]),
+      .data_in     (column_input[c]),
       .control_out ({in_valid[c+4], in_valid[c]}),
       .data_out    (column_beat[c])
     );
@@ -323,49 +353,71 @@ module grd_top #(
     .data_out    (return_overflow_epoch)
   );
 
-  // Slice status to the merger: one stage per column, east end
-  logic [7:0]   column_closed;
-  logic [7:0]   column_pending;
-  logic [7:0]   column_ready;
-  logic [7:0]   column_last_patch;
-  logic [111:0] column_tile;
-  logic [7:0]   merger_closed;
-  logic [7:0]   merger_pending;
-  logic [7:0]   merger_ready;
-  logic [7:0]   merger_last;
-  logic [111:0] merger_tile;
+  // Slice status to the merger
+  //
+  // Each column stage keeps the better candidate of its two slices, and each
+  // half stage the better of two columns, so that only two candidates reach
+  // the merger control at the east end.
+  logic        column_candidate [4];
+  logic [13:0] column_tile [4];
+  logic [2:0]  column_index [4];
+  logic        column_ready [4];
+  logic        column_last [4];
+  logic        column_closed [4];
+  logic [1:0]  column_count [4];
+  logic [1:0]  half_valid;
+  logic [27:0] half_tile;
+  logic [5:0]  half_index;
+  logic [1:0]  half_ready;
+  logic [1:0]  half_last;
+  logic [1:0]  half_closed;
+  logic [3:0]  half_count;
 
   for (genvar c = 0; c < 4; c++) begin : gen_status_column
-    grd_spine_stage #(
-      .CONTROL_WIDTH (8),
-      .DATA_WIDTH    (28),
-      .GATED         (1'b0)
-    ) u_status_column (
-      .clk         (core_clk),
-      .rst_n       (reset_column_n[c]),
-      .test_mode   (test_mode),
-      .control_in  ({st_last[c+4], st_ready[c+4], st_pending[c+4], st_closed[c+4],
-                     st_last[c], st_ready[c], st_pending[c], st_closed[c]}),
-      .data_in     ({st_tile[c+4], st_tile[c]}),
-      .control_out ({column_last_patch[c+4], column_ready[c+4], column_pending[c+4], column_closed[c+4],
-                     column_last_patch[c], column_ready[c], column_pending[c], column_closed[c]}),
-      .data_out    ({column_tile[14*(c+4) +: 14], column_tile[14*c +: 14]})
+    logic [1:0] candidate;
+
+    assign candidate = {st_closed[c+4] & st_pending[c+4], st_closed[c] & st_pending[c]};
+
+    grd_status_stage u_status_column (
+      .clk        (core_clk),
+      .rst_n      (reset_column_n[c]),
+      .valid_in   (candidate),
+      .tile_in    ({st_tile[c+4], st_tile[c]}),
+      .index_in   ({3'(c + 4), 3'(c)}),
+      .ready_in   ({st_ready[c+4], st_ready[c]}),
+      .last_in    ({st_last[c+4], st_last[c]}),
+      .closed_in  ({st_closed[c+4], st_closed[c]}),
+      .count_in   ({1'b0, candidate[1], 1'b0, candidate[0]}),
+      .valid_out  (column_candidate[c]),
+      .tile_out   (column_tile[c]),
+      .index_out  (column_index[c]),
+      .ready_out  (column_ready[c]),
+      .last_out   (column_last[c]),
+      .closed_out (column_closed[c]),
+      .count_out  (column_count[c])
     );
   end
 
-  grd_spine_stage #(
-    .CONTROL_WIDTH (32),
-    .DATA_WIDTH    (112),
-    .GATED         (1'b0)
-  ) u_status_east (
-    .clk         (core_clk),
-    .rst_n       (reset_east_n),
-    .test_mode   (test_mode),
-    .control_in  ({column_last_patch, column_ready, column_pending, column_closed}),
-    .data_in     (column_tile),
-    .control_out ({merger_last, merger_ready, merger_pending, merger_closed}),
-    .data_out    (merger_tile)
-  );
+  for (genvar h = 0; h < 2; h++) begin : gen_status_half
+    grd_status_stage u_status_half (
+      .clk        (core_clk),
+      .rst_n      (h == 0 ? reset_middle_n : reset_east_n),
+      .valid_in   ({column_candidate[2*h+1], column_candidate[2*h]}),
+      .tile_in    ({column_tile[2*h+1], column_tile[2*h]}),
+      .index_in   ({column_index[2*h+1], column_index[2*h]}),
+      .ready_in   ({column_ready[2*h+1], column_ready[2*h]}),
+      .last_in    ({column_last[2*h+1], column_last[2*h]}),
+      .closed_in  ({column_closed[2*h+1], column_closed[2*h]}),
+      .count_in   ({column_count[2*h+1], column_count[2*h]}),
+      .valid_out  (half_valid[h]),
+      .tile_out   (half_tile[14*h +: 14]),
+      .index_out  (half_index[3*h +: 3]),
+      .ready_out  (half_ready[h]),
+      .last_out   (half_last[h]),
+      .closed_out (half_closed[h]),
+      .count_out  (half_count[2*h +: 2])
+    );
+  end
 
   // Merger control
   logic [7:0]  merger_grant;
@@ -381,11 +433,13 @@ module grd_top #(
   grd_merger_ctrl u_merger_ctrl (
     .clk            (core_clk),
     .rst_n          (reset_east_n),
-    .st_closed      (merger_closed),
-    .st_pending     (merger_pending),
-    .st_ready       (merger_ready),
-    .st_last        (merger_last),
-    .st_tile        (merger_tile),
+    .half_valid     (half_valid),
+    .half_tile      (half_tile),
+    .half_index     (half_index),
+    .half_ready     (half_ready),
+    .half_last      (half_last),
+    .half_closed    (half_closed),
+    .half_count     (half_count),
     .grant          (merger_grant),
     .epoch_done     (merger_epoch_done),
     .column_valid   (merge_valid),
@@ -524,8 +578,6 @@ module grd_top #(
   logic [31:0] rb_wdata;
   logic [31:0] rb_response;
   logic [31:0] top_read_data;
-  logic [31:0] column_rdata [8];
-  logic [7:0]  column_ack;
 
   grd_reg_port u_reg_port (
     .clk          (reg_clk),
@@ -561,7 +613,7 @@ module grd_top #(
     .rb_addr      (rb_addr),
     .rb_wdata     (rb_wdata),
     .rb_response  (rb_response),
-    .rb_answered  (|column_ack)
+    .rb_answered  (|half_ack)
   );
 
   grd_top_regs #(
@@ -587,8 +639,7 @@ module grd_top #(
     .patch_sent          (patch_sent)
   );
 
-  // Register bus to the slices and their answers: one stage per column each way
-
+  // Register bus to the slices: one stage per column
   for (genvar c = 0; c < 4; c++) begin : gen_bus_column
     grd_spine_stage #(
       .CONTROL_WIDTH (1),
@@ -603,29 +654,39 @@ module grd_top #(
       .control_out (column_rb_valid[c]),
       .data_out    (column_rb[c])
     );
+  end
 
-    // Only the addressed slice answers, and every slice drives zero otherwise
+  // Answers: one stage for each half's four slices
+  //
+  // Only the addressed slice answers and every slice drives zero otherwise,
+  // so an OR of the four slices' answers ahead of the stage carries 33 bits
+  // to the register block in place of 132.
+  logic [1:0]  half_ack;
+  logic [31:0] half_rdata [2];
+
+  for (genvar h = 0; h < 2; h++) begin : gen_answer_half
+    logic        answer_ack;
+    logic [31:0] answer_rdata;
+
+    assign answer_ack = rb_ack[2*h] | rb_ack[2*h+1] | rb_ack[2*h+4] | rb_ack[2*h+5];
+    assign answer_rdata = rb_rdata[2*h] | rb_rdata[2*h+1] | rb_rdata[2*h+4] | rb_rdata[2*h+5];
+
     grd_spine_stage #(
-      .CONTROL_WIDTH (2),
-      .DATA_WIDTH    (64),
+      .CONTROL_WIDTH (1),
+      .DATA_WIDTH    (32),
       .GATED         (1'b0)
-    ) u_answer_column (
+    ) u_answer_half (
       .clk         (core_clk),
-      .rst_n       (reset_column_n[c]),
+      .rst_n       (reset_middle_n),
       .test_mode   (test_mode),
-      .control_in  ({rb_ack[c+4], rb_ack[c]}),
-      .data_in     ({rb_rdata[c+4], rb_rdata[c]}),
-      .control_out ({column_ack[c+4], column_ack[c]}),
-      .data_out    ({column_rdata[c+4], column_rdata[c]})
+      .control_in  (answer_ack),
+      .data_in     (answer_rdata),
+      .control_out (half_ack[h]),
+      .data_out    (half_rdata[h])
     );
   end
 
-  always_comb begin
-    rb_response = top_read_data;
-    for (int k = 0; k < 8; k++) begin
-      rb_response = rb_response | column_rdata[k];
-    end
-  end
+  assign rb_response = top_read_data | half_rdata[0] | half_rdata[1];
 
   // Latency checks, on history flops that serve them alone. Record path:
   // west register 1, distributor 2 (checked there), spine 3.

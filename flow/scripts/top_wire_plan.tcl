@@ -1,13 +1,13 @@
-# Spine bus registers at the heights of their tracks
+# Top wire plan: long-haul bus registers at the heights of their tracks
 #
-# Every bit of the patch chain and of the record bus gets its register in a
-# column channel (or the west margin) at a height of its own over the slice
-# rows. The wire from one column's register to the next then runs straight
-# over the slices on a reserved M6 track, and the spine keeps its tracks for
-# the local wiring. Left to the placer, these registers sit in the spine,
-# and the global router kept about 600 bus wires there (top-route-2).
-# The registers are placed FIRM after global placement, before the scan
-# chains are stitched; detailed placement moves the other cells aside.
+# The patch chain keeps the spine. Every other bus that crosses a whole slice
+# column gets its registers in the column channels at a height of its own
+# over one slice row, one bit per band row, so that the wire from one
+# register to the next runs over the slices on a reserved M6 track and its
+# drops to the slice pins come down on M7. The bands and the registers in
+# them are listed below. The registers are placed FIRM after global
+# placement, before the scan chains are stitched, and detailed placement
+# moves the other cells aside.
 
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
@@ -113,52 +113,80 @@ proc place_bus_register {inst strip_rows s y} {
   incr ::bus_placed
 }
 
-# Registers by name
-set node_bits {}
-set record_bits {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^gen_node\\\[([0-9])\\\]\.u_node/node_data\\\[([0-9]+)\\\]} $name -> column bit]} {
-    dict lappend node_bits $column [list $bit $inst]
-  } elseif {[regexp {^gen_record_column\\\[([0-9])\\\]\.u_record_column/data_out\\\[([0-9]+)\\\]} $name -> column bit]} {
-    dict lappend record_bits [expr {$column}] [list $bit $inst]
-  } elseif {[regexp {^u_record_west/data_out\\\[([0-9]+)\\\]} $name -> bit]} {
-    dict lappend record_bits west [list $bit $inst]
-  } elseif {[regexp {^u_record_middle/data_out\\\[([0-9]+)\\\]} $name -> bit]} {
-    dict lappend record_bits middle [list $bit $inst]
+# Bands, from the spine outwards: row (north or south), first height above
+# or below the spine in um, and the register groups that share it. A group
+# is an instance name prefix and the strip it goes to; its flops are put in
+# the order of their output bits, data bits first. Strip 0 is the west
+# margin and strip c + 1 the channel east of column c.
+set bands {
+  north 1.0 {
+    {gen_record_near[1].u_record_near/ 1}
+    {u_record_middle/ 2}
+    {gen_record_column[3].u_record_column/ 3}
+  }
+  north 52.0 {
+    {gen_bus_column[0].u_bus_column/ 1}
+    {gen_bus_column[3].u_bus_column/ 3}
+  }
+  south 1.0 {
+    {gen_answer_half[0].u_answer_half/ 1}
+    {gen_answer_half[1].u_answer_half/ 3}
+  }
+  south 22.0 {
+    {gen_return_column[0].u_return_column/ 1}
+    {u_return_middle/ 2}
+    {gen_return_column[3].u_return_column/ 3}
+  }
+  south 52.0 {
+    {gen_status_half[0].u_status_half/ 2}
   }
 }
 
-# Patch chain: node c in the channel east of column c, the low half of the
-# bits over the north row and the high half over the south row, one bit
-# every four rows. The last node stays with the east port.
-set site [[lindex $strip_rows 1 0 3] getSite]
-set pitch [expr {4 * [$site getHeight]}]
-set start [expr {int(0.6 * $um)}]
-foreach column {0 1 2} {
-  foreach entry [dict get $node_bits $column] {
-    lassign $entry bit inst
-    set half [expr {$bit / 128}]
-    set index [expr {$bit % 128}]
-    if {$half == 0} {
-      set y [expr {$spine_top + $start + $index * $pitch}]
-    } else {
-      set y [expr {$spine_bottom - $start - $index * $pitch}]
+# Flops of each group with the sort key of their bit
+proc group_flops {block prefix} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first $prefix $name] != 0 || ![[$inst getMaster] isSequential]} {
+      continue
     }
-    place_bus_register $inst $strip_rows [expr {$column + 1}] $y
+    set rest [string range $name [string length $prefix] end]
+    if {![regexp {^([a-z_]+)(?:\[([0-9]+)\])?} $rest -> port bit]} {
+      continue
+    }
+    if {$bit eq ""} {
+      set bit 0
+    }
+    set key [expr {$port eq "data_out" ? $bit : ($port eq "control_out" ? 1000 + $bit : 2000)}]
+    lappend flops [list $key $port $bit $inst]
+  }
+  return [lsort -index 0 -integer $flops]
+}
+
+# One bit every two rows
+set site [[lindex $strip_rows 1 0 3] getSite]
+set pitch [expr {2 * [$site getHeight]}]
+foreach {row offset groups} $bands {
+  foreach group $groups {
+    lassign $group prefix strip
+    set flops [group_flops $block $prefix]
+    if {![llength $flops]} {
+      utl::error FLW 904 "Wire plan: no register matches $prefix"
+    }
+    set index 0
+    foreach entry $flops {
+      set inst [lindex $entry 3]
+      set distance [expr {round($offset * $um) + $index * $pitch}]
+      if {$row eq "north"} {
+        set y [expr {$spine_top + $distance}]
+      } else {
+        set y [expr {$spine_bottom - $distance - [$site getHeight]}]
+      }
+      place_bus_register $inst $strip_rows $strip $y
+      incr index
+    }
+    puts "Wire plan: $index registers of $prefix in strip $strip, $row row from $offset um"
   }
 }
 
-# Record bus: every stage of a bit at one height over the north row, between
-# the chain's bits. The west stage and column 0 sit in the west margin, the
-# middle stage with column 2 in the channel west of it.
-set record_strip [dict create west 0 middle 2 0 0 1 1 2 2 3 3]
-dict for {stage entries} $record_bits {
-  foreach entry $entries {
-    lassign $entry bit inst
-    set y [expr {$spine_top + $start + $pitch / 2 + $bit * $pitch}]
-    place_bus_register $inst $strip_rows [dict get $record_strip $stage] $y
-  }
-}
-
-puts "Spine bus registers placed: $::bus_placed"
+puts "Wire plan registers placed: $::bus_placed"
