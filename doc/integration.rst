@@ -1,45 +1,259 @@
 GRD front end: integration notes
 ================================
 
-These notes are for the chip team that places four GRD blocks. The ports, formats and registers are in the interface
-document, and the reasons behind the numbers are in the specification.
+The chip holds four GRD blocks, one per polarization product. Each is a hard block of eight identical slices in two rows of
+four, with the top's own logic in the spine between the rows, in the channels and in the margins. Records enter on the west
+edge, patches leave on the east edge, and the register port, clocks, resets and scan come in on the north edge. The ports,
+formats, registers and reset rules are in the interface document, and the reasons behind the numbers are in the
+specification.
 
-Placement and pins
-------------------
+The block is not signed off. The slice is routed and passes 25 sign-off checks with three open (slice-signoff-2). The top is
+routed only as a first pass (top-route-3), with its spine's buses still in the spine and its violations left in the layout.
+Each figure below names the run it comes from. Where a figure has not been measured yet, the notes say so.
 
-The block is a rectangle of about 440 x 330 um with its long side west to east. The record port and ``rec_credit`` are on the
-west edge, the patch port on the east edge, and the register port, clocks, resets and scan on the north edge. The block
-routes on M1 to M7. M8 and M9 carry its power mesh only. One M7 track in five over the block is left empty for the chip's
-global nets.
+Outline and pins
+----------------
 
-Timing at the boundary
+The block is 515.8 x 386.3 um (top-place-2), long side west to east. Each slice is 117.9 x 183.1 um (slice-place-7). The
+north row is placed R0 and the south row MX, so every slice's pin edge faces the 11.8 um spine. The channels between slice
+columns are 12.0 um and the margins 4 um.
+
+===========  =====  ==========  =========================================================================
+Edge         Layer  Pin pitch   Pins
+===========  =====  ==========  =========================================================================
+West         M4     0.384 um    ``rec_valid``, ``rec_data``, ``rec_credit``, centred on the spine
+East         M4     0.384 um    ``patch_valid``, ``patch_last``, ``patch_epoch_end``, ``patch_tile``,
+                                ``patch_data``, centred on the spine
+North        M5     0.144 um    Register port, ``reg_clk``, ``reg_rst_n``, ``core_clk``, ``core_rst_n``,
+                                ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, centred over the middle
+                                channel, with the clocks in the middle of the group
+===========  =====  ==========  =========================================================================
+
+The south edge has no pins. The block was built and checked in R0 only. A copy flipped north to south (MX) keeps its
+reserved M7 tracks where they are, since they run north to south. A copy flipped east to west moves them to the mirror
+positions, and whether those fall on the chip's M7 grid depends on the final width, which has not been checked.
+
+Routing over the block
 ----------------------
 
-The block is timed at the slow corner (SS, 0.63 V, 100 C) with these budgets outside it, counted from the mean clock arrival at
-the block's port registers:
-
-==================================  ===============  =======================================
-Ports                               Outside delay    Clock
-==================================  ===============  =======================================
-``rec_valid``, ``rec_data``         420 ps input     ``core_clk``
-``rec_credit``                      380 ps output    ``core_clk``
-``patch_*``                         470 ps output    ``core_clk``
-``reg_*``                           3.2 ns           ``reg_clk``
-==================================  ===============  =======================================
-
-Every port is driven by a BUFx4 and loaded with 5 fF in these budgets. Port registers sit at their edges, and every output
-comes from a flop.
-
-Clocks and resets
------------------
-
-``core_clk`` runs at 1.0625 GHz and ``reg_clk`` at 125 MHz, asynchronous to each other; both run at 100 MHz in scan shift.
-Each reset is asynchronous at its pin and needs at least 16 running ``core_clk`` cycles (``core_rst_n``) or 8 running
-``reg_clk`` cycles (``reg_rst_n``). The sender of records must clear its credit count whenever it asserts ``core_rst_n``, and
-software must set CONTROL.run after a core reset before records flow again.
+The block routes signals on M1 to M7. M8 and M9 carry its power mesh and nothing else. One M7 track in five is left empty
+for the chip. M7 runs north to south on a 0.064 um pitch, and the reserved tracks lie at x = 0.016 + 0.32 k um from the
+block's west edge. The rule report finds no block shape on them on the first routed top (top-route-3). A chip net can
+cross the block north to south on such a track, entering and leaving it outside the outline. It must be a minimum-width
+wire, because the tracks on either side of it, 0.064 um away, carry the block's own signals and its M7 power wires.
 
 Power
 -----
 
-The block's static drop budget is 2.5% of the supply, 0.5% inside each slice and 2.0% in the top's grid. The top's M8 and M9
-mesh must be fed from bumps no more than 40 um apart on each rail. Each SRAM is budgeted at 3 mW.
+The block's supply pins are its VDD and VSS straps on M9. The mesh has an M8 and an M9 strap of each net every 20 um each
+way, 1.6 um wide, with the VDD and VSS straps 2.4 um apart. Minimum-width M7 wires on free tracks, one of each net every
+2.56 um, join the mesh to the slices' M6 supply pins and to the top's straps in the spine.
+
+==========================  ===============================================================  ===============
+Item                        Figure                                                           Source
+==========================  ===============================================================  ===============
+Bump pitch                  at most 40 um between bumps of one rail, in both directions      design review R10
+Bumps in the drop analysis  130 per rail on M9, 40 um apart each way, VSS offset from VDD    sign-off feed
+                            (``signoff/grd_top_bumps.toml``, generated from the floorplan
+                            by ``scripts/bump_sources.tcl``)
+Current per rail            about 0.6 A at 0.7 V (96 SRAMs at 3 mW and about 150 mW of       specification
+                            logic), the same on VDD and VSS
+Power at sign-off           388 mW for the block, 380 mW of it in the slices                 top-route-3
+Static drop budget          2.5% per rail, 0.5% inside a slice and 2.0% in the top's grid    specification
+Drop inside a slice         0.98% on VSS, 0.85% on VDD                                       slice-signoff-2
+Drop in the top's grid      not measured                                                     top-route-3
+==========================  ===============================================================  ===============
+
+The drop is measured from the bump points on M9, so whatever the chip loses before its bumps comes on top of it. The slice
+alone already uses about 1% of the 2.5% and misses its 0.5% share. The top's drop could not be measured on the first
+routed top, because neither supply is in one piece there. Its M7 edge straps (VDD at x = 0.064 and 514.624 um, VSS at
+x = 0.192 and 514.752 um) connect to nothing. So the block's total drop is not known yet, and the chip should plan for the
+block using the whole 2.5%.
+
+Clocks
+------
+
+``core_clk`` runs at 1.0625 GHz (941 ps) and ``reg_clk`` at 125 MHz (8 ns), asynchronous to each other. Both run at
+100 MHz (10 ns) in scan shift. ``core_clk`` enters at the middle of the north edge, runs down the middle channel to the
+spine and along it, and drops to each slice's clock pin at the middle of its pin edge. ``reg_clk`` enters beside it and
+clocks only the ``reg_clk`` side of the register port.
+
+At each clock pin the chip must deliver the clock from a driver at least as strong as a ``BUFx4_ASAP7_75t_R``. The block
+is timed with 28 ps of setup and 8 ps of hold uncertainty on each clock, and the clock's jitter at the pin must fit within
+them. Both clocks must run while their resets are asserted.
+
+The clock tree of both levels is still the flow's stock tree, and the top's own clock structure, which is to hold the top's
+registers and the slices within 100 ps, is not built yet. So the insertion delay that the chip will see has not been
+measured. The figures so far all come from the stock tree:
+
+==============================================  ==========================  ==================  =========================
+Figure                                          SS                          FF                  Run
+==============================================  ==========================  ==================  =========================
+``core_clk`` arrival at every register          566.0 to 1106.4 ps          not recorded        top-route-3, flat timing
+``core_clk`` skew across the hierarchy          540.4 ps (limit 100 ps)     448.1 ps            top-route-3, flat timing
+Top's own registers, from the clock pin         not recorded                390 to 627 ps       top-cts-4
+Slice flops, from the slice pin                 357 to 447 ps (first tree,  not recorded        slice-cts-1
+                                                placement parasitics)
+Skew across the west port registers             325 ps                      not recorded        top-route-3
+==============================================  ==========================  ==================  =========================
+
+The skew of ``reg_clk`` is 10.9 ps (flat timing on top-route-3), within its limit.
+
+The port budgets below are counted from the mean clock arrival at the block's port registers, that is the pin arrival plus
+the insertion delay to those registers. The chip must take that insertion delay from the block's final timing views, not
+from this table.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and released inside the block through a two-flop synchronizer in its own domain. So
+the reset pins need no timing relation to the clocks, only their minimum length in running clock cycles.
+
+================  ======================  =========================================================================
+Reset             Minimum length          What it does alone
+================  ======================  =========================================================================
+``core_rst_n``    16 ``core_clk`` cycles  Clears the distributor, slices, merger, the core side of the register
+                                          port, the counters and CONTROL. Everything in flight is lost. Channel
+                                          scales and kernel tables are kept. The block owes the sender 16 credits
+                                          again and pays them once CONTROL.run is set.
+``reg_rst_n``     8 ``reg_clk`` cycles    Clears the register port's ``reg_clk`` side. Records and patches go on.
+================  ======================  =========================================================================
+
+No order is required between the two, and either can be asserted at any time. At power-up both must be applied, with the
+clocks running, because the control flops have synchronous resets and start unknown. After a core reset, software sets
+CONTROL.run before records flow again. The record sender must clear its credit count when it asserts ``core_rst_n``, and
+must ignore ``rec_credit`` while it is asserted, because a pulse already on the pin lasts until the next ``core_clk`` edge.
+
+Port budgets
+------------
+
+The block is timed in both modes at SS (0.63 V, 100 C) and FF with these delays outside each port. Every input is driven
+by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, and the shift mode keeps the same delays. The record, patch
+and register ports are registered at their edges.
+
+=======================================================  =========  =============  =============
+Ports                                                    Clock      Maximum        Minimum
+=======================================================  =========  =============  =============
+``rec_valid``, ``rec_data``                              core_clk   420 ps input   0
+``rec_credit``                                           core_clk   380 ps output  0
+``patch_*``                                              core_clk   470 ps output  0
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``     reg_clk    3.2 ns input   0
+``reg_ack``, ``reg_rdata``                               reg_clk    3.2 ns output  0
+``scan_en``, ``test_mode``, ``scan_in[18:0]``            core_clk   430 ps input   0
+``scan_out[18:0]``                                       core_clk   430 ps output  0
+``scan_in[19]``, ``scan_out[19]``                        reg_clk    430 ps in/out  0
+=======================================================  =========  =============  =============
+
+Outside these budgets the block assumes the following.
+
+* The record sender presents a record only while it holds one of its 16 credits.
+* The patch receiver takes every beat. The east port has no back-pressure, and a patch is 256 beats in a row.
+* The register master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is up, and follows the
+  four-phase handshake, so these cross to ``core_clk`` as held data.
+* ``scan_en`` and ``test_mode`` are 0 in functional operation and change only between shift and capture.
+
+Scan
+----
+
+The block has 20 scan chains. Chains 0 to 15 belong to the slices (slice k owns chains 2k and 2k + 1), chains 16 to 18 to
+the top's ``core_clk`` registers and chain 19 to its ``reg_clk`` registers. In shift mode ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 10 ns, with chain 19 on ``reg_clk`` and the others on ``core_clk``. ``test_mode`` also holds
+every clock gate open.
+
+The chains hold 69,106 scan flops, and every one of them shifts on the final netlists of both levels (scan simulation on
+top-route-3). The length of each chain is not recorded in the runs. The flow splits each clock's flops into chains by
+position, so their lengths differ, and each level's stitching report (``scan_chains.txt`` in the flow's reports) lists
+them. The scan flops have only an inverted output, so a bit flips at every flop it passes, and the patterns must allow for
+each chain's length. The slice's chains will be stitched again at its next build, by clock net (slice-cts-3), so their
+order and lengths change then. Only the functional and shift modes are timed, and a capture cycle with ``test_mode`` set is
+not a mode of its own in the constraints.
+
+Fixed latencies
+---------------
+
+The ingest credits and the grid writer's bursts rely on two latencies, in cycles without contention.
+
+=================================================  =====  ============================================================
+Path                                               Bound  Figure
+=================================================  =====  ============================================================
+Record taken by the west register to bucket write  13     13, by RTL assertions in every bench run (6 top, 7 slice)
+Slice bank read to the east pins                   8      7 for the west column by RTL assertion, 4 for the east one
+=================================================  =====  ============================================================
+
+The west port sustains one record every 4 cycles when channels arrive evenly, and the east port sends a patch in 256 cycles
+(256 measured in the bench's small_buckets run). The round trip from a record to its credit pulse is not recorded.
+
+Estimates
+---------
+
+Several figures rest on models that are not sign-off quality, and should be read as estimates.
+
+* ``fakeram_256x64`` has a typical-only Liberty view, which the constraints derate by 10% at SS and FF. Every path through
+  an SRAM is timed on it, among them the slice's setup of +25.8 ps and hold of +1.9 ps (slice-eco-1).
+* The SRAM's power (1.345 pJ a clock edge, with 0.15 mW added to each instance to reach the 3 mW budget) comes from the
+  same view. The power figures (47.5 mW a slice in slice-eco-1, 388 mW for the block in top-route-3) and the slice's drop
+  rest on it.
+* The kit has no SRAM layout. The merged GDS keeps the SRAM cells empty, and DRC and LVS take them as black boxes from
+  their LEF pins (slice-route-2). The chip must merge the real SRAM layouts.
+* The top's timing (setup -295 ps and hold -368 ps at SS, top-route-3) reads each slice through its Liberty abstract, and
+  the top's clock tree balances against the slice insertion that the abstract gives (top-route-1).
+* The top's global route over the slices reads a slice LEF without its M6 rectangles and a 30% cut of M6 capacity
+  (probe-grt), so its overflow of 38,220 (top-grt-3) rests on that model.
+* Flat timing (top-route-3) reads both levels' netlists with parasitics, but 4,725 of the top's drivers had none because
+  their routes were open.
+
+Rule script
+-----------
+
+``flow/scripts/rules.tcl`` adds the product's layout rules to a run-time copy of the installed ASAP7 platform and leaves
+the installed kit untouched. Every rule only takes resources away from the tools, so nothing that the stock kit forbids
+becomes legal. It writes these files into the copy:
+
+==============================  =================================================================================
+File                            Content
+==============================  =================================================================================
+``make_tracks_grd_slice.tcl``   Stock tracks, with M6 tracks at y = 0.016 + 0.32 k um left out for the top
+``make_tracks_grd_top.tcl``     Stock tracks, with M7 tracks at x = 0.016 + 0.32 k um left out for the chip
+``fastroute_grd_slice.tcl``     Stock layer adjustment (0.25), signals on M2 to M6, clock trunks on M5 and M6
+``fastroute_grd_top.tcl``       Stock layer adjustment (0.25), signals on M2 to M7, clock trunks on M6 and M7
+``padding.tcl``                 One site (0.054 um) of padding on each side of every cell with six or more signal
+                                pins, supply pins not counted, over the R, L and SL libraries
+==============================  =================================================================================
+
+``make flow-kit`` runs it into ``build/flow/kit``, and again whenever the script or ``FLOW_HOME`` changes. By hand it is
+``PLATFORM_DIR=<flow>/platforms/asap7 KIT_DIR=<folder> openroad -no_init -exit flow/scripts/rules.tcl``. Each level's
+configuration reads its ``fastroute`` file as ``FASTROUTE_TCL``, and ``padding.tcl`` is sourced before placement, the
+clock tree and global routing. The track file must be given on make's command line
+(``MAKE_TRACKS=<folder>/make_tracks_<level>.tcl``), because the platform's own configuration assigns ``MAKE_TRACKS`` with a
+plain "=" and would replace it. ``flow/Makefile.include`` does this for every stage. ``make rule-report`` then reads each
+routed level and reports its rule figures.
+
+=================  =====================================  ====================================  ============
+Rule               grd_slice (slice-route-2)              grd_top (top-route-3)                 Limit
+=================  =====================================  ====================================  ============
+Reserved tracks    0 shapes on reserved M6 tracks         0 shapes on reserved M7 tracks        0
+Padding            0 of 1,415 padded cells too close      0 of 145                              0
+Trunk layers       89.6% on M5 and M6, a miss             93.6% on M6 and M7                    at least 90%
+=================  =====================================  ====================================  ============
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of each level into ``build/views/<level>/``, where ``<level>`` is ``grd_slice`` or
+``grd_top``. The corners are SS (``slow``), FF (``fast``) and TT (``typical``), and the modes ``func`` and ``shift``.
+
+==============================  ==================================  ============================================
+View                            ``build/views/grd_slice/``          ``build/views/grd_top/``
+==============================  ==================================  ============================================
+GDS                             ``grd_slice.gds``                   ``grd_top.gds``, with the eight slices merged
+LEF                             ``grd_slice.lef``, slice abstract   ``grd_top.lef``, block abstract
+Liberty, per corner             ``grd_slice_<corner>.lib``          ``grd_top_<corner>.lib``
+Routed Verilog                  ``grd_slice.v``                     ``grd_top.v``
+Routed Verilog with power pins  ``grd_slice_power.v``               ``grd_top_power.v``
+SPEF, per corner                ``grd_slice_<corner>.spef``         ``grd_top_<corner>.spef``
+SDC, per mode                   ``grd_slice_<mode>.sdc``            ``grd_top_<mode>.sdc``
+==============================  ==================================  ============================================
+
+The slice views come from the slice after its hold ECO (slice-eco-1). The top's views can only be as good as its routed
+database, which for now is the first routing pass of top-route-3. That layout fails sign-off, so its views serve trial
+integration only.

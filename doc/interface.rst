@@ -139,11 +139,11 @@ Register port
 A transfer is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 The master then drops ``reg_req``, the block drops ``reg_ack``, and the master raises the next request only after that. An
-access takes about 6 ``reg_clk`` cycles from request to acknowledge.
+access takes about 8 ``reg_clk`` cycles from request to acknowledge.
 
 ``reg_req`` is registered on ``reg_clk`` before it crosses to ``core_clk``, and ``reg_ack`` comes from a flop, both under
-``reg_rst_n``. The block never acknowledges while ``reg_rst_n`` is asserted, nor while ``core_rst_n`` holds the core
-registers in reset. A request that waits through a core reset is performed when that reset ends.
+``reg_rst_n``. The block never raises ``reg_ack`` while ``reg_rst_n`` is asserted, nor while ``core_rst_n`` holds the core
+registers in reset. The outcome of a reset during a transfer is given under Resets.
 
 Registers
 ---------
@@ -158,7 +158,8 @@ Address  Name        Access  Reset        Content
 =======  ==========  ======  ===========  =============================================================
 0x000    ID          RO      0x47524401   Block identifier
 0x001    CONTROL     RW      0            [0] run: credits are granted while it is set
-0x002    STATUS      RO      see content  [0] idle: nothing in flight and all credits back with the sender;
+0x002    STATUS      RO      see content  [0] idle: no record in the block, every credit back with the sender,
+                                          no closed epoch waiting and no beat left for the east port;
                                           [3:1] open epoch number; [5:4] closed epochs waiting for the east port
 0x003    PARAMS      RO      constant     [4:0] ``KERNEL_PHASES``
 0x004    RECORDS     RO      0            Visibilities accepted at the west port
@@ -182,33 +183,84 @@ Offset       Name       Access  Reset  Content
 0x80 + 4p    KV         RO      none   v table row p, same layout
 ===========  =========  ======  =====  ==================================================================
 
-Counters are 32 bits wide and wrap. PATCHES counts a patch when its last beat leaves the east port. EPOCHS counts an epoch
-when its last patch is granted, so it can run ahead of the last ``patch_epoch_end`` beat by up to one patch (256 cycles and
-the merge latency). SCALE, the staging row and the kernel tables have no reset: they power up unknown, and a
+Counters are 32 bits wide and wrap. PATCHES counts a patch two core cycles after its last beat is on the east port. EPOCHS
+counts an epoch when its last patch is granted, so it can run ahead of the last ``patch_epoch_end`` beat by up to one patch
+(256 cycles and the merge latency). SCALE, the staging row and the kernel tables have no reset: they power up unknown, and a
 reset of either domain leaves them as they were. COMMIT reads zero, and a commit to a row at or above ``KERNEL_PHASES`` is
 ignored, as are rows at or above ``KERNEL_PHASES`` in KU and KV, which read zero.
 
 Where requests meet
 -------------------
 
-=====================================================  =========================================================================
-Case                                                   Outcome
-=====================================================  =========================================================================
-Commit while visibilities are gridded                  A visibility loads both of its kernel rows once, when it starts, and uses
-                                                       the old row or the new one whole, never a mix. A commit takes effect
-                                                       from the next visibility that loads that row. A change that spans
-                                                       several rows is exact only between epochs.
-Write to the staging row during a commit               Register accesses are performed one at a time, so they cannot meet.
-Read of a counter while it counts                      The read returns the count before any increment in the core cycle in
-                                                       which the read is performed.
-Marker and overflow in one epoch                       The epoch ends once (see Epochs).
-Overflows of two slices in one epoch                   The epoch ends once.
-Several credits retiring in one cycle                  All are returned, one pulse a cycle.
-Two slices with patches of the same tile               Lower slice index first.
-SCALE written while its channel is gridded             Visibilities that passed the tiler keep the old scale; the order is free
-                                                       for those in the tiler's three stages. Change SCALE between epochs.
-CONTROL.run cleared with credits owed                  Pulses stop; the count owed is kept and paid out once run is set again.
-=====================================================  =========================================================================
+The core side performs register accesses one at a time, so two accesses never meet each other. The tables below give the
+outcome wherever an access meets traffic, or traffic meets traffic, on one register, buffer or port. Where the order is
+free, they say so.
+
+Register writes while records flow:
+
+==========================================  =============================================================================
+Case                                        Outcome
+==========================================  =============================================================================
+CONTROL.run cleared with records in the     Only the credit pulses stop. Records already accepted are sorted, gridded and
+block                                       flushed, and markers and overflows end their epochs as usual. The count owed
+                                            is kept and paid out, one pulse a cycle, once run is set again.
+SCALE written while visibilities of its     Each visibility is scaled whole by the value that SCALE holds when it enters
+channel are in flight                       the tiler. Those already in the tiler keep the old scale, and those presented
+                                            after the write's ``reg_ack`` get the new one. For the others the order is
+                                            free.
+COMMIT while visibilities are gridded       A visibility loads each of its two kernel rows once, as it starts gridding, and
+                                            uses the old row or the new one whole, never a mix. A commit takes effect from
+                                            the next visibility that loads that row. Gridding starts only after an epoch
+                                            has closed, so a commit also reaches visibilities that were sent before it.
+Staging row written during gridding         No effect on gridding until the commit.
+Change of SCALE or of several kernel rows   Exact when it is made while STATUS.idle is set and no record has been sent
+that must apply to whole epochs             since the last marker, and the next record is sent after the last write's
+                                            ``reg_ack``.
+Write to a read-only or unlisted address    Ignored, also while a counter counts or a patch flushes.
+==========================================  =============================================================================
+
+Reads while patches flush:
+
+==========================================  =============================================================================
+Case                                        Outcome
+==========================================  =============================================================================
+Any register read during a flush            Performed with its usual latency. The register bus and the patch path share
+                                            no register, so no beat is delayed or changed.
+PATCHES or EPOCHS read during a flush       Each counts as given under Registers, so PATCHES does not include the patch
+                                            in progress yet, while EPOCHS can already include its epoch.
+STATUS read during a flush                  idle is clear while a beat is still to leave the east port, while a closed
+                                            epoch waits, and while a record or an owed credit is in the block.
+                                            Visibilities already written into the open epoch's buckets leave it set. They
+                                            wait for the next marker or overflow.
+Counter read while it counts                Returns the count before any increment in the core cycle in which the read is
+                                            performed.
+KU, KV or the staging row read while the    Returns the row as committed or written. Reads do not disturb gridding.
+gridder loads rows
+==========================================  =============================================================================
+
+Epochs and credits:
+
+==========================================  =============================================================================
+Case                                        Outcome
+==========================================  =============================================================================
+Marker behind a visibility that overflows   The marker is held until that visibility has retired and the overflow is
+epoch E in its slice                        handled. The overflow ends E in every slice, and the marker then ends E + 1,
+                                            which holds the visibility that overflowed and every visibility that reached
+                                            its slice after E closed there. The east port shows two epoch ends. MARKERS
+                                            counts one, OVERFLOWS one and EPOCHS two.
+Overflows of several slices in one epoch    The epoch ends once, and OVERFLOWS counts one. Each overflowing visibility goes
+                                            into the next epoch of its slice.
+Overflow while two closed epochs wait       The epoch still ends. Three then wait, and no record goes on to the slices
+                                            until the east port has finished one.
+Marker while two closed epochs wait         Held until at most one waits.
+Epoch without a gridded visibility (two     Ends with the single empty beat (see Patch format).
+markers in a row, or only off-grid
+visibilities between them)
+Off-grid visibility in a slice whose open   Dropped, with no overflow, since it needs no bucket.
+epoch is full
+Several credits retiring in one cycle       All are returned, one pulse a cycle.
+Two slices with patches of the same tile    Lower slice index first.
+==========================================  =============================================================================
 
 Resets
 ------
@@ -228,14 +280,43 @@ Both minimum lengths count running clock cycles. The core reset covers the two s
 pipeline to the slices and the synchronous clear of every control register behind it, with margin. The register reset covers
 its two synchronizer stages and the port's state machine.
 
-While ``core_rst_n`` is asserted, the block pulses no credit, sends no patch beat and acknowledges no register access. After it
-ends, CONTROL is zero, so no credit is granted until run is set again. SCALE and the kernel tables keep their contents. A
-register request that is presented during the reset, or in the first cycle after it, is performed once the core side is out of
-reset.
+From the first ``core_clk`` edge after ``core_rst_n`` falls until the reset ends, the block pulses no credit and sends no
+patch beat, and ``reg_ack`` does not rise. After the reset, CONTROL is zero unless a CONTROL write is performed after it
+(see below), and SCALE and the kernel tables keep their contents. From the first ``reg_clk`` edge after ``reg_rst_n`` falls
+until it ends, ``reg_ack`` and ``reg_rdata`` are low and no request is taken.
 
-A core reset that arrives after the core side has performed an access, but before the acknowledge has reached ``reg_clk``,
-makes the core side perform that access once more after the reset. Every writable register gives the same result when written
-twice, and a read then returns the value after the reset.
+Credits across a reset:
 
-While ``reg_rst_n`` is asserted, ``reg_ack`` is low and no request is taken. A write that was in progress when it was asserted
-may or may not have been performed. A request still presented when it ends, or raised in the first cycle after, is a new access.
+==========================================  =============================================================================
+Case                                        Outcome
+==========================================  =============================================================================
+Credits owed when ``core_rst_n`` falls      Lost, with every record in the block. A pulse already on ``rec_credit`` ends
+                                            at the first ``core_clk`` edge of the reset, so the sender must ignore
+                                            ``rec_credit`` while ``core_rst_n`` is asserted.
+CONTROL write that meets a core reset       Performed after the reset (see the next table), so run can be set, and the 16
+                                            credits paid, right after the reset without another write.
+``reg_rst_n`` alone                         No effect on credits, CONTROL or records.
+==========================================  =============================================================================
+
+A reset during a register transfer:
+
+==========================================  =============================================================================
+Reset asserted                              Outcome
+==========================================  =============================================================================
+``core_rst_n``, before the core side has    The access is performed once after the reset, then acknowledged. A request
+performed the access                        presented during the reset, or in the first cycle after it, is handled the
+                                            same way.
+``core_rst_n``, after the core side has     The access is performed once more after the reset. Every writable register
+performed the access, before ``reg_ack``    gives the same result when written twice, so a write acts as one write made
+rises                                       after the reset, and a read returns the value after the reset.
+``core_rst_n``, after ``reg_ack`` has       The access is complete and is not repeated. ``reg_ack`` stays high until
+risen                                       ``reg_req`` falls. A CONTROL write is then undone by the reset.
+``reg_rst_n``, before ``reg_ack`` rises     ``reg_ack`` stays low. A write may or may not have been performed, and a
+                                            read's data is lost.
+``reg_rst_n``, after ``reg_ack`` has risen  The access is complete. ``reg_ack`` and ``reg_rdata`` fall at the first
+                                            ``reg_clk`` edge of the reset.
+``reg_req`` still up when ``reg_rst_n``     A new access. A write that was performed before the reset is performed once
+ends, or raised in the first cycle after    more.
+Both resets                                 Each side as above. A request still up when both have ended is performed once
+                                            the core side is out of reset.
+==========================================  =============================================================================
