@@ -72,13 +72,16 @@ for {set row 0} {$row < 3} {incr row} {
 set band [expr {$outer_row - 2 * $row_pitch}]
 puts [format "Slice SRAMs placed, logic band %.2f um" $band]
 
-# Pins, all on the south edge on M5, in data-flow order west to east
+# Pins, all on the south edge on M5, west to east
 #
-# Records arrive from the distributor at the west end of the spine and their
-# credits go back there. Patch words leave at the channel of their pair:
-# banks 0 and 2 on the west pair, 1 and 3 on the east. The clock drops in at
-# the middle of the edge, between the register bus, reset, test and scan
-# pins; status and grants go to the merger control at the east end.
+# Records and their credits sit at the west end, where the record bus drops
+# in from the channel west of the slice. The 256 patch bits spread over the
+# middle of the edge, the west pair's 128 on the west half and the east
+# pair's on the east half, so that the top's merger node for each bit sits
+# right below its pin and the chain runs along the spine without piling up
+# at two pin groups (wire plan). The clock comes in at the middle. Register
+# bus, reset and scan pins follow, and status and grants sit at the east
+# end, next to the channel that leads to the merger control.
 proc bus {name width {low 0}} {
   set names {}
   for {set bit $low} {$bit < $low + $width} {incr bit} {
@@ -103,25 +106,21 @@ proc place_pin_group {pins x_start x_end} {
 set records [concat in_valid [bus in_kind 2] [bus in_epoch 3] [bus in_u 24] [bus in_v 24] \
   [bus in_sample 32] slot_return retire overflow_valid [bus overflow_epoch 3]]
 set west_patch [concat [bus patch_out 64 0] [bus patch_out 64 128]]
-set register_in [concat rb_valid rb_we [bus rb_addr 12] [bus rb_wdata 32]]
-set register_out [concat rb_ack [bus rb_rdata 32]]
 set east_patch [concat [bus patch_out 64 64] [bus patch_out 64 192]]
+set register [concat rb_valid rb_we [bus rb_addr 12] [bus rb_wdata 32] rst_n [bus slice_index 3] \
+  rb_ack [bus rb_rdata 32] test_mode scan_en [bus scan_in 2] [bus scan_out 2]]
 set status [concat grant epoch_done st_closed st_pending st_ready st_last [bus st_tile 14]]
 
-set west_channel [expr {$x0 + $sram_width + $channel / 2}]
-set east_channel [expr {$x0 + 3 * $sram_width + 1.5 * $channel + $strip}]
 set middle [expr {$width / 2}]
-set patch_span 13.0
-set west_patch_end [expr {$west_channel + $patch_span / 2}]
-set east_patch_start [expr {$east_channel - $patch_span / 2}]
-place_pin_group $records 0.5 [expr {$west_channel - $patch_span / 2 - 0.5}]
-place_pin_group $west_patch [expr {$west_channel - $patch_span / 2}] $west_patch_end
-place_pin_group [concat $register_in rst_n [bus slice_index 3]] [expr {$west_patch_end + 0.5}] [expr {$middle - 0.3}]
+set patch_start 16.0
+set register_start [expr {$width - 15.4}]
+set status_start [expr {$width - 5.7}]
+place_pin_group $records 0.5 [expr {$patch_start - 0.5}]
+place_pin_group $west_patch $patch_start [expr {$middle - 0.3}]
 place_pin_group core_clk [expr {$middle - 0.1}] [expr {$middle + 0.1}]
-place_pin_group [concat test_mode scan_en [bus scan_in 2] [bus scan_out 2] $register_out] \
-  [expr {$middle + 0.3}] [expr {$east_patch_start - 0.5}]
-place_pin_group $east_patch $east_patch_start [expr {$east_channel + $patch_span / 2}]
-place_pin_group $status [expr {$east_channel + $patch_span / 2 + 0.5}] [expr {$width - 0.5}]
+place_pin_group $east_patch [expr {$middle + 0.3}] [expr {$register_start - 0.5}]
+place_pin_group $register $register_start [expr {$status_start - 0.2}]
+place_pin_group $status $status_start [expr {$width - 0.5}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

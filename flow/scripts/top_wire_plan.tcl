@@ -32,12 +32,14 @@ set column_edges [lsort -unique -integer -index 0 $column_edges]
 set spine_top [tcl::mathfunc::min {*}$north_bottom]
 set spine_bottom [tcl::mathfunc::max {*}$south_top]
 
-# Strip 0 is the west margin, strip c + 1 the channel east of column c
+# Strip 0 is the west margin, strip c + 1 the channel or margin east of
+# column c
 set core [$block getCoreArea]
 set strips [list [list [$core xMin] [lindex $column_edges 0 0]]]
 for {set c 0} {$c < [llength $column_edges] - 1} {incr c} {
   lappend strips [list [lindex $column_edges $c 1] [lindex $column_edges [expr {$c + 1}] 0]]
 }
+lappend strips [list [lindex $column_edges end 1] [$core xMax]]
 
 # Row segments inside each strip, by height
 set strip_rows [lrepeat [llength $strips] {}]
@@ -106,6 +108,9 @@ proc place_bus_register {inst strip_rows s y} {
     utl::error FLW 901 "no room in strip $s for [$inst getName]"
   }
   lassign $best row x row_y
+  if {$best_distance > 2 * [[$row getSite] getHeight]} {
+    utl::error FLW 906 "Wire plan: [$inst getName] would land [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] um from its row in strip $s"
+  }
   $inst setOrient [$row getOrient]
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
@@ -114,31 +119,66 @@ proc place_bus_register {inst strip_rows s y} {
 }
 
 # Bands, from the spine outwards: row (north or south), first height above
-# or below the spine in um, and the register groups that share it. A group
-# is an instance name prefix and the strip it goes to; its flops are put in
-# the order of their output bits, data bits first. Strip 0 is the west
-# margin and strip c + 1 the channel east of column c.
+# or below the spine in um, and the register groups in the band. A group is
+# an instance name prefix, the strip it goes to, and its rows, counted from
+# the band's first height in steps of two cell rows (0.54 um):
+#   {R}     its flops in order of their output bits from row R, data bits first
+#   {R C}   data bit i on row R + i, control bit j on row C + j
+#   follow  each flop on the row of the band flop that drives it
+# Strip 0 is the west margin and strip c + 1 the channel east of column c.
+# Column 3's stages sit in the channel west of it, since the east margin
+# holds the east port registers beside their pins.
+#
+# Band 1, records: the west stage and column 0 stay with the distributor at
+# the west end; the beat climbs over slice 0 and runs east.
+# Band 2, register requests: from the register block in the middle channel
+# to each column's stage, one track per bit shared by all four.
+# Band 3, answers: column 0 over column 1 to the middle, columns 2 and 3 over
+# column 2, so column 3 has rows of its own.
+# Band 4, returns: each column's 12 bits on rows of their own, followed by
+# the middle and west stages.
+# Band 5, status and grants: column 0's status over column 1, the two half
+# stages' candidates over columns 2 and 3 to the merger control, and the
+# grants from there to each column, each on rows of their own.
 set bands {
   north 1.0 {
-    {gen_record_near[1].u_record_near/ 1}
-    {u_record_middle/ 2}
-    {gen_record_column[3].u_record_column/ 3}
+    {gen_record_near[1].u_record_near/ 1 {0 85}}
+    {u_record_middle/ 2 {0 87}}
+    {gen_record_column[1].u_record_column/ 1 follow}
+    {gen_record_column[2].u_record_column/ 2 follow}
+    {gen_record_column[3].u_record_column/ 3 follow}
   }
   north 52.0 {
-    {gen_bus_column[0].u_bus_column/ 1}
-    {gen_bus_column[3].u_bus_column/ 3}
+    {gen_bus_column[0].u_bus_column/ 1 {0}}
+    {gen_bus_column[1].u_bus_column/ 2 {0}}
+    {gen_bus_column[2].u_bus_column/ 3 {0}}
+    {gen_bus_column[3].u_bus_column/ 3 {0}}
   }
   south 1.0 {
-    {gen_answer_half[0].u_answer_half/ 1}
-    {gen_answer_half[1].u_answer_half/ 3}
+    {gen_answer_column[0].u_answer_column/ 1 {0}}
+    {gen_answer_column[1].u_answer_column/ 2 {0}}
+    {gen_answer_column[2].u_answer_column/ 3 {0}}
+    {gen_answer_column[3].u_answer_column/ 3 {33}}
   }
-  south 22.0 {
-    {gen_return_column[0].u_return_column/ 1}
-    {u_return_middle/ 2}
-    {gen_return_column[3].u_return_column/ 3}
+  south 40.0 {
+    {gen_return_column[0].u_return_column/ 0 {0}}
+    {gen_return_column[1].u_return_column/ 1 {12}}
+    {gen_return_column[2].u_return_column/ 2 {24}}
+    {gen_return_column[3].u_return_column/ 3 {36}}
+    {u_return_middle/ 2 follow}
+    {u_return_west/ 0 follow}
   }
-  south 52.0 {
-    {gen_status_half[0].u_status_half/ 2}
+  south 69.0 {
+    {gen_status_column[0].u_status_column/ 1 {0}}
+    {gen_status_column[1].u_status_column/ 2 {0}}
+    {gen_status_column[2].u_status_column/ 3 {0}}
+    {gen_status_column[3].u_status_column/ 3 {0}}
+    {gen_status_half[0].u_status_half/ 2 {23}}
+    {gen_status_half[1].u_status_half/ 3 {46}}
+    {gen_grant_column[0].u_grant_column/ 1 {69}}
+    {gen_grant_column[1].u_grant_column/ 2 {72}}
+    {gen_grant_column[2].u_grant_column/ 3 {75}}
+    {gen_grant_column[3].u_grant_column/ 3 {78}}
   }
 }
 
@@ -163,29 +203,86 @@ proc group_flops {block prefix} {
   return [lsort -index 0 -integer $flops]
 }
 
-# One bit every two rows
+# The band flop that drives a flop's data input, through at most three
+# levels of logic (buffers, inverters, the gates of a synchronous reset), or
+# "" if there is none
+proc band_driver {inst} {
+  set frontier [list [$inst findITerm D]]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach input $frontier {
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$input getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[dict exists $::band_rows [$driver getName]]} {
+          return $driver
+        }
+        if {[[$driver getMaster] isSequential]} {
+          continue
+        }
+        foreach driver_input [$driver getITerms] {
+          if {[$driver_input isInputSignal]} {
+            lappend next $driver_input
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# Place every group, two cell rows a step
 set site [[lindex $strip_rows 1 0 3] getSite]
 set pitch [expr {2 * [$site getHeight]}]
+set ::band_rows [dict create]
 foreach {row offset groups} $bands {
   foreach group $groups {
-    lassign $group prefix strip
+    lassign $group prefix strip rows
     set flops [group_flops $block $prefix]
     if {![llength $flops]} {
       utl::error FLW 904 "Wire plan: no register matches $prefix"
     }
-    set index 0
+    set data_row [lindex $rows 0]
+    set control_row [expr {[llength $rows] > 1 ? [lindex $rows 1] : ""}]
+    set next_row $data_row
+    set unplaced {}
     foreach entry $flops {
-      set inst [lindex $entry 3]
-      set distance [expr {round($offset * $um) + $index * $pitch}]
+      lassign $entry key port bit inst
+      if {$rows eq "follow"} {
+        set driver [band_driver $inst]
+        if {$driver eq ""} {
+          lappend unplaced [$inst getName]
+          continue
+        }
+        set band_row [dict get $::band_rows [$driver getName]]
+      } elseif {$port eq "data_out"} {
+        set band_row [expr {$data_row + $bit}]
+        set next_row [expr {max($next_row, $band_row + 1)}]
+      } elseif {$port eq "control_out" && $control_row ne ""} {
+        set band_row [expr {$control_row + $bit}]
+      } else {
+        set band_row $next_row
+        incr next_row
+      }
+      dict set ::band_rows [$inst getName] $band_row
+      set distance [expr {round($offset * $um) + $band_row * $pitch}]
       if {$row eq "north"} {
         set y [expr {$spine_top + $distance}]
       } else {
         set y [expr {$spine_bottom - $distance - [$site getHeight]}]
       }
       place_bus_register $inst $strip_rows $strip $y
-      incr index
     }
-    puts "Wire plan: $index registers of $prefix in strip $strip, $row row from $offset um"
+    if {[llength $unplaced]} {
+      utl::error FLW 905 "Wire plan: no band flop drives [lindex $unplaced 0] ([llength $unplaced] flops of $prefix)"
+    }
+    puts "Wire plan: [llength $flops] registers of $prefix in strip $strip, $row row from $offset um"
   }
 }
 

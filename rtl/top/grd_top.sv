@@ -578,6 +578,8 @@ module grd_top #(
   logic [31:0] rb_wdata;
   logic [31:0] rb_response;
   logic [31:0] top_read_data;
+  logic [3:0]  column_ack;
+  logic [31:0] column_rdata [4];
 
   grd_reg_port u_reg_port (
     .clk          (reg_clk),
@@ -613,7 +615,7 @@ module grd_top #(
     .rb_addr      (rb_addr),
     .rb_wdata     (rb_wdata),
     .rb_response  (rb_response),
-    .rb_answered  (|half_ack)
+    .rb_answered  (|column_ack)
   );
 
   grd_top_regs #(
@@ -656,37 +658,28 @@ module grd_top #(
     );
   end
 
-  // Answers: one stage for each half's four slices
+  // Answers: one stage per column
   //
   // Only the addressed slice answers and every slice drives zero otherwise,
-  // so an OR of the four slices' answers ahead of the stage carries 33 bits
-  // to the register block in place of 132.
-  logic [1:0]  half_ack;
-  logic [31:0] half_rdata [2];
-
-  for (genvar h = 0; h < 2; h++) begin : gen_answer_half
-    logic        answer_ack;
-    logic [31:0] answer_rdata;
-
-    assign answer_ack = rb_ack[2*h] | rb_ack[2*h+1] | rb_ack[2*h+4] | rb_ack[2*h+5];
-    assign answer_rdata = rb_rdata[2*h] | rb_rdata[2*h+1] | rb_rdata[2*h+4] | rb_rdata[2*h+5];
-
+  // so each column ORs its two slices' answers ahead of its stage and sends
+  // 33 bits to the register block in place of 66.
+  for (genvar c = 0; c < 4; c++) begin : gen_answer_column
     grd_spine_stage #(
       .CONTROL_WIDTH (1),
       .DATA_WIDTH    (32),
       .GATED         (1'b0)
-    ) u_answer_half (
+    ) u_answer_column (
       .clk         (core_clk),
-      .rst_n       (reset_middle_n),
+      .rst_n       (reset_column_n[c]),
       .test_mode   (test_mode),
-      .control_in  (answer_ack),
-      .data_in     (answer_rdata),
-      .control_out (half_ack[h]),
-      .data_out    (half_rdata[h])
+      .control_in  (rb_ack[c] | rb_ack[c+4]),
+      .data_in     (rb_rdata[c] | rb_rdata[c+4]),
+      .control_out (column_ack[c]),
+      .data_out    (column_rdata[c])
     );
   end
 
-  assign rb_response = top_read_data | half_rdata[0] | half_rdata[1];
+  assign rb_response = top_read_data | column_rdata[0] | column_rdata[1] | column_rdata[2] | column_rdata[3];
 
   // Latency checks, on history flops that serve them alone. Record path:
   // west register 1, distributor 2 (checked there), spine 3.
