@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and had only the
-requirements and the plan. A second review of the plan followed (rows S1 to S3). Rows P1 to P4 were found by the project's own runs and checks. Each row gives the failing case, the fix that
+requirements and the plan. A second review of the plan followed (rows S1 to S3), and a review of the top's wire plan by a reviewer who had no part in it (rows W1 to W7). Rows P1 to P11 were found by the project's own runs and checks. Each row gives the failing case, the fix that
 the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 ===  ========  ===========================================================  ====================================================  ==========================================
@@ -98,6 +98,31 @@ P11  major     The spine's buses stay in the spine. The global router       Open
                keeps about 600 bus wires in 12 um and does not reach the    of their tracks made it worse (the record stages
                reserved tracks more than about 20 um over the slices.       overflowed the west margin and middle channel). The
                                                                             top is routed with overflow as a first pass.
+W1   major     Bands 3 to 5 put buses whose spans overlap on the same       Every bus whose span overlaps another's in a band     Wire plan script (stops when a register
+               rows: 66 answer wires at x = 323 um on 34 rows, 72 return    takes rows of its own; the middle and west return     lands more than one row pair from its
+               wires at x = 193 on 49, 53 status and grant wires at x =     stages follow the rows of the flops that feed them.   row); top global route of the wire plan.
+               453 on 26, and the return stages' bit orders did not
+               match, so wires changed height by up to 19 um.
+W2   major     Register and status pins sit in the last 15.4 um of each     None in the plan; the router is expected to take      Top global route: congestion report at
+               slice's edge, next to the channel east of it, so their       the slice side, where M7 is nearly free.              x = 119, 249, 379 and 509 um.
+               drops (46 requests, up to 66 answers, 18 status, 3
+               grants) are as short through the spine as over the
+               slice, and the spine at x = 119 um could take 390 to 420
+               wires against about 370.
+W3   minor     The spine's capacity was overstated at 486 tracks: M2 has    Capacities restated: about 410 tracks, about 370 on   Specification, Wire plan.
+               seven tracks a cell row and one is under the rail, and       the router's grid.
+               the top's M6 straps take 12 of every 40 M6 tracks.
+W4   minor     Column 0's returns go east to the middle stage and back      Kept: 12 wires on 48 rows of band 4. Changing it      Top global route of the wire plan.
+               west, 12 wires across the western half twice.                needs another RTL change for 12 wires.
+W5   minor     The east margin fits one scan flop a row and holds the       Column 3's stages sit in the channel west of it.      Wire plan script.
+               east port registers beside their pins (y 140.9 to 245.4
+               um); 129 band flops there would crowd them.
+W6   minor     Band wires over about 260 um pass a scan flop's load         Open. Timing repair places buffers; those that land   Wire plan count after repair (buffers on
+               limit; repair buffers cannot stand over a slice and land     in the spine are counted.                             band nets in the spine).
+               in the spine when the spine is nearer than a channel.
+W7   minor     The top's RTL was changed after the freeze in place, not     The freeze of the top's RTL moves to the wire plan's  Bench, coverage and mutants on the new
+               as a patch in eco/.                                          commit, with its reason, as the specification's RTL   RTL; sign-off equivalence.
+                                                                            freeze section says.
 ===  ========  ===========================================================  ====================================================  ==========================================
 
 Smaller corrections made with the first review: the stage budget is about 740 ps with scan flops, not 780 ps, and the port

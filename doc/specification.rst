@@ -181,7 +181,10 @@ A full buffer waits for its grant, then flushes 256 beats of four accumulators, 
 slice publishes, through the spine, the state of its next patch in the merger's epoch: whether that epoch is closed in the
 slice, whether it has patches left, the next patch's tile, whether it is ready, and whether it is the slice's last. The merger
 control at the east end of the spine picks the lowest tile among slices with patches left (ties by slice index), waits until
-that patch is ready and grants it. It issues grants early by the slice's fixed latency to the east register, so bursts follow
+that patch is ready and grants it. The choice is made on the way: each column's status stage keeps the better of its two
+slices, and a status stage for the west and one for the east columns keeps the better of two columns, so only two candidates
+reach the merger control. A candidate is compared by tile and then by slice index, so the winner does not depend on how the
+stages pair the slices. The status takes as many cycles as before (column stage, half stage, selection register). It issues grants early by the slice's fixed latency to the east register, so bursts follow
 each other without a gap. After the last patch of an epoch, or the single empty beat of an epoch without patches, it tells the
 slices and the distributor that the epoch is finished.
 
@@ -238,6 +241,8 @@ The register port is a four-phase handshake on ``reg_clk``. The request is regis
 Request and acknowledge each cross through a two-flop synchronizer. Address, data and direction are held stable while the
 request is up, so they cross as qualified data. On the core side a pipelined register bus runs along the spine, and each slice
 decodes its own window from a tied ``slice_index`` input and answers exactly 2 cycles after the access reaches its pins.
+Every slice but the addressed one drives zero, so each column's answer stage takes the OR of its two slices, and the register
+block the OR of the four columns.
 
 The register side keeps ``reg_ack`` high until ``reg_req`` falls, even if the core side is reset meanwhile, so the master always
 sees a clean handshake. The core side acknowledges only out of reset, so a request waits through a core reset. The interface
@@ -270,8 +275,8 @@ A ``fakeram_256x64`` is 16.72 x 42.0 um with all its pins on one edge on M4.
 The plan had a slice of about 99 x 155 um. The measured cell area (see Size) needs about 21,600 um2 of core at 53%, so a
 slice as wide as its row of SRAMs (98.9 um) would be 218 um tall, and the block 440 x 455 um, taller than wide. So the outline
 is solved for both at once: w (h - 0.27) must equal the core area and h = 1.5 w + 6.5 um (derived below), which gives a slice
-of 117.9 x 183.1 um and a block of 515.7 x 386.1 um (ratio 1.336). The outline script computes this from the synthesized
-netlist at every run.
+of 117.9 x 183.1 um and a block of 515.7 x 386.1 um (ratio 1.336). The outline was computed from the first synthesized netlist and is frozen with the RTL (117.936 x 183.072 um); the outline
+script reports the utilization that each later netlist gives in it (53.2% on the frozen RTL).
 
 Inside the slice the twelve SRAMs stand in three rows of two facing pairs, pins towards each other across a 10 um channel, with
 a 12 um strip between the pairs. The SRAM grid is centred across the slice, so a logic column of about 9.5 um runs along each
@@ -295,12 +300,94 @@ wires on free tracks. Clock trunks above the leaf clusters run on M5 and M6 in a
 six or more signal pins get one site of padding on each side. A build-time rule script adds these rules to a run-time copy of
 the kit and tightens nothing else.
 
+Wire plan
+---------
+
+The first routed top (top-route-3) counted 570 to 810 top nets across every vertical cut between the west and east ports,
+and its global route overflowed in and next to the spine. The spine holds far fewer horizontal tracks than that, while the
+reserved M6 tracks over the slice rows stayed empty. So the top's long buses have assigned regions, and the placement makes
+each net's shortest route its assigned one.
+
+Capacity of each region for the top's wires, by track count, and after the global router's layer cuts (M2 50%, M3 35%, M4 to
+M7 25%):
+
+=================================  ==========  ===============================================================
+Region                             Direction   Tracks
+=================================  ==========  ===============================================================
+Spine (11.8 um)                    west-east   M2 262 (seven a cell row, one under the rail), M4 246, M6 130
+                                               (the top's M6 straps take 12 of every 40); about 410 in all,
+                                               about 370 on the router's grid after the cuts
+Over a slice row (183.1 um)        west-east   572 reserved M6 tracks (one in five); the router models about
+                                               two a routing cell, and none where the slice's M6 supply pins are
+Over a slice column (117.9 um)     north-south M7 1,842 less the reserved fifth (368) and the power wires (92):
+                                               1,382, about 1,040 after the cut
+Channel (12 um)                    north-south M3 333, M5 250, M7 150 (after its reserved fifth); about 510
+                                               after the cuts
+Margin (4 um)                      north-south about 170 after the cuts
+=================================  ==========  ===============================================================
+
+Demand by function, in wires across a vertical cut, and the assigned region. Bands are counted from the spine edge of the
+slice row. A band gives every bit its own row pair (0.54 um), so each bit has a reserved track, and buses whose spans
+overlap take rows of their own.
+
+==========================  =====================  ==========================================================================
+Function                    Wires across a cut     Region
+==========================  =====================  ==========================================================================
+Patch chain                 256 data, 3 control,   Spine. Each slice's 256 patch pins spread over the middle of its pin edge, so
+                            3 merge windows per    the node logic of every bit sits below its pin pair and the chain runs evenly
+                            column                 along the spine.
+Records                     85 beat, 6 valid       North row, band 1 (1 to 49 um). The west stage and column 0 stay with the
+                                                   distributor at the west end. The near stage of column 1, the middle stage
+                                                   and the column stages of columns 1 to 3 sit in the channel west of their
+                                                   column, each bit on the row of the beat bit that feeds it.
+Register requests           46                     North row, band 2 (52 to 77 um), from the register block in the middle
+                                                   channel to each column's stage, one row per bit shared by all four.
+Register answers            33 per column, at      South row, band 3 (1 to 37 um). Column 0's stage is in the channel east of
+                            most 66 per cut        it, column 1's in the middle channel, columns 2 and 3 in the channel
+                                                   between them, column 3 on rows of its own.
+Credits and overflow        12 per column, 48 to   South row, band 4 (40 to 66 um): each column's 12 bits on rows of their own
+returns                     the west end           in the channel west of it, the middle stage in the middle channel and the
+                                                   west stage in the west margin on the rows of their inputs.
+Status and grants           23 per status stage,   South row, band 5 (69 to 113 um): column stages next to their slices' east
+                            3 grants per column    ends, the half stages in the middle channel and the channel west of column
+                                                   3, the grants from the merger control, each on rows of their own.
+Clock, resets, scan         about 30               Spine and middle channel.
+==========================  =====================  ==========================================================================
+
+The east margin holds only the east port's registers beside their pins, so column 3's stages sit in the channel west of it,
+and its drops to the slice pins run about 110 um over slice 3. So the spine carries about 300 wires of its 370, and each
+slice row at most about 180 of its 572 reserved tracks. The wires between two registers of a band run straight over the
+slices. The wires from a channel register down to the slice pins, and the record beat's climb from the west end over slice
+0, are L-shaped, and either leg order is as short, so they rely on the router to prefer the slice side, where M7 is nearly
+free, over the spine. The registers are placed by ``flow/scripts/top_wire_plan.tcl`` after global placement, found by their
+instance names, and it stops if a register would land more than one row pair from its row. ``scripts/wire_plan.tcl``
+counts the placed top's nets across each cut by function.
+
+Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
+columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers
+(8 x 33 bits) ran side by side to the merger control and the register block. The one-pass record spine, the status stages
+that keep only the better candidate, and the answers ORed per column took about 300 wires off the worst cuts without
+changing any latency.
+
 Clock distribution
 ------------------
 
 ``core_clk`` enters at the middle of the north edge, runs down the middle channel to the spine and along it, and drops to each
 slice's clock pin at the middle of its pin edge. The top's own leaf clusters are delayed to match a slice's insertion delay,
 so that skew across the hierarchy stays within 100 ps.
+
+The 100 ps of skew allowed per domain across the hierarchy is shared out between the levels, like the drop:
+
+=====================================================  ==========  ================================================
+Part                                                   Budget      Measured by
+=====================================================  ==========  ================================================
+Inside a slice, among its own registers and SRAMs      50 ps       slice clock tree report, sign-off clocks check
+Between the eight slice clock pins                     30 ps       top clock tree report
+The top's registers against the slices' mean arrival   20 ps       flat timing across the hierarchy
+=====================================================  ==========  ================================================
+
+Flat timing (both levels' netlists and parasitics) measures the sum. Insertion is kept short as well, because the 5% derate
+on about a nanosecond of it costs about 50 ps of every path whose launch and capture clocks part early.
 
 Power
 -----
@@ -381,6 +468,13 @@ runs use such starts (three random and one all ones).
 RTL freeze
 ----------
 
-The RTL is frozen at commit bc7f656, the first at which the sign-off command's gate runs pass. From then on coverage is part of
-CI, and a change to rtl/ is made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off
+The RTL was frozen at commit bc7f656, the first at which the sign-off command's gate runs pass. From then on coverage is part of
+CI. The slice's RTL is unchanged since.
+
+The top's RTL changed once after the freeze, for the wire plan, because the first routed top's global route overflowed 38,220
+with 570 to 810 nets across every cut (top-route-3): the one-pass record spine, the status stages that keep only the better
+candidate, and the answers ORed per column (commits 286026c and 2c1b85d). No latency and no port changed. The bench, coverage
+and mutants were run again on it and pass, with the same figures as before (vis_cycles 32.46, mutants 29 of 30 and 20 of 20),
+and equivalence of that RTL with the top's netlists is the sign-off command's. The freeze of the top's RTL moves to commit
+2c1b85d. Any later change to rtl/ is made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off
 configuration, while the frozen RTL and scripts stay as they are.
