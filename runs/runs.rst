@@ -41,6 +41,9 @@ top-grt-3        bc7f656  global route   --        --        --         38,220  
 top-route-3      bc7f656  detail route   -295.1    -9.98     -367.9     38,220    40721  first detailed pass only, GDS, sign-off
 slice-signoff-2  bc7f656  sign-off       +25.8     0.0       +1.9       0         0      slice-eco-1 database, frozen RTL
 slice-cts-3      bc7f656  clock tree     -9.8      --        +7.4       --        --     3,458 hold buffers, leaves split, trial
+top-wireplan-1a  286026c  global route   --        --        --         48,020    --     narrowed buses, placed-slice views
+top-wireplan-1b  2c1b85d  global route   -2254     -1445     -2473      58,784    --     patch pins spread; views without tree
+slice-cts-4      bc7f656  clock tree     +11.2     0.0       +7.9       --        --     new pins, 3,156 hold buffers, 13 leaves split
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
@@ -49,7 +52,7 @@ reserved tracks that the platform dropped), slice-route-2 (first detailed route 
 top's clock tree and global route on the slice's clock-tree views), probe-grt (the global router and the reserved tracks),
 slice-eco-1 (sign-off timing of the routed slice and its hold ECO), top-route-2 (top-cts-4 and top-grt-2), probe-bus-place
 (bus registers in the channels), top-route-3 (top-cts-5 to the top's first GDS and sign-off run) slice-signoff-2 (the slice's
-sign-off run on the frozen RTL) and slice-cts-3 (the slice's open fixes through its clock tree). From
+sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its clock tree) and top-wireplan-1 (the first global routes of the wire plan). From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only
 multicycle on ``scan_en`` and ``test_mode``, which drove 561 scan-enable endpoints at 941 ps; sign-off holds both constant in
