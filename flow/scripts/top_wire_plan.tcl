@@ -182,12 +182,13 @@ set bands {
   }
 }
 
-# Flops of each group with the sort key of their bit
+# Flops of each group with the sort key of their bit; clock gates are left
+# to the placer
 proc group_flops {block prefix} {
   set flops {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[string first $prefix $name] != 0 || ![[$inst getMaster] isSequential]} {
+    if {[string first $prefix $name] != 0 || [$inst findITerm D] eq "NULL"} {
       continue
     }
     set rest [string range $name [string length $prefix] end]
