@@ -445,25 +445,98 @@ top level only through its ports, from the interface document, with these runs:
 ===============  ==============================================================================================
 Run              What it covers
 ===============  ==============================================================================================
-workload         Baseline-major uv tracks with tile crossings; ``vis_cycles``; the activity for power
-small_buckets    Buckets of a few visibilities, so the east port limits; ``patch_cycles``
+workload         Baseline-major uv tracks with tile crossings; ``vis_cycles``, the east port's busy and idle
+                 cycles and the average closed bucket; the activity for power
+small_buckets    Buckets of a few visibilities, so the east port limits; ``patch_cycles``; visibilities in tile
+                 corners, so that both buffers of every slice write their first and last patch rows and columns
 markers          17 markers and 17 off-grid visibilities in a row; every credit back at idle
 overflow         17th bucket, 33rd chunk, two slices overflowing together, a marker right after an overflow
 hold             Free-chunk hold with visibilities in flight, one free chunk and two new tiles, the epoch limit
 kernel           Kernel rows rewritten during traffic; each visibility uses the old or the new row whole
 regs             Every register, unmapped addresses, a counter read while it counts
-reset_core       Core reset alone in mid-traffic, an access in the first cycle after it, kept kernel and scales
-reset_reg        Register reset alone with a request presented, an access in the first cycle after it
-reset_min        Both resets at their minimum length, alone and together, in each cycle of a register transfer
+reset_core       First resets alone at their minimum lengths; core reset alone in mid-traffic, an access in the
+                 first cycle after it, kept kernel and scales
+reset_reg        Register reset alone in mid-traffic with a request presented, an access in the first cycle after it
+reset_min        First resets together at their minimum lengths; both resets at their minimum lengths, alone and
+                 together, in each cycle of a register transfer
 golden           The reference model's golden case, every east beat compared
 ===============  ==============================================================================================
 
 The fixed latencies and the gridder's no-hazard schedule are RTL assertions, which every run checks.
 
+Resets
+~~~~~~
+
+Each reset requirement of the interface document is shown by these runs. A register transfer lasts 84 to 94 core cycles from
+the rise of ``reg_req`` to the fall of ``reg_ack``, and the sweeps in reset_min cover 96.
+
+===================================================  ===========  ==============================================================
+Requirement                                          Run          How
+===================================================  ===========  ==============================================================
+Core reset alone in mid-traffic                      reset_core   40 cycles while 180 visibilities flow to four slices, with a
+                                                                  register read presented; then no patch or credit, CONTROL
+                                                                  zero, kernel and scales kept, new traffic gridded exactly
+Register reset alone in mid-traffic                  reset_reg    While three epochs are gridded, with a write of CONTROL.run
+                                                                  presented; the traffic drains with every patch and counter
+                                                                  checked
+                                                     reset_min    Twelve register resets across writes while traffic runs
+An access in the first cycle after a core reset      reset_core   A read of CONTROL raised at the first ``reg_clk`` edge after
+                                                                  ``core_rst_n`` rises, then a staging word written and read
+An access in the first cycle after a register reset  reset_reg    A read of ID, and a write of a staging word, raised at the
+                                                                  first ``reg_clk`` edge after ``reg_rst_n`` rises
+Minimum lengths, alone, from the start state         reset_core   ``reg_rst_n`` for 8 cycles alone while the core runs unreset,
+                                                                  then ``core_rst_n`` for 16 cycles alone
+Minimum lengths, together, from the start state      reset_min    Both from time 0, released after 16 and 8 cycles
+Minimum lengths in each cycle of a transfer          reset_min    Core reset alone in each of the 96 core cycles after the
+                                                                  request rises; register reset alone, and both together, once
+                                                                  in each ``reg_clk`` cycle of a write (steps of 7.5 ns); every
+                                                                  word written across a reset reads back
+No transfer taken while its logic is in reset        every run    The east monitor fails on a credit pulse or patch beat from the
+                                                                  first ``core_clk`` edge that sees ``core_rst_n`` low; the
+                                                                  register monitor fails on ``reg_ack`` high while ``reg_rst_n``
+                                                                  is low, or rising more than 4 ``reg_clk`` cycles after
+                                                                  ``core_rst_n`` fell
+                                                     reset_reg,   A request presented during a register reset, and one during a
+                                                     reset_core   core reset, waits for the reset's end
+===================================================  ===========  ==============================================================
+
+The start state is all zeros in the sign-off command's bench runs, and three random ones and all ones in its gate runs.
+
 From a random start state nothing is judged before reset has acted. Each module's assertions are armed on the first clock edge
 that sees its reset asserted (a flag for simulation only, with no load in synthesis), and each of the testbench's port monitors
-starts once the first reset of its domain has lasted the minimum length in the interface document. The sign-off command's gate
-runs use such starts (three random and one all ones).
+starts once the first reset of its domain has lasted the minimum length in the interface document. The gate runs carry no
+assertions. In RTL simulation from a random start the assertions can arm too early, because the reset registers between the
+pins and a module (the slice's boundary register among them) have no reset of their own and can show a random low before the
+pin's reset arrives. Such runs need ``+verilator+noassert``, and the port monitors then judge them alone.
+
+Workload accounting
+~~~~~~~~~~~~~~~~~~~
+
+The workload run measures its figures over the window between the ends of epochs 0 and 2 on the east port, in which every slice
+has 288 visibilities. Besides ``vis_cycles`` it prints the east port's busy and idle cycles in the window
+(``east_busy_cycles`` and ``east_idle_cycles``, which add up to the window) and the average size of the closed buckets of
+epochs 1 and 2 (``bucket_visibilities``).
+
+Where each slice spends the window can only be seen inside it, which the sign-off bench must not reach. A wrapper of the
+testbench, tests/cases/grd_tb_accounting.sv, reads the slices' and the merger's state and runs outside sign-off with
+``+test=workload``. In every cycle each slice is in one state, taken in this order:
+
+=============  ========================================================================================
+State          Condition
+=============  ========================================================================================
+Gridding       The slot counter runs, 32 cycles a visibility
+Switching      The entry register holds a visibility that has not started yet
+Buffer wait    The head of the sorter stream opens a bucket, and the buffer it needs is not free
+Input wait     The stream is empty and the reader has no closed epoch, or the head is an empty-epoch token
+Switching      Any other cycle, in which the reader fetches the first entries of a bucket
+=============  ========================================================================================
+
+The wrapper prints each state in cycles per visibility, averaged over the slices (``vis_grid_cycles``,
+``vis_buffer_wait_cycles``, ``vis_input_wait_cycles``, ``vis_switch_cycles``), so the four add up to ``vis_cycles``. For each
+slice it also gives the buffer wait spent before the waited-for buffer was granted and the idle cycles after its last
+visibility, and for each idle east-port cycle the slice whose patch the merger waits for. It fails unless every slice grids
+exactly 32 cycles for each of its visibilities over the whole run, and unless its count of idle east-port cycles equals the
+bench's.
 
 RTL freeze
 ----------

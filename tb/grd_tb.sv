@@ -27,9 +27,9 @@ module grd_tb;
     return longint'($realtime * 1000.0);
   endfunction
 
-  // Device under test
-  logic core_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  // Device under test. Both resets start released, so that a run can apply either alone from the start state.
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic rec_valid = 1'b0;
   logic [95:0] rec_data = '0;
   logic rec_credit;
@@ -248,6 +248,7 @@ module grd_tb;
   bit segment_closed[int];
   bit segment_overflows[int];
   int segment_vis[int];
+  int segment_buckets[int];
   int send_segment = 0;
   int east_segment = 0;
   int open_entries[int];
@@ -353,6 +354,7 @@ module grd_tb;
 
     key = slot_key(send_segment, tile, index);
     if (!slot_of.exists(key)) begin
+      segment_buckets[send_segment] = segment_buckets.exists(send_segment) ? segment_buckets[send_segment] + 1 : 1;
       slot = allocate_slot();
       slot_of[key] = slot;
       pool_record[slot] = word;
@@ -410,6 +412,8 @@ module grd_tb;
   int epochs_in_segment = 0;
   int observed_slot[int];
   longint epoch_end_cycle[$];
+  longint east_busy_cycles = 0;
+  longint epoch_end_busy[$];
   longint first_beat_cycle = -1;
   longint last_beat_cycle = -1;
   bit golden_mode = 0;
@@ -633,6 +637,7 @@ module grd_tb;
   function automatic void epoch_done();
     epochs_seen++;
     epoch_end_cycle.push_back(core_cycle);
+    epoch_end_busy.push_back(east_busy_cycles);
     if (segment_overflows.exists(east_segment)) begin
       epochs_in_segment++;
       if (segment_closed.exists(east_segment)) compare_segment_sums();
@@ -680,6 +685,7 @@ module grd_tb;
     if (!core_rst_n || !core_armed) begin
       in_patch = 0;
     end else if (patch_valid) begin
+      east_busy_cycles++;
       if (golden_mode) golden_beat();
       last_beat_cycle = core_cycle;
       if (!in_patch && patch_epoch_end && !patch_last) begin
@@ -757,6 +763,7 @@ module grd_tb;
     segment_closed.delete();
     segment_overflows.delete();
     segment_vis.delete();
+    segment_buckets.delete();
     open_entries.delete();
     for (int k = 0; k < 8; k++) begin
       open_tiles[k] = 0;
@@ -776,6 +783,7 @@ module grd_tb;
     last_tile_in_epoch = -1;
     patches_in_epoch = 0;
     epoch_end_cycle.delete();
+    epoch_end_busy.delete();
     first_beat_cycle = -1;
     last_beat_cycle = -1;
   endfunction
@@ -864,6 +872,15 @@ module grd_tb;
     longint position_v;
     position_u = longint'(tile_u * 24 + 4 + random_below(stimulus_state, 16)) * 256 + random_fraction();
     position_v = longint'(tile_v * 24 + 4 + random_below(stimulus_state, 16)) * 256 + random_fraction();
+    push_position(index, position_u, position_v, random_sample(), random_sample());
+  endfunction
+
+  // Visibility in a corner cell of a tile: 0 (u low, v low) to 3 (u high, v high)
+  function automatic void push_corner(int index, int tile_u, int tile_v, int corner);
+    longint position_u;
+    longint position_v;
+    position_u = longint'(tile_u * 24 + 23 * (corner & 1)) * 256 + random_fraction();
+    position_v = longint'(tile_v * 24 + 23 * (corner >> 1)) * 256 + random_fraction();
     push_position(index, position_u, position_v, random_sample(), random_sample());
   endfunction
 
@@ -971,22 +988,40 @@ module grd_tb;
     load_rows(index, light_phase[0], light_phase[1]);
   endtask
 
+  // First resets from the start state: both from time 0 with some margin, both from time 0 at their minimum
+  // lengths, or each alone at its minimum length. Alone, the register reset goes first, because an unreset
+  // register side can hand a freshly reset core a random access.
+  localparam int POWER_UP_MARGIN = 0;
+  localparam int POWER_UP_MINIMUM = 1;
+  localparam int POWER_UP_ALONE = 2;
+
+  task automatic power_up(input int style);
+    if (style == POWER_UP_ALONE) begin
+      reg_reset(REG_RESET_CYCLES, 0.3);
+      core_reset(CORE_RESET_CYCLES, 0.4);
+    end else begin
+      assert_core_reset();
+      reg_rst_n = 1'b0;
+      fork
+        begin
+          wait_cycles(style == POWER_UP_MINIMUM ? CORE_RESET_CYCLES : 24);
+          #(0.37 * core_period);
+          release_core_reset();
+        end
+        begin
+          repeat (style == POWER_UP_MINIMUM ? REG_RESET_CYCLES : REG_RESET_CYCLES + 1) @(posedge reg_clk);
+          #(0.2 * reg_period);
+          reg_rst_n = 1'b1;
+        end
+      join
+    end
+  endtask
+
   // Bring-up: resets, scales, kernel (0 none, 1 light, 2 every row) in the masked slices, run
-  task automatic bring_up(input int kernel, input logic [7:0] mask = 8'hFF, input logic [7:0] scaled = mask);
+  task automatic bring_up(input int kernel, input logic [7:0] mask = 8'hFF, input logic [7:0] scaled = mask,
+                          input int style = POWER_UP_MARGIN);
     logic [31:0] data;
-    assert_core_reset();
-    reg_rst_n = 1'b0;
-    fork
-      begin
-        wait_cycles(24);
-        #(0.37 * core_period);
-        release_core_reset();
-      end
-      repeat (REG_RESET_CYCLES) @(posedge reg_clk);
-    join
-    @(posedge reg_clk);
-    #(0.2 * reg_period);
-    reg_rst_n = 1'b1;
+    power_up(style);
     expect_read(ADDR_ID, ID_VALUE, "ID");
     reg_read(ADDR_PARAMS, data);
     phases = int'(data[4:0]);
@@ -1009,6 +1044,9 @@ module grd_tb;
   // Figures
   real figure_vis_cycles = -1.0;
   real figure_patch_cycles = -1.0;
+  longint figure_east_busy = -1;
+  longint figure_east_idle = -1;
+  real figure_bucket_size = -1.0;
 
   // ---------------------------------------------------------------------------------------------
   // Runs
@@ -1073,6 +1111,8 @@ module grd_tb;
   task automatic test_workload();
     int visibilities;
     int count;
+    int total;
+    int buckets;
     bring_up(1);
     push_tracks(3, 2, 72, 12, 32'd1);
     drain(100000);
@@ -1090,14 +1130,36 @@ module grd_tb;
     for (int e = 1; e < 3; e++)
       note($sformatf("epoch %0d ended %0d cycles after epoch %0d", e, epoch_end_cycle[e] - epoch_end_cycle[e - 1], e - 1));
     figure_vis_cycles = real'(epoch_end_cycle[2] - epoch_end_cycle[0]) / real'(visibilities);
+
+    // east port use and bucket size over the same two epochs
+    figure_east_busy = epoch_end_busy[2] - epoch_end_busy[0];
+    figure_east_idle = epoch_end_cycle[2] - epoch_end_cycle[0] - figure_east_busy;
+    total = 0;
+    buckets = 0;
+    for (int s = 1; s <= 2; s++) begin
+      for (int k = 0; k < 8; k++) total += segment_vis.exists(s * 8 + k) ? segment_vis[s * 8 + k] : 0;
+      buckets += segment_buckets.exists(s) ? segment_buckets[s] : 0;
+    end
+    if (buckets == 0) error("no bucket in the measured epochs");
+    else figure_bucket_size = real'(total) / real'(buckets);
+    note($sformatf("measured epochs: %0d visibilities in %0d buckets over 8 slices", total, buckets));
   endtask
 
   // small_buckets: buckets of three visibilities, so the east port limits
   task automatic test_small_buckets();
+    int tile_u;
+    int tile_v;
     bring_up(1);
+
+    // Two of each bucket's visibilities sit in tile corners, so that every buffer's taps reach the first and last
+    // patch rows and columns. The first bucket goes to buffer A and the second to buffer B.
     for (int index = 0; index < 8; index++) begin
       for (int bucket = 0; bucket < 2; bucket++) begin
-        repeat (3) push_tile(index, 40 + 2 * bucket + (index & 1), 60 + (index >> 2));
+        tile_u = 40 + 2 * bucket + (index & 1);
+        tile_v = 60 + (index >> 2);
+        push_corner(index, tile_u, tile_v, (2 * index + bucket + 1) % 4);
+        push_corner(index, tile_u, tile_v, (2 * index + bucket + 2) % 4);
+        push_tile(index, tile_u, tile_v);
       end
     end
     push_marker();
@@ -1479,7 +1541,7 @@ module grd_tb;
 
   // reset_core: core reset alone in mid-traffic
   task automatic test_reset_core();
-    bring_up(1, RANDOM_SLICES);
+    bring_up(1, RANDOM_SLICES, RANDOM_SLICES, POWER_UP_ALONE);
     west_gap = 12;
     for (int s = 0; s < 3; s++) begin
       push_random(60);
@@ -1550,6 +1612,7 @@ module grd_tb;
       push_marker();
     end
     wait_cycles(300);
+    if (east_segment == send_segment) error("traffic ended before the register reset");
 
     // a write of CONTROL.run presented during the reset must wait for its end
     reg_write(ADDR_CONTROL, 32'd0);
@@ -1617,6 +1680,9 @@ module grd_tb;
     check_counters(0);
   endtask
 
+  // Core cycles from a request's rise to its acknowledge's fall, with margin
+  localparam int TRANSFER_CYCLES = 96;
+
   // reset_min: both resets at their minimum lengths, alone and together, across a register transfer
   task automatic test_reset_min();
     logic [11:0] address;
@@ -1624,11 +1690,12 @@ module grd_tb;
     logic [31:0] data;
     real phase;
     int offset;
-    bring_up(1, RANDOM_SLICES);
+    bring_up(1, RANDOM_SLICES, RANDOM_SLICES, POWER_UP_MINIMUM);
 
-    // Core reset alone, 16 cycles, landing in each core cycle of a register transfer. Writes and reads take turns,
-    // and each read returns the word that the write before it left, across a reset of its own.
-    for (int k = 0; k < 64; k++) begin
+    // Core reset alone, 16 cycles, landing in each core cycle of a register transfer, from the request's rise to the
+    // acknowledge's fall (84 to 94 cycles). Writes and reads take turns, and each read returns the word that the
+    // write before it left, across a reset of its own.
+    for (int k = 0; k < TRANSFER_CYCLES; k++) begin
       if (k % 2 == 0) begin
         address = slice_address(k / 2 % 8, OFFSET_STAGE + 8'(k / 2 % 4));
         value = 32'hA500_0000 | 32'(k);
@@ -1655,7 +1722,7 @@ module grd_tb;
         reg_write(ADDR_CONTROL, 32'd1);
         wait_credits(16, 300);
       end
-      if (k == 63) begin
+      if (k == TRANSFER_CYCLES - 1) begin
         push_random(12);
         push_marker();
         drain(20000);
@@ -1665,13 +1732,13 @@ module grd_tb;
 
     note("core resets done");
 
-    // Register reset alone, 8 cycles, landing twice in each reg_clk cycle of a register write; traffic runs on.
-    // The reset acts on reg_clk flops only, so finer steps repeat the same cases.
+    // Register reset alone, 8 cycles, landing in each reg_clk cycle of a register write; traffic runs on. The reset
+    // acts on reg_clk flops only, and a step of 8 core cycles (7.5 ns) is shorter than a reg_clk cycle.
     for (int s = 0; s < 3; s++) begin
       push_random(40);
       push_marker();
     end
-    for (int k = 0; k < 64; k += 4) begin
+    for (int k = 0; k < TRANSFER_CYCLES; k += 8) begin
       address = slice_address((k + 3) % 8, OFFSET_STAGE + 8'(k % 4));
       value = 32'h5A00_0000 | 32'(k);
       phase = 0.1 + 0.8 * real'(random_below(stimulus_state, 1000)) / 1000.0;
@@ -1695,9 +1762,9 @@ module grd_tb;
 
     note("register resets done");
 
-    // both together, from random traffic and a transfer in flight
-    for (int k = 0; k < 64; k += 8) begin
-      address = slice_address(k / 8, OFFSET_STAGE + 8'(k / 8 % 4));
+    // both together, from random traffic and a transfer in flight, in each of its reg_clk cycles
+    for (int k = 0; k < TRANSFER_CYCLES; k += 8) begin
+      address = slice_address(k / 8 % 8, OFFSET_STAGE + 8'(k / 8 % 4));
       value = 32'h3C00_0000 | 32'(k);
       phase = 0.1 + 0.8 * real'(random_below(stimulus_state, 1000)) / 1000.0;
       offset = random_below(stimulus_state, 3000);
@@ -1780,6 +1847,9 @@ module grd_tb;
     endcase
     if (figure_vis_cycles >= 0.0) $display("FIGURE vis_cycles %0.2f", figure_vis_cycles);
     if (figure_patch_cycles >= 0.0) $display("FIGURE patch_cycles %0.2f", figure_patch_cycles);
+    if (figure_east_busy >= 0) $display("FIGURE east_busy_cycles %0d", figure_east_busy);
+    if (figure_east_idle >= 0) $display("FIGURE east_idle_cycles %0d", figure_east_idle);
+    if (figure_bucket_size >= 0.0) $display("FIGURE bucket_visibilities %0.2f", figure_bucket_size);
     note($sformatf("%0d core cycles", int'(core_cycle)));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);

@@ -173,12 +173,12 @@ set bands {
     {gen_status_column[1].u_status_column/ 2 {0}}
     {gen_status_column[2].u_status_column/ 3 {0}}
     {gen_status_column[3].u_status_column/ 3 {0}}
-    {gen_status_half[0].u_status_half/ 2 {23}}
-    {gen_status_half[1].u_status_half/ 3 {46}}
-    {gen_grant_column[0].u_grant_column/ 1 {69}}
-    {gen_grant_column[1].u_grant_column/ 2 {72}}
-    {gen_grant_column[2].u_grant_column/ 3 {75}}
-    {gen_grant_column[3].u_grant_column/ 3 {78}}
+    {gen_status_half[0].u_status_half/ 2 {24}}
+    {gen_status_half[1].u_status_half/ 3 {48}}
+    {gen_grant_column[0].u_grant_column/ 1 {72}}
+    {gen_grant_column[1].u_grant_column/ 2 {75}}
+    {gen_grant_column[2].u_grant_column/ 3 {78}}
+    {gen_grant_column[3].u_grant_column/ 3 {81}}
   }
 }
 
