@@ -74,9 +74,11 @@ foreach inst [$block getInsts] {
 set ::bus_placed 0
 
 # Put one register into strip s on the row nearest to height y (dbu), at the
-# first free site from the row's west end
+# first free site from the row's west end, with a free site on each side for
+# the padding rule
 proc place_bus_register {inst strip_rows s y} {
-  set width [[$inst getMaster] getWidth]
+  set site_width [[[lindex $strip_rows $s 0 3] getSite] getWidth]
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
   set best {}
   set best_distance {}
   foreach entry [lindex $strip_rows $s] {
@@ -112,7 +114,7 @@ proc place_bus_register {inst strip_rows s y} {
     utl::error FLW 906 "Wire plan: [$inst getName] would land [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] um from its row in strip $s"
   }
   $inst setOrient [$row getOrient]
-  $inst setLocation $x $row_y
+  $inst setLocation [expr {$x + $site_width}] $row_y
   $inst setPlacementStatus FIRM
   dict lappend ::bus_blocked $row [list $x [expr {$x + $width}]]
   incr ::bus_placed
