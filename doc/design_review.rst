@@ -82,19 +82,19 @@ P6   major     The stock tree gives the gated schedule clock only two       None
 P7   minor     Scan chains are stitched after the flow buffers the ports,   A buffer at each scan output after stitching          Sign-off electrical check (slice open
                so the last flop of a chain drives scan_out directly.        (scan_port_buffers.tcl); the top runs it, the slice   until its next placement).
                                                                             needs a new placement.
-P8   major     The RTL's assertions are armed by the synchronized reset.    Each module's checks are armed by a simulation-only  Sign-off gatesim (22 of 22 runs pass from
-               From a random or all-ones start that reset shows as          flag that is set on the first cycle of reset; it     random and all-ones starts).
+P8   major     The RTL's assertions are armed by the synchronized reset.    Each module's checks are armed by a simulation-only   Sign-off gatesim (22 of 22 runs pass from
+               From a random or all-ones start that reset shows as          flag that is set on the first cycle of reset; it      random and all-ones starts).
                released before the first clock edge, so every gate-level    has no load in synthesis.
                run stopped at time 0 on ``credits_bounded``.
-P9   major     The testbench judged the ports from time 0, so from a        Each monitor starts once its domain's first reset    Sign-off gatesim and bench.
+P9   major     The testbench judged the ports from time 0, so from a        Each monitor starts once its domain's first reset     Sign-off gatesim and bench.
                random start ``reg_ack`` showed as rising with no request.   has lasted the specified minimum. The bench's own
                Its first register reset was also 4 ``reg_clk`` cycles,      first register reset now lasts 9 cycles.
                under the minimum of 8.
-P10  major     Scan chains stitched by location alone link flops on         The stitching keeps the flops of one clock net       Runs top-cts-5 and top-cts-6 (12,118 and
-               different clock branches, whose skew then needs hold         together and takes the nets in order of distance     6,019 hold buffers); the slice on its
-               buffers on the shift path: 12,118 at the top, which could    from the chain's pins.                               next placement.
+P10  major     Scan chains stitched by location alone link flops on         The stitching keeps the flops of one clock net        Runs top-cts-5 and top-cts-6 (12,118 and
+               different clock branches, whose skew then needs hold         together and takes the nets in order of distance      6,019 hold buffers); the slice on its
+               buffers on the shift path: 12,118 at the top, which could    from the chain's pins.                                next placement.
                not be legalized at the west end of the spine.
-P11  major     The spine's buses stay in the spine. The global router       Open. Bus registers in the channels at the heights   Runs top-route-3 and probe-bus-place.
+P11  major     The spine's buses stay in the spine. The global router       Open. Bus registers in the channels at the heights    Runs top-route-3 and probe-bus-place.
                keeps about 600 bus wires in 12 um and does not reach the    of their tracks made it worse (the record stages
                reserved tracks more than about 20 um over the slices.       overflowed the west margin and middle channel). The
                                                                             top is routed with overflow as a first pass.

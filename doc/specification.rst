@@ -311,20 +311,20 @@ each net's shortest route its assigned one.
 Capacity of each region for the top's wires, by track count, and after the global router's layer cuts (M2 50%, M3 35%, M4 to
 M7 25%):
 
-=================================  ==========  ===============================================================
-Region                             Direction   Tracks
-=================================  ==========  ===============================================================
-Spine (11.8 um)                    west-east   M2 262 (seven a cell row, one under the rail), M4 246, M6 130
-                                               (the top's M6 straps take 12 of every 40); about 410 in all,
-                                               about 370 on the router's grid after the cuts
-Over a slice row (183.1 um)        west-east   572 reserved M6 tracks (one in five); the router models about
-                                               two a routing cell, and none where the slice's M6 supply pins are
-Over a slice column (117.9 um)     north-south M7 1,842 less the reserved fifth (368) and the power wires (92):
-                                               1,382, about 1,040 after the cut
-Channel (12 um)                    north-south M3 333, M5 250, M7 150 (after its reserved fifth); about 510
-                                               after the cuts
-Margin (4 um)                      north-south about 170 after the cuts
-=================================  ==========  ===============================================================
+=================================  ===========  ===============================================================
+Region                             Direction    Tracks
+=================================  ===========  ===============================================================
+Spine (11.8 um)                    west-east    M2 262 (seven a cell row, one under the rail), M4 246, M6 130
+                                                (the top's M6 straps take 12 of every 40); about 410 in all,
+                                                about 370 on the router's grid after the cuts
+Over a slice row (183.1 um)        west-east    572 reserved M6 tracks (one in five); the router models about
+                                                two a routing cell, and none where the slice's M6 supply pins are
+Over a slice column (117.9 um)     north-south  M7 1,842 less the reserved fifth (368) and the power wires (92):
+                                                1,382, about 1,040 after the cut
+Channel (12 um)                    north-south  M3 333, M5 250, M7 150 (after its reserved fifth); about 510
+                                                after the cuts
+Margin (4 um)                      north-south  about 170 after the cuts
+=================================  ===========  ===============================================================
 
 Demand by function, in wires across a vertical cut, and the assigned region. Bands are counted from the spine edge of the
 slice row. A band gives every bit its own row pair (0.54 um), so each bit has a reserved track, and buses whose spans

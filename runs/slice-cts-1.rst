@@ -1,5 +1,5 @@
 slice-cts-1 and slice-route-1: first clock tree, stopped in detailed routing
-===========================================================================
+============================================================================
 
 The first clock tree of the slice used the stock tree builder with BUFx12f, BUFx8 and BUFx4 (LVT), clock wires estimated on
 M5, and the SRAM clock pins held off the tree and hung on the nearest leaf afterwards. Timing repair then read the SDC again

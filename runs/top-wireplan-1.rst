@@ -19,7 +19,7 @@ requests    41     47     47     43     46     25     0
 answers     1      46     67     20     34     2      40
 status      0      17     25     9      21     19     26
 returns     35     20     51     33     22     44     0
-other       58     83    134     17     27     79     30
+other       58     83     134    17     27     79     30
 total       502    690    781    424    520    522    361
 ==========  =====  =====  =====  =====  =====  =====  =====
 
