@@ -69,7 +69,7 @@ export HOLD_SLACK_MARGIN = 8
 # registers' mean clock arrival. ORFS unsets SDC_FILE by then.
 export GRD_SDC_FILE = $(GRD_ROOT)/constraints/grd_slice.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_pre.tcl
+export PRE_CTS_TCL = $(GRD_SCRIPTS)/slice_clock_trunk.tcl
 export POST_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_post.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
