@@ -94,10 +94,11 @@ P10  major     Scan chains stitched by location alone link flops on         The 
                different clock branches, whose skew then needs hold         together and takes the nets in order of distance      6,019 hold buffers); the slice on its
                buffers on the shift path: 12,118 at the top, which could    from the chain's pins.                                next placement.
                not be legalized at the west end of the spine.
-P11  major     The spine's buses stay in the spine. The global router       Open. Bus registers in the channels at the heights    Runs top-route-3 and probe-bus-place.
-               keeps about 600 bus wires in 12 um and does not reach the    of their tracks made it worse (the record stages
-               reserved tracks more than about 20 um over the slices.       overflowed the west margin and middle channel). The
-                                                                            top is routed with overflow as a first pass.
+P11  major     The spine's buses stay in the spine. The global router       The wire plan (specification): narrower buses in the  Runs top-route-3, probe-bus-place,
+               keeps about 600 bus wires in 12 um and does not reach the    RTL, patch pins spread, and band registers in the     top-wireplan-1 and top-wireplan-2 (open:
+               reserved tracks more than about 20 um over the slices.       channels so that long buses run over the slices.      the router leaves whole rows of cells
+                                                                            Open: the router's model of the reserved M6 tracks    over the slices without capacity).
+                                                                            leaves rows of cells over the slices empty.
 W1   major     Bands 3 to 5 put buses whose spans overlap on the same       Every bus whose span overlaps another's in a band     Wire plan script (stops when a register
                rows: 66 answer wires at x = 323 um on 34 rows, 72 return    takes rows of its own; the middle and west return     lands more than one row pair from its
                wires at x = 193 on 49, 53 status and grant wires at x =     stages follow the rows of the flops that feed them.   row); top global route of the wire plan.
