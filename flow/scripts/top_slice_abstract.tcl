@@ -56,7 +56,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # The extraction reaches the timer only through a SPEF: without the
+  # write and read, the slow view's clock-to-output lacked its wires (median
+  # 288 ps where the netlist with its SPEF gives 382 ps)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/grd_slice_$corner.spef
+  read_spef $views/grd_slice_$corner.spef
 } else {
   estimate_parasitics -placement
 }
