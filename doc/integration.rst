@@ -254,6 +254,14 @@ SPEF, per corner                ``grd_slice_<corner>.spef``         ``grd_top_<c
 SDC, per mode                   ``grd_slice_<mode>.sdc``            ``grd_top_<mode>.sdc``
 ==============================  ==================================  ============================================
 
-The slice views come from the slice after its hold ECO (slice-eco-1). The top's views can only be as good as its routed
-database, which for now is the first routing pass of top-route-3. That layout fails sign-off, so its views serve trial
-integration only.
+The netlist with power pins also holds the physical cells (taps, fill, decap). The three SPEF files of a level hold one
+extraction, since the kit has one set of extraction rules. The SDC of each mode is written out flat. The block abstract
+blocks M1 to M6 except narrow strips along its pin edges, blocks each of the block's own M7 tracks with a minimum-width
+rectangle so that the reserved ones stay open, and gives the M8 and M9 straps as the supply pins. Each view is read back
+once by the tool that uses it (OpenROAD for LEF and Liberty, KLayout for the GDS, OpenSTA for the netlist with its SPEF and
+SDC), and the target fails when a read fails.
+
+The slice views come from the slice after its hold ECO. The slice's layout reaches 11 nm past its LEF outline at the north
+edge (the top row's M1 rails, M5 straps and their vias), which the views' outline check reports; the abutment at the top is
+unaffected, since the slices stand 12 um apart. The top's views can only be as good as its routed database, which for now
+is the first routing pass of top-route-3. That layout fails sign-off, so its views serve trial integration only.
