@@ -69,14 +69,19 @@ export HOLD_SLACK_MARGIN = 8
 
 # Clock tree
 #
-# Trunks use M6 and M7 (the -clock layers of the global router); leaf nets
-# stay on the signal layers. The slices' clock pins are sinks whose
-# insertion delay comes from their Liberty view (min and max clock tree
-# path), so the tree builder delays the top's own leaves to match. Timing
-# repair after the tree is our own, with the SDC read again.
+# core_clk has a trunk of our own from its pin to the eight slice clock
+# pins, with feeds for the top's registers at each column
+# (top_clock_tree_pre.tcl). The tree builder makes only the trees below the
+# feeds, below each clock gate and for reg_clk; it takes its arguments from
+# the pre script, which sets CTS_ARGS. After it, the feeds and gates are
+# delayed until the top's registers arrive with the slices' own registers,
+# whose insertion comes from the slice Liberty view (min and max clock tree
+# path). Trunks use M6 and M7 (the -clock layers of the global router); leaf
+# nets stay on the signal layers. Timing repair after the tree is our own,
+# with the SDC read again.
 export GRD_SDC_FILE = $(GRD_ROOT)/constraints/grd_top.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(GRD_SCRIPTS)/clock_tree_pre.tcl
+export PRE_CTS_TCL = $(GRD_SCRIPTS)/top_clock_tree_pre.tcl
 export POST_CTS_TCL = $(GRD_SCRIPTS)/top_clock_tree_post.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10

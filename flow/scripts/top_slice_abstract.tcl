@@ -63,6 +63,11 @@ if {$routed} {
   write_spef $views/grd_slice_$corner.spef
   read_spef $views/grd_slice_$corner.spef
 } else {
+  # Clock wires on M5, as in the slice's clock tree stage. With the
+  # platform's default (about 51 ohm/um) the insertion in the views came out
+  # 35 ps longer at the slow corner, and fell to the fast corner by a factor
+  # of 0.65 instead of 0.61, which the top's own clock cells cannot follow.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
