@@ -1,5 +1,5 @@
 slice-signoff-3: the slice rebuilt with spread pins, on the frozen RTL
-=====================================================================
+======================================================================
 
 The slice was rebuilt from its frozen RTL with the flow of commit 2c1b85d: the outline fixed at its frozen size (117.936 x
 183.072 um, 53.2% at the floorplan), the patch pins spread over the middle of the pin edge for the top's wire plan, scan
