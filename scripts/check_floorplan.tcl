@@ -205,10 +205,12 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# Repair may put buffers on a chain, so the walk goes through them
+# Repair may put buffers on a chain (up to six repeaters and the port
+# buffer on the end of a chain that closes far from its pin), so the walk
+# goes through them
 proc chain_step {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
     set further {}
     foreach n $frontier {
       foreach bterm [$n getBTerms] {

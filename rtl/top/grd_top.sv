@@ -365,13 +365,6 @@ module grd_top #(
   logic        column_last [4];
   logic        column_closed [4];
   logic [1:0]  column_count [4];
-  logic [1:0]  half_valid;
-  logic [27:0] half_tile;
-  logic [5:0]  half_index;
-  logic [1:0]  half_ready;
-  logic [1:0]  half_last;
-  logic [1:0]  half_closed;
-  logic [3:0]  half_count;
 
   for (genvar c = 0; c < 4; c++) begin : gen_status_column
     logic [1:0] candidate;
@@ -398,24 +391,35 @@ module grd_top #(
     );
   end
 
-  for (genvar h = 0; h < 2; h++) begin : gen_status_half
+  for (genvar half = 0; half < 2; half++) begin : gen_status_half
+    logic        valid;
+    logic [13:0] tile;
+    logic [2:0]  index;
+    logic        ready;
+    logic        last;
+    logic        closed;
+    logic [1:0]  count;
+
+    localparam int FIRST = 2 * half;
+    localparam int SECOND = 2 * half + 1;
+
     grd_status_stage u_status_half (
       .clk        (core_clk),
-      .rst_n      (h == 0 ? reset_middle_n : reset_east_n),
-      .valid_in   ({column_candidate[2*h+1], column_candidate[2*h]}),
-      .tile_in    ({column_tile[2*h+1], column_tile[2*h]}),
-      .index_in   ({column_index[2*h+1], column_index[2*h]}),
-      .ready_in   ({column_ready[2*h+1], column_ready[2*h]}),
-      .last_in    ({column_last[2*h+1], column_last[2*h]}),
-      .closed_in  ({column_closed[2*h+1], column_closed[2*h]}),
-      .count_in   ({column_count[2*h+1], column_count[2*h]}),
-      .valid_out  (half_valid[h]),
-      .tile_out   (half_tile[14*h +: 14]),
-      .index_out  (half_index[3*h +: 3]),
-      .ready_out  (half_ready[h]),
-      .last_out   (half_last[h]),
-      .closed_out (half_closed[h]),
-      .count_out  (half_count[2*h +: 2])
+      .rst_n      (half == 0 ? reset_middle_n : reset_east_n),
+      .valid_in   ({column_candidate[SECOND], column_candidate[FIRST]}),
+      .tile_in    ({column_tile[SECOND], column_tile[FIRST]}),
+      .index_in   ({column_index[SECOND], column_index[FIRST]}),
+      .ready_in   ({column_ready[SECOND], column_ready[FIRST]}),
+      .last_in    ({column_last[SECOND], column_last[FIRST]}),
+      .closed_in  ({column_closed[SECOND], column_closed[FIRST]}),
+      .count_in   ({column_count[SECOND], column_count[FIRST]}),
+      .valid_out  (valid),
+      .tile_out   (tile),
+      .index_out  (index),
+      .ready_out  (ready),
+      .last_out   (last),
+      .closed_out (closed),
+      .count_out  (count)
     );
   end
 
@@ -433,13 +437,13 @@ module grd_top #(
   grd_merger_ctrl u_merger_ctrl (
     .clk            (core_clk),
     .rst_n          (reset_east_n),
-    .half_valid     (half_valid),
-    .half_tile      (half_tile),
-    .half_index     (half_index),
-    .half_ready     (half_ready),
-    .half_last      (half_last),
-    .half_closed    (half_closed),
-    .half_count     (half_count),
+    .half_valid     ({gen_status_half[1].valid, gen_status_half[0].valid}),
+    .half_tile      ({gen_status_half[1].tile, gen_status_half[0].tile}),
+    .half_index     ({gen_status_half[1].index, gen_status_half[0].index}),
+    .half_ready     ({gen_status_half[1].ready, gen_status_half[0].ready}),
+    .half_last      ({gen_status_half[1].last, gen_status_half[0].last}),
+    .half_closed    ({gen_status_half[1].closed, gen_status_half[0].closed}),
+    .half_count     ({gen_status_half[1].count, gen_status_half[0].count}),
     .grant          (merger_grant),
     .epoch_done     (merger_epoch_done),
     .column_valid   (merge_valid),
