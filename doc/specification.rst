@@ -546,8 +546,8 @@ CI. The slice's RTL is unchanged since.
 
 The top's RTL changed once after the freeze, for the wire plan, because the first routed top's global route overflowed 38,220
 with 570 to 810 nets across every cut (top-route-3): the one-pass record spine, the status stages that keep only the better
-candidate, and the answers ORed per column (commits 286026c and 2c1b85d). No latency and no port changed. The bench, coverage
-and mutants were run again on it and pass, with the same figures as before (vis_cycles 32.46, mutants 29 of 30 and 20 of 20),
-and equivalence of that RTL with the top's netlists is the sign-off command's. The freeze of the top's RTL moves to commit
-2c1b85d. Any later change to rtl/ is made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off
+candidate, and the answers ORed per column (commits 286026c and 2c1b85d, and a50a317, which only rewrites the status half
+stages' connections so that Icarus elaborates them). No latency and no port changed. The bench, coverage and mutants were run
+again on it and pass, with the same figures as before (vis_cycles 32.46, mutants 29 of 30 and 20 of 20), and equivalence of
+that RTL with the top's netlists is the sign-off command's. The freeze of the top's RTL moves to commit a50a317. Any later change to rtl/ is made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off
 configuration, while the frozen RTL and scripts stay as they are.
