@@ -22,7 +22,8 @@ value for a reset. The top is not routed past its first pass (top-route-3, on th
 narrower buses and its flow a wire plan that puts the long buses over the slices, but the global routes of the plan still
 overflow (top-wireplan-1 and -2), most of it in rows of cells over the slices to which the router's model of the reserved
 tracks gives no capacity. The slice's own clock trunk (slice-cts-5) and the top's own core_clk trunk (top-cts-7) are in the
-flow and met their skew budgets at the clock tree stage, but have not been through a complete build. `make signoff` has not
+flow and met their skew budgets at the clock tree stage, and the slice's supply grid by column (slice-ir-1) read 0.25 to
+0.27% per rail in the flow's own drop analysis; none of these three has been through a complete build or sign-off yet. `make signoff` has not
 been run from a clean checkout in one go. Every miss stands in signoff/pending with its figure.
 
 Figures below come from the runs named (runs/runs.rst gives each run's RTL commit).
@@ -45,7 +46,7 @@ Figures below come from the runs named (runs/runs.rst gives each run's RTL commi
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-wireplan-2 | met |
 | Skew across the hierarchy | at most 100 ps | 540.4 ps at SS on the first routing pass; 52 ps at SS and 43 ps at FF after both own trees with placement parasitics (slices at their mid insertion), not routed | flat timing on top-route-3, top-cts-7 | open |
 | SLVT share | at most 28% of cells | 1.9% of the routed slice, 0.7% of the top's cells | slice-route-3, top-route-3 | met |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 1.16% on VSS, 0.75% on VDD; top not measured | slice-signoff-3 | missed at the slice, open at the top |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 1.16% on VSS, 0.75% on VDD; 0.25 to 0.27% with the grid by column in the flow's own analysis, not signed off; top not measured | slice-signoff-3, slice-ir-1 | missed at the slice, open at the top |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,448 padded cells, 0 shapes on reserved M6 tracks; top 0 of 145, 0 on reserved M7 tracks | slice-route-3, top-route-3 | met |
 | Trunks on trunk layers | at least 90% | slice 90.4% on M5 and M6; top 93.6% on M6 and M7 | slice-route-3, top-route-3 | met |
 | Detailed routing | no violation | slice 0; top 40,721 after its first pass | slice-route-3, top-route-3 | met at the slice |
@@ -74,7 +75,8 @@ Known weaknesses of the project's own checks: the bench takes close to its 40 s 
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
 unknown, not that the minimum lengths are right; the scan simulation has no delays, so shift-path hold is left to timing; the
 modules' assertion arming takes a random low on unreset reset pipeline flops as a reset (the two gate-level misses above);
-the slice's layout reaches 11 nm past its LEF outline at the north edge (the views' outline check reports it).
+the slice's layout reaches 11 nm past its LEF outline at the north edge (the views' outline check reports it); chain 0 of the
+rebuilt slice closes at the far corner from its pin, 280 um away through five repeaters.
 
 ## Test
 
