@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and had only the
-requirements and the plan. A second review of the plan followed (rows S1 to S3), and a review of the top's wire plan by a reviewer who had no part in it (rows W1 to W7). Rows P1 to P11 were found by the project's own runs and checks. Each row gives the failing case, the fix that
+requirements and the plan. A second review of the plan followed (rows S1 to S3), and a review of the top's wire plan by a reviewer who had no part in it (rows W1 to W7). Rows P1 to P12 were found by the project's own runs and checks. Each row gives the failing case, the fix that
 the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 ===  ========  ===========================================================  ====================================================  ==========================================
@@ -64,10 +64,10 @@ P2   major     The slice's timing views were written with ideal clocks, so  The 
                (about 350 ps at SS), while the top's tree was balanced to
                it. The top then showed hold misses of 200 ps that do not
                exist and spent its buffer budget on them.
-P3   major     The stock tree builder clocks the slice's clock gates 150    None yet. Open: a tree of our own or balanced gate    Runs slice-cts-1 and slice-route-2; skew
-               to 200 ps before the flops and balances gated branches       branches.                                             across the hierarchy by the flat timing
-               coarsely. The flops' arrival spreads over about 90 ps, and                                                         script (open).
-               shift paths then need about 6,600 hold buffers.
+P3   major     The stock tree builder clocks the slice's clock gates 150    The slice's own trunk from its pin, taps of at most   Runs slice-cts-1 and slice-route-2; skew
+               to 200 ps before the flops and balances gated branches       eight loads, and branches balanced by mean arrival    across the hierarchy by the flat timing
+               coarsely. The flops' arrival spreads over about 90 ps, and   after the tree: skew 165 to 39 ps at SS               script (open). Run slice-cts-5.
+               shift paths then need about 6,600 hold buffers.              (slice-cts-5). Open until routed.
 P4   major     Global routing of the top overflows over the slices near     The slice LEF blocks M6 by one minimum-width          Run probe-grt; top global and detailed
                their pin edges, with no capacity left there in either       rectangle per slice track. The top flow reads it      route (top-route-2).
                direction. The global router blocks M6, and most of M7,      without them, cuts M6 capacity over each slice, and
@@ -76,9 +76,10 @@ P5   major     On the routed slice a buffer ECO makes the detailed router   The 
                route every net again (two hours), and the ECO's own         slower Vt twins, which keep footprint and pins, and   on the ECO database.
                extraction reorders the wires and drops the router's         reads the final report's SPEF.
                patches, which sign-off LVS then misses in the GDS.
-P6   major     The stock tree gives the gated schedule clock only two       None yet. Open: a new tree (split long leaves) and    Sign-off clocks check on the slice (open).
-               levels; one BUFx8 leaf drives 18 flops over 129 um, with     a new route.
-               153 ps of clock slew at TT against 60.
+P6   major     The stock tree gives the gated schedule clock only two       Long leaves split (81.7 ps left on 19 pins, slice-    Sign-off clocks check on the slice (open);
+               levels; one BUFx8 leaf drives 18 flops over 129 um, with     signoff-3), then the slice's own trunk with branches  run slice-cts-5.
+               153 ps of clock slew at TT against 60.                       balanced (slice-cts-5: 45 ps at TT). Open until
+                                                                            routed.
 P7   minor     Scan chains are stitched after the flow buffers the ports,   A buffer at each scan output after stitching          Sign-off electrical check (slice open
                so the last flop of a chain drives scan_out directly.        (scan_port_buffers.tcl); the top runs it, the slice   until its next placement).
                                                                             needs a new placement.
@@ -99,6 +100,12 @@ P11  major     The spine's buses stay in the spine. The global router       The 
                reserved tracks more than about 20 um over the slices.       channels so that long buses run over the slices.      the router leaves whole rows of cells
                                                                             Open: the router's model of the reserved M6 tracks    over the slices without capacity).
                                                                             leaves rows of cells over the slices empty.
+P12  major     The modules' assertions are armed by the first low on their  Open. Arming on a reset that has lasted its minimum   Sign-off gatesim (open at the slice).
+               reset input, but the reset pipeline flops between the        would need an RTL change.
+               synchronizer and the modules have no reset, so from a
+               random start a low there arms the checks on a random state.
+               With the bench powering up with the register reset alone,
+               two gate-level runs of reset_core stop at 5 ns.
 W1   major     Bands 3 to 5 put buses whose spans overlap on the same       Every bus whose span overlaps another's in a band     Wire plan script (stops when a register
                rows: 66 answer wires at x = 323 um on 34 rows, 72 return    takes rows of its own; the middle and west return     lands more than one row pair from its
                wires at x = 193 on 49, 53 status and grant wires at x =     stages follow the rows of the flops that feed them.   row); top global route of the wire plan.
