@@ -76,10 +76,10 @@ P5   major     On the routed slice a buffer ECO makes the detailed router   The 
                route every net again (two hours), and the ECO's own         slower Vt twins, which keep footprint and pins, and   on the ECO database.
                extraction reorders the wires and drops the router's         reads the final report's SPEF.
                patches, which sign-off LVS then misses in the GDS.
-P6   major     The stock tree gives the gated schedule clock only two       Long leaves split (81.7 ps left on 19 pins, slice-    Sign-off clocks check on the slice (open);
-               levels; one BUFx8 leaf drives 18 flops over 129 um, with     signoff-3), then the slice's own trunk with branches  run slice-cts-5.
-               153 ps of clock slew at TT against 60.                       balanced (slice-cts-5: 45 ps at TT). Open until
-                                                                            routed.
+P6   major     The stock tree gives the gated schedule clock only two       Long leaves split (81.7 ps left on 19 pins,           Sign-off clocks check on the slice (open);
+               levels; one BUFx8 leaf drives 18 flops over 129 um, with     slice-signoff-3), then the slice's own trunk with     run slice-cts-5.
+               153 ps of clock slew at TT against 60.                       branches balanced (slice-cts-5: 45 ps at TT). Open
+                                                                            until routed.
 P7   minor     Scan chains are stitched after the flow buffers the ports,   A buffer at each scan output after stitching          Sign-off electrical check (slice open
                so the last flop of a chain drives scan_out directly.        (scan_port_buffers.tcl); the top runs it, the slice   until its next placement).
                                                                             needs a new placement.
