@@ -53,7 +53,7 @@ Figures below come from the runs named (runs/runs.rst gives each run's RTL commi
 | Top global route | no overflow | 38,220 before the wire plan, 56,957 with it | top-grt-3, top-wireplan-2 | open |
 | Clock slew | at most 60 ps at TT | slice 81.7 ps on 19 of 8,028 pins (stock tree); 45 ps with the slice's own trunk, not routed | slice-signoff-3, slice-cts-5 | missed |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; gatesim, electrical, clocks and ir open, each in signoff/pending | slice-signoff-3 | open |
-| Scan shift through every chain | every chain | 20 chains with 69,106 scan flops shift on the first routed top's and slice's netlists | scan-sim, top-route-3 | met on the earlier build |
+| Scan shift through every chain | every chain | slice: both chains (8,028 flops) shift on slice-eco-2's final netlist; top: 20 chains with 69,106 scan flops on the first routed top's netlists | scan-sim, slice-signoff-3, top-route-3 | met at the slice, earlier build at the top |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: see above; top: SIGNOFF FAIL on its first routing pass (top-route-3) | slice-signoff-3, top-route-3 | open |
 
