@@ -108,7 +108,9 @@ the databases that sign-off reads: `<level>.gds` (the top with the eight slices 
 and a block abstract with the reserved M7 tracks open), `<level>_{slow,fast,typical}.lib`, `<level>.v` and `<level>_power.v`
 (routed netlist without and with supply pins and physical cells), `<level>_{slow,fast,typical}.spef` and
 `<level>_{func,shift}.sdc`. Each view is read back once by the tool that uses it, and the target fails when a read fails
-(each read is shown failing on a damaged copy). The rule report of each routed level (`make rule-report`, into
+(each read is shown failing on a damaged copy). On slice-eco-2 every slice view reads back, the Liberty model within a
+median 1.5 ps of the netlist with its SPEF, except the GDS outline check (11 nm over, in signoff/pending); the top's views
+wait for a routed top. The rule report of each routed level (`make rule-report`, into
 `build/rules/`) gives utilization, SLVT share, padding, reserved tracks and trunk layers; on slice-route-3:
 
 ```
