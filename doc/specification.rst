@@ -502,12 +502,15 @@ No transfer taken while its logic is in reset        every run    The east monit
 
 The start state is all zeros in the sign-off command's bench runs, and three random ones and all ones in its gate runs.
 
-From a random start state nothing is judged before reset has acted. Each module's assertions are armed on the first clock edge
-that sees its reset asserted (a flag for simulation only, with no load in synthesis), and each of the testbench's port monitors
-starts once the first reset of its domain has lasted the minimum length in the interface document. The gate runs carry no
-assertions. In RTL simulation from a random start the assertions can arm too early, because the reset registers between the
-pins and a module (the slice's boundary register among them) have no reset of their own and can show a random low before the
-pin's reset arrives. Such runs need ``+verilator+noassert``, and the port monitors then judge them alone.
+From a random start state nothing is judged before reset has acted. The reset registers between the pins and a module (the
+slice's boundary register among them) have no reset of their own, so from a random start they can show a module a low of up to
+six cycles (two synchronizer stages, three pipeline stages and the slice's register) before the pin's reset arrives. The top's
+modules therefore arm their assertions only once their reset input has been low for 8 consecutive cycles (4 on ``reg_clk``),
+which a real reset of the minimum length always gives and a random start never does (a counter and a flag for simulation only,
+with no load in synthesis). The slice's modules still arm on the first low, because the slice's RTL is frozen with its routed
+database, so an RTL run from a random start with slice assertions needs ``+verilator+noassert``. Each of the testbench's port
+monitors starts once the first reset of its domain has lasted the minimum length in the interface document. In the sign-off
+command's gate runs of the slice, the slice is its netlist and carries no assertions, and the top's modules are RTL.
 
 Workload accounting
 ~~~~~~~~~~~~~~~~~~~
@@ -549,5 +552,8 @@ with 570 to 810 nets across every cut (top-route-3): the one-pass record spine, 
 candidate, and the answers ORed per column (commits 286026c and 2c1b85d, and a50a317, which only rewrites the status half
 stages' connections so that Icarus elaborates them). No latency and no port changed. The bench, coverage and mutants were run
 again on it and pass, with the same figures as before (vis_cycles 32.46, mutants 29 of 30 and 20 of 20), and equivalence of
-that RTL with the top's netlists is the sign-off command's. The freeze of the top's RTL moves to commit a50a317. Any later change to rtl/ is made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off
+that RTL with the top's netlists is the sign-off command's. The freeze of the top's RTL moves to commit a50a317. A second change
+followed, in the arming of the top modules' assertions only (see Verification), because from a random start two gate runs of
+``reset_core`` stopped on the distributor's credit assertion (slice-signoff-3). It adds no logic to the netlist. With it the
+slice's gate runs pass on the slice's netlists of slice-eco-2 (22 of 22), and the bench passes 15 of 15. Any later change to rtl/ is made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off
 configuration, while the frozen RTL and scripts stay as they are.

@@ -702,16 +702,33 @@ module grd_top #(
     end
   end
 
-  // A random start state can show the resets already released, so each
-  // check waits for the first assertion of its reset.
+  // A random start state can show the resets already released, or low for
+  // a few cycles while the reset pipeline flushes its random contents, so
+  // each check arms only on a reset that has lasted longer than that.
+  localparam logic [3:0] ARMING_CYCLES = 4'd8;
+  logic [3:0] west_reset_cycles = '0;
+  logic [3:0] east_reset_cycles = '0;
   logic west_checks_armed = 1'b0;
   logic east_checks_armed = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!reset_west_n) begin
+    if (reset_west_n) begin
+      west_reset_cycles <= '0;
+    end else if (west_reset_cycles != ARMING_CYCLES) begin
+      west_reset_cycles <= west_reset_cycles + 4'd1;
+    end
+    if (reset_east_n) begin
+      east_reset_cycles <= '0;
+    end else if (east_reset_cycles != ARMING_CYCLES) begin
+      east_reset_cycles <= east_reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (west_reset_cycles == ARMING_CYCLES) begin
       west_checks_armed <= 1'b1;
     end
-    if (!reset_east_n) begin
+    if (east_reset_cycles == ARMING_CYCLES) begin
       east_checks_armed <= 1'b1;
     end
   end
