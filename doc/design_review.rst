@@ -100,7 +100,7 @@ P11  major     The spine's buses stay in the spine. The global router       The 
                reserved tracks more than about 20 um over the slices.       channels so that long buses run over the slices.      the router leaves whole rows of cells
                                                                             Open: the router's model of the reserved M6 tracks    over the slices without capacity).
                                                                             leaves rows of cells over the slices empty.
-P12  major     The modules' assertions are armed by the first low on their  The top's modules arm after 8 consecutive low cycles   Sign-off gatesim of the slice: 22 of 22
+P12  major     The modules' assertions are armed by the first low on their  The top's modules arm after 8 consecutive low cycles  Sign-off gatesim of the slice: 22 of 22
                reset input, but the reset pipeline flops between the        (4 on reg_clk), longer than the six that a random     pass on slice-eco-2's netlists with the
                synchronizer and the modules have no reset, so from a        start can show. The slice's modules keep the first    new arming. The slice's own arming is
                random start a low there arms the checks on a random state.  low, since its RTL is frozen with its database.       open for its next RTL change.

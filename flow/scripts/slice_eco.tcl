@@ -1,14 +1,17 @@
-# Hold ECO on the routed slice by threshold-voltage swaps
+# Slew and hold ECO on the routed slice by threshold-voltage swaps
 #
 # Once extracted, the routed slice misses hold at the fast corner by a few
-# picoseconds on three endpoints (first sign-off timing run on slice-route-2).
-# Each cell on a failing path, the launching flop included, is swapped for
-# its slower twin (LVT for SLVT, RVT for LVT). The twins share footprint and
-# pins, so the routing stays exactly as it is and only the final report and
-# the GDS are made again. A cell is swapped only where setup through it has
-# room to spare at the slow corner. Added buffers would need a new
-# detailed route, which the router does from scratch on this block (two
-# hours, run slice-eco-1).
+# picoseconds on three endpoints (first sign-off timing run on slice-route-2),
+# and a pin or two end a little over the slew limit at the slow corner
+# (slice-signoff-3). The driver of a pin over its slew limit is swapped for
+# its faster twin (RVT for LVT, LVT for SLVT), where hold through it has
+# room. Then each cell on a failing hold path, the launching flop included,
+# is swapped for its slower twin (LVT for SLVT, RVT for LVT). The twins
+# share footprint and pins, so the routing stays exactly as it is and only
+# the final report and the GDS are made again. A cell is swapped for hold
+# only where setup through it has room to spare at the slow corner. Added
+# buffers would need a new detailed route, which the router does from
+# scratch on this block (two hours, run slice-eco-1).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,6 +37,79 @@ proc timing_summary {label} {
     [sta::total_negative_slack -min]]
 }
 timing_summary "Before ECO"
+
+# Faster twin of a cell, or nothing
+proc faster_twin {master_name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match "*$from" $master_name]} {
+      set twin [[ord::get_db] findMaster [string range $master_name 0 end-[string length $from]]$to]
+      if {$twin ne "NULL"} {
+        return $twin
+      }
+    }
+  }
+  return ""
+}
+
+# Pins over their slew limit, from the checks' own report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+set hold_margin $::env(GRD_ECO_HOLD_MARGIN)
+set setup_margin $::env(GRD_ECO_SETUP_MARGIN)
+set swap_allowance 20
+
+# Slew repair
+#
+# The driver of each pin over the limit goes one Vt faster, where hold
+# through its output has the margin and the swap's few picoseconds to spare.
+set slew_swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators]
+  puts "Slew round $round: [llength $pins] pins over the limit"
+  if {[llength $pins] == 0} {
+    break
+  }
+  set swaps {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::error FLW 941 "Slew violator $name is not a pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set twin [faster_twin [[$inst getMaster] getName]]
+      if {$twin eq "" || [dict exists $swaps $inst]} {
+        continue
+      }
+      if {[get_property $driver slack_min] < $hold_margin + $swap_allowance} {
+        puts "  [$inst getName]: no hold room for a faster twin"
+        continue
+      }
+      dict set swaps $inst $twin
+    }
+  }
+  if {[dict size $swaps] == 0} {
+    break
+  }
+  dict for {inst twin} $swaps {
+    puts "  [$inst getName]: [[$inst getMaster] getName] to [$twin getName]"
+    $inst swapMaster $twin
+    incr slew_swapped
+  }
+}
+puts "Slew swaps: $slew_swapped made, [llength [slew_violators]] pins left over the limit"
+timing_summary "After slew repair"
 
 # Slower twin of a cell, or nothing
 proc slower_twin {master_name} {
@@ -69,13 +145,11 @@ proc path_cells {path_end} {
   return $cells
 }
 
-set hold_margin $::env(GRD_ECO_HOLD_MARGIN)
-set setup_margin $::env(GRD_ECO_SETUP_MARGIN)
-
+# Hold repair
+#
 # A swap slows a cell by some picoseconds, so a cell is taken only where
 # setup through it has that much more than the margin. Slacks are read
 # before the swaps of a round, and timing is updated once a round.
-set swap_allowance 20
 set swapped 0
 set refused 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -115,7 +189,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   timing_summary "After round $round"
 }
-puts "ECO swaps: $swapped made, $refused cells left for setup"
+puts "Hold swaps: $swapped made, $refused cells left for setup"
 timing_summary "After ECO"
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
   utl::error FLW 940 "The ECO took setup below its margin"

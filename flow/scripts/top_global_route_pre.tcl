@@ -1,28 +1,39 @@
 # Before the top's global routing: padding, layer adjustments, and the
-# capacity of M6 over the slices
+# capacity of M5 and M6 over the slices
 #
-# The global router blocks a macro's whole area on every layer on which the
-# macro has an obstruction, and then most of the layer above as well (M6
-# and M7 over every slice in top-route-1). So the top flow reads the slice
-# LEF without its M6 obstruction, and the reserved tracks are modelled here
-# by a capacity cut on M6 over each slice. A 0.57 um routing cell holds one
-# or two reserved tracks (1.8 on average). After the slice's M6 supply pins
-# the router counts whole tracks: a cut of 30% left two a cell, and cuts of
-# 45 to 70% left one (probe-grt). The M6 obstruction goes back on before
-# detailed routing.
+# The top flow reads the slice LEF with M1 to M4 blocked only, since the
+# global router turns any macro obstruction into a block of the macro's whole
+# area, and one on M5 also empties about half the rows of M6 above it
+# (probe-grt-2). M5 over each slice is cut to nothing here, except the
+# 0.3 um strip at the pin edge. The reserved M6 tracks are modelled by a cut
+# of 60% on top of the layer's 25%: a 0.57 um routing cell holds eight or
+# nine M6 tracks and one or two reserved ones (1.78 on average), and the
+# router then gives it one or two (1.74 on average over a whole slice). The
+# complete obstruction goes back on before detailed routing.
 
 source [file join [file dirname [info script]] global_route_pre.tcl]
 
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
+set pin_strip 0.3
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "grd_slice"} {
     continue
   }
   set box [$inst getBBox]
-  set area [list [expr {double([$box xMin]) / $um}] [expr {double([$box yMin]) / $um}] \
-    [expr {double([$box xMax]) / $um}] [expr {double([$box yMax]) / $um}]]
-  set_global_routing_region_adjustment $area -layer M6 -adjustment 0.3
+  set x1 [expr {double([$box xMin]) / $um}]
+  set y1 [expr {double([$box yMin]) / $um}]
+  set x2 [expr {double([$box xMax]) / $um}]
+  set y2 [expr {double([$box yMax]) / $um}]
+  set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 0.6
+
+  # pin edge at the south, or at the north for a mirrored slice
+  if {[$inst getOrient] eq "MX"} {
+    set m5 [list $x1 $y1 $x2 [expr {$y2 - $pin_strip}]]
+  } else {
+    set m5 [list $x1 [expr {$y1 + $pin_strip}] $x2 $y2]
+  }
+  set_global_routing_region_adjustment $m5 -layer M5 -adjustment 1.0
 }
 
 # Clock nets without their non-default rule

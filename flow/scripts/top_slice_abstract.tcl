@@ -87,9 +87,12 @@ write_timing_model -scene $corner -library_name grd_slice_$corner \
 # that a wire on the reserved track keeps (probe-grt in the run records).
 #
 # The global router blocks a macro's whole area on any layer on which the
-# macro has an obstruction, however small, so the top flow reads a second
-# LEF without the M6 rectangles, models the reserved tracks by a capacity
-# adjustment, and adds the rectangles back before detailed routing.
+# macro has an obstruction, however small, and an obstruction on M5 also
+# takes about half of M6 above it, in whole rows of routing cells
+# (probe-grt-2 in the run records). So the top flow reads a second LEF with
+# M1 to M4 only, models M5 and the reserved M6 tracks by capacity
+# adjustments, and adds both layers' rectangles back before detailed
+# routing.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set um [$block getDbUnitsPerMicron]
@@ -99,7 +102,7 @@ if {$corner eq "slow"} {
   foreach layer {M1 M2 M3 M4} {
     append lower [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;\n" $layer $width $height]
   }
-  append lower [format "    LAYER M5 ;\n      RECT 0 0.300 %.3f %.3f ;\n" $width $height]
+  set m5 [format "    LAYER M5 ;\n      RECT 0 0.300 %.3f %.3f ;\n" $width $height]
   set m6 "    LAYER M6 ;\n"
   for {set track 0} {0.016 + 0.064 * $track + 0.016 <= $height} {incr track} {
     if {$track % 5 == 0} {
@@ -113,7 +116,7 @@ if {$corner eq "slow"} {
   set stock_file [open $views/grd_slice_stock.lef]
   set stock [read $stock_file]
   close $stock_file
-  foreach {name obstruction} [list grd_slice.lef "$lower$m6  END\n" grd_slice_top_flow.lef "$lower  END\n"] {
+  foreach {name obstruction} [list grd_slice.lef "$lower$m5$m6  END\n" grd_slice_top_flow.lef "$lower  END\n"] {
     set lef $stock
     if {![regsub {\n  OBS\n.*?\n  END\n} $lef "\n$obstruction" lef]} {
       regsub {\nEND grd_slice} $lef "\n${obstruction}END grd_slice" lef

@@ -185,12 +185,12 @@ set bands {
 }
 
 # Flops of each group with the sort key of their bit; clock gates are left
-# to the placer
+# to the placer. A D pin alone does not make a flop (OR5x2 has one).
 proc group_flops {block prefix} {
   set flops {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[string first $prefix $name] != 0 || [$inst findITerm D] eq "NULL"} {
+    if {[string first $prefix $name] != 0 || [$inst findITerm D] eq "NULL" || ![[$inst getMaster] isSequential]} {
       continue
     }
     set rest [string range $name [string length $prefix] end]
