@@ -219,8 +219,30 @@ goes through the tiles of all eight slices in order, reaches them. The reference
 with several short buckets per epoch it waits through merge rounds. The testbench's workload follows baseline-major uv tracks
 and reports ``vis_cycles``. Tile crossings leave short buckets on such tracks: over 40 epochs of the workload's tracks the
 reference model gives 33.15 cycles per visibility, 1 to 4% over the 32-cycle goal. The bench's workload run (three epochs of
-72 time steps, measured over the last two) gives 32.46, and the reference model 32.33 for the same shape, so the design misses
-the goal on such tracks. The miss is listed as open.
+72 time steps, measured over the last two) gives 32.46, so the design misses the goal on such tracks. The miss is listed as
+open.
+
+In that run slice 0 grids 144 visibilities per epoch, and its last patch of each epoch is followed by those of slices 1 to 7
+in the same tile, so no design that grids at 32 cycles per visibility can do better than 32.00 there. The east port alone
+would need 31.11, since closed buckets average 65.83 visibilities. The design loses the other 0.46: in epoch 2 the track of
+slice 1 leaves a bucket of 5 visibilities after a tile crossing while its other buffer holds the patch that follows slice
+0's, and the slice waits 387 cycles for a buffer. Three changes were tried against this (run throughput-1):
+
+=================================================  =================  ======================  ================
+Change                                             Bench              Reference model with    Same model, 40
+                                                   ``vis_cycles``     merge-loop latencies    epochs
+=================================================  =================  ======================  ================
+None (buffer free after its 256 flush reads)       32.46              32.46                   33.17
+Ready shown 7 cycles before the last write         32.41              32.41                   33.16
+Next bucket taken in the last 6 of 256 reads       32.42              32.42                   33.16
+Buffer free after its last written row pair        32.00              32.00                   33.07
+=================================================  =================  ======================  ================
+
+The last one ends a flush's reads after the highest row pair that the patch's taps reach (rows ov to ov + 7 of each
+visibility), since the slice drives zero whenever it does not read, and lets the buffer take the next bucket then. It meets
+the goal on the bench's workload, at the floor that slice 0 sets, with coverage and mutants unchanged. It is a change to the
+slice's RTL and is not in the hardened slice, so the goal stays open until the slice is built again with it. Longer epochs
+still lose about 3% in merge rounds.
 
 =============================================  =====================
 Buckets per epoch and slice (reference model)  Cycles per visibility
@@ -399,6 +421,10 @@ inside a slice and 2.0% at the top. Where an SRAM's Liberty power at the workloa
 to each instance. The ``fakeram_256x64`` view gives 1.345 pJ on each clock edge, about 2.86 mW with its clock running every
 cycle at 1.0625 GHz (the SRAM clocks are not gated), and a few microwatts on its other pins, so 0.15 mW is added to each
 instance in the slice's sign-off configuration.
+
+The power and drop analysis of both levels takes its switching activity from the testbench's workload run
+(``+test=workload``), which keeps every slice gridding at the stated throughput. That is the sign-off command's default run for
+power, so neither configuration names another.
 
 Timing budgets
 --------------

@@ -55,15 +55,18 @@ slice-signoff-3  bc7f656  sign-off       +17.5     0.0       +5.6       0       
 slice-ir-1       bc7f656  global route   --        --        --         0         --     grid by column, drop 0.25-0.27% (PSM)
 slice-cts-6      bc7f656  clock tree     +8.6      0.0       +5.1       --        --     trunk, grid by column, spread pins; 1,952 hold
 slice-grt-5      bc7f656  global route   +1.5      --        --         0         --     same; 315 hold buffers, M5 31%, M6 18%
+throughput-1     working  bench          --        --        --         --        --     vis_cycles 32.00 (was 32.46), not hardened
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
-"working" marks runs on RTL between two commits, while the tiler was being re-pipelined. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
+"working" marks runs on RTL between two commits, while the tiler was being re-pipelined, and in throughput-1 the RTL of its
+patch. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
 timing), top-place-1 (first top placement), slice-place-7 (outline for a 4:3 block), slice-cts-1 (first clock tree, and the
 reserved tracks that the platform dropped), slice-route-2 (first detailed route on the reserved tracks), top-route-1 (the
 top's clock tree and global route on the slice's clock-tree views), probe-grt (the global router and the reserved tracks),
 slice-eco-1 (sign-off timing of the routed slice and its hold ECO), top-route-2 (top-cts-4 and top-grt-2), probe-bus-place
 (bus registers in the channels), top-route-3 (top-cts-5 to the top's first GDS and sign-off run) slice-signoff-2 (the slice's
-sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its clock tree) top-wireplan-1 (the first global routes of the wire plan) slice-cts-5 (the slice's own clock trunk, on the placement before the pins were spread) top-wireplan-2 (the wire plan on views with a clock tree, and the router's capacity over the slices) top-cts-7 (the top's own core_clk trunk) slice-signoff-3 (the rebuilt slice's sign-off run) and slice-ir-1 (the slice's supply grid). slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
+sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its clock tree) top-wireplan-1 (the first global routes of the wire plan) slice-cts-5 (the slice's own clock trunk, on the placement before the pins were spread) top-wireplan-2 (the wire plan on views with a clock tree, and the router's capacity over the slices) top-cts-7 (the top's own core_clk trunk) slice-signoff-3 (the rebuilt slice's sign-off run), slice-ir-1 (the slice's supply grid), throughput-1 (the workload's
+steady state and three changes against its losses) and probe-grt-2 (the global router's capacity over a slice). slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only
 multicycle on ``scan_en`` and ``test_mode``, which drove 561 scan-enable endpoints at 941 ps; sign-off holds both constant in
