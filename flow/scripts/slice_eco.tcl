@@ -149,7 +149,9 @@ proc path_cells {path_end} {
 #
 # A swap slows a cell by some picoseconds, so a cell is taken only where
 # setup through it has that much more than the margin. Slacks are read
-# before the swaps of a round, and timing is updated once a round.
+# before the swaps of a round. A slower flop also needs more setup time at
+# its own D pin, and several swaps can share one path, so each swap is
+# timed once made and undone if setup falls below the margin (slice-eco-3).
 set swapped 0
 set refused 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -178,16 +180,24 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     dict set swaps $inst $twin
   }
-  puts "ECO round $round: $end_count endpoints under the hold margin, [dict size $swaps] swaps"
-  if {[dict size $swaps] == 0} {
-    break
-  }
+  puts "ECO round $round: $end_count endpoints under the hold margin, [dict size $swaps] candidates"
+  set made 0
   dict for {inst twin} $swaps {
-    puts "  [$inst getName]: [[$inst getMaster] getName] to [$twin getName]"
+    set master [$inst getMaster]
     $inst swapMaster $twin
+    if {[sta::worst_slack -max -corner slow] < $setup_margin} {
+      $inst swapMaster $master
+      incr refused
+      continue
+    }
+    puts "  [$inst getName]: [$master getName] to [$twin getName]"
     incr swapped
+    incr made
   }
   timing_summary "After round $round"
+  if {$made == 0} {
+    break
+  }
 }
 puts "Hold swaps: $swapped made, $refused cells left for setup"
 timing_summary "After ECO"
