@@ -1,5 +1,5 @@
 slice-signoff-4: the slice with its own trunk and the grid by column, routed and signed off
-=========================================================================================
+==========================================================================================
 
 This is the slice of commit 577d022's flow (spread pins, the slice's own clock trunk, the M5 grid by column) on the frozen
 RTL, from slice-cts-6 and slice-grt-5 through detailed routing, the ECO and the sign-off command.

@@ -61,6 +61,7 @@ export MAX_ROUTING_LAYER = M7
 # The top's cells sit in the spine, channels and margins only. With their
 # padding the placer sees them fill about 60% of the rows left there.
 export PLACE_DENSITY = 0.60
+export LAYER_PARASITICS_FILE = $(GRD_SCRIPTS)/top_wire_rc.tcl
 export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/top_global_place_post.tcl
 export SCAN_CHAINS = core_clk 16 core_clk 17 core_clk 18 reg_clk 19
@@ -89,17 +90,9 @@ export SETUP_SLACK_MARGIN = 10
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(GRD_SCRIPTS)/top_global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(GRD_SCRIPTS)/top_detail_route_pre.tcl
-# The spine's buses do not yet leave the spine for the reserved M6 tracks over
-# the slices, so global routing overflows there (top-route-2). Until the
-# floorplan moves them, the top is routed as a first pass: global routing may
-# end with overflow, the repairs and antenna fixes that reroute incrementally
-# are skipped, and detailed routing stops after its first pass (iteration
-# 0), leaving its violations in the DRC report. A second pass would have
-# taken about two hours (top-route-3).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router's model of the slices is set in the pre script (probe-grt-2).
+# Global routing must end without overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export SKIP_REPORT_METRICS = 1
 
 # Final

@@ -13,6 +13,13 @@
 
 source [file join [file dirname [info script]] global_route_pre.tcl]
 
+# M2 and M3 at the stock cut again. The slice's deeper cuts serve its pin
+# access at 60% utilization; in the top they cost the spine a third of its
+# M2 tracks, and the stock cut took the overflow from 22,665 to 14,576
+# (top-grt-4).
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
 set pin_strip 0.3
@@ -49,18 +56,3 @@ foreach net [$block getNets] {
   }
 }
 puts "Global route: non-default rule taken off $ndr_nets clock nets"
-
-# Incremental passes with overflow allowed
-#
-# The flow's incremental pass after power recovery stops on the overflow that
-# the first pass was allowed to leave, so while the top is routed as a first
-# pass, every pass that ends an incremental route allows it too.
-if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS) && [info commands ::grd_global_route] eq ""} {
-  rename ::global_route ::grd_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    ::grd_global_route {*}$args
-  }
-}
