@@ -59,6 +59,10 @@ throughput-1     working  bench          --        --        --         --      
 slice-route-4    bc7f656  detail route   +10.4     0.0       +1.6       0         0      21 passes, 1 h 52 min at 8 threads
 slice-eco-3      bc7f656  ECO            +10.4     0.0       +5.1       0         0      1 slew and 9 hold Vt swaps, each timed
 slice-signoff-4  bc7f656  sign-off       +10.4     0.0       +5.1       0         0      25 pass; VSS drop 5.19% open, VDD 0.16%
+top-grt-4a       a50a317  global route   --        --        --         20406     --     router model fixed (probe-grt-2)
+top-grt-4e       eb9553d  global route   --        --        --         11900     --     M2, M3 at 25%, wires estimated on M6
+top-grt-4f       eb9553d  global route   -54.1     -0.16     +8.0       10973     --     same on the routed slice's views
+top-grt-4g       eb9553d  global route   -53.1     -0.16     +8.0       11450     --     node cells under the patch pins
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined, and in throughput-1 the RTL of its
@@ -69,8 +73,10 @@ top's clock tree and global route on the slice's clock-tree views), probe-grt (t
 slice-eco-1 (sign-off timing of the routed slice and its hold ECO), top-route-2 (top-cts-4 and top-grt-2), probe-bus-place
 (bus registers in the channels), top-route-3 (top-cts-5 to the top's first GDS and sign-off run) slice-signoff-2 (the slice's
 sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its clock tree) top-wireplan-1 (the first global routes of the wire plan) slice-cts-5 (the slice's own clock trunk, on the placement before the pins were spread) top-wireplan-2 (the wire plan on views with a clock tree, and the router's capacity over the slices) top-cts-7 (the top's own core_clk trunk) slice-signoff-3 (the rebuilt slice's sign-off run), slice-ir-1 (the slice's supply grid), throughput-1 (the workload's
-steady state and three changes against its losses), probe-grt-2 (the global router's capacity over a slice) and
-slice-signoff-4 (the slice with trunk and grid by column, routed, ECO and sign-off). slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
+steady state and three changes against its losses), probe-grt-2 (the global router's capacity over a slice) 
+slice-signoff-4 (the slice with trunk and grid by column, routed, ECO and sign-off) and top-grt-4 (the wire plan at global
+route with the router's model fixed). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
+whose only failing endpoints are scan ports and the slices' scan inputs, timed at 941 ps in the flow's SDC. slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only
 multicycle on ``scan_en`` and ``test_mode``, which drove 561 scan-enable endpoints at 941 ps; sign-off holds both constant in

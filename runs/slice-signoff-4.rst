@@ -1,5 +1,5 @@
 slice-signoff-4: the slice with its own trunk and the grid by column, routed and signed off
-==========================================================================================
+===========================================================================================
 
 This is the slice of commit 577d022's flow (spread pins, the slice's own clock trunk, the M5 grid by column) on the frozen
 RTL, from slice-cts-6 and slice-grt-5 through detailed routing, the ECO and the sign-off command.
@@ -46,4 +46,8 @@ to the east edge. The M5 straps stop at y = 0.3 um to keep the pin strip free fo
 and it is fed from its west end only. Every other terminal is under 0.5%. The fix belongs to the floorplan (straps or via
 stacks that reach the rail between the pins) and needs the slice built again from its floorplan; it was not made here.
 
-Not run: the slice's views were read back separately (``make views-slice``), and the flat timing waits for a routed top.
+The map of the VSS drop is ``doc/images/grd_slice_drop_map.png``, made by ``scripts/drop_picture.py`` from sign-off's
+``ir/VSS.voltage.csv``.
+
+The slice's views were written and read back separately (``make views-slice``): every read-back passes but the outline,
+where the layout still reaches 183.083 um against the LEF's 183.072 um. Not run: flat timing, which waits for a routed top.

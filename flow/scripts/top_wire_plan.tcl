@@ -290,3 +290,62 @@ foreach {row offset groups} $bands {
 }
 
 puts "Wire plan registers placed: $::bus_placed"
+
+# Patch chain: each bit's node cells under its slices' patch pins
+#
+# Bit i of a column's node ORs the north and the south slice's patch_out[i],
+# whose pins stand at the same x on the two pin edges across the spine, with
+# the chain bit from the node to the west. Left to the placer, the node
+# cells gathered at a column's west end, and the 512 wires from the pins ran
+# along the spine to them (top-grt-4). The OR gate and the register of each
+# bit are put under the pins, a few rows apart so the registers do not all
+# fall on one row, and detailed placement legalizes them there.
+set node_rows 6
+set spine_middle [expr {($spine_top + $spine_bottom) / 2}]
+set row_height [$site getHeight]
+set node_placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "grd_slice" || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^patch_out\[([0-9]+)\]$} $name -> bit]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set level [expr {$bit % $node_rows - $node_rows / 2}]
+    set y [expr {$spine_middle + $level * $row_height - $row_height / 2}]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set gate [$load getInst]
+      if {[[$gate getMaster] isBlock] || [$gate getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] / 2}] $y
+      incr node_placed
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$output getNet] getITerms] {
+          set register [$sink getInst]
+          if {[$sink isInputSignal] && [[$register getMaster] isSequential] && [$register getPlacementStatus] eq "PLACED"} {
+            $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] [expr {$y + $row_height}]
+            incr node_placed
+          }
+        }
+      }
+    }
+  }
+}
+if {$node_placed == 0} {
+  utl::error FLW 907 "Wire plan: no node cell found on the slices' patch pins"
+}
+puts "Wire plan: $node_placed node cells under the patch pins"
