@@ -58,14 +58,16 @@ Bumps in the drop analysis  130 per rail on M9, 40 um apart each way, VSS offset
                             by ``scripts/bump_sources.tcl``)
 Current per rail            about 0.6 A at 0.7 V (96 SRAMs at 3 mW and about 150 mW of       specification
                             logic), the same on VDD and VSS
-Power at sign-off           388 mW for the block, 380 mW of it in the slices                 top-route-3
+Power at sign-off           48.28 mW a slice at TT with the workload run's activity;         slice-signoff-4
+                            388 mW for the block on the first routed top                     top-route-3
 Static drop budget          2.5% per rail, 0.5% inside a slice and 2.0% in the top's grid    specification
-Drop inside a slice         0.98% on VSS, 0.85% on VDD                                       slice-signoff-2
+Drop inside a slice         0.16% on VDD; 5.19% on VSS, on the bottom rail alone              slice-signoff-4
 Drop in the top's grid      not measured                                                     top-route-3
 ==========================  ===============================================================  ===============
 
-The drop is measured from the bump points on M9, so whatever the chip loses before its bumps comes on top of it. The slice
-alone already uses about 1% of the 2.5% and misses its 0.5% share. The top's drop could not be measured on the first
+The drop is measured from the bump points on M9, so whatever the chip loses before its bumps comes on top of it. Inside a
+slice VDD uses 0.16% of the 2.5%. VSS misses its 0.5% share on a single rail at the slice's pin edge, which no M5 strap
+crosses and which is fed from its west end only (slice-signoff-4). Every other VSS terminal of the slice is under 0.5%. The top's drop could not be measured on the first
 routed top, because neither supply is in one piece there. Its M7 edge straps (VDD at x = 0.064 and 514.624 um, VSS at
 x = 0.192 and 514.752 um) connect to nothing. So the block's total drop is not known yet, and the chip should plan for the
 block using the whole 2.5%.
@@ -82,20 +84,25 @@ At each clock pin the chip must deliver the clock from a driver at least as stro
 is timed with 28 ps of setup and 8 ps of hold uncertainty on each clock, and the clock's jitter at the pin must fit within
 them. Both clocks must run while their resets are asserted.
 
-The clock tree of both levels is still the flow's stock tree, and the top's own clock structure, which is to hold the top's
-registers and the slices within 100 ps, is not built yet. So the insertion delay that the chip will see has not been
-measured. The figures so far all come from the stock tree:
+Both levels have a clock trunk of their own. In a slice the trunk runs on M5 and M6 from the clock pin to balanced
+branches, and the tree builder makes only the leaves. At the top, ``core_clk`` has its own trunk from the north pin to the
+eight slice clock pins, and the top's registers hang on feeds that are delayed until they arrive with the slices' own
+registers. The figures below are from the routed slice and from the top after its tree, with placement parasitics, since
+the top is not routed yet. They are estimates until the top's final timing views exist:
 
 ==============================================  ==========================  ==================  =========================
 Figure                                          SS                          FF                  Run
 ==============================================  ==========================  ==================  =========================
-``core_clk`` arrival at every register          566.0 to 1106.4 ps          not recorded        top-route-3, flat timing
-``core_clk`` skew across the hierarchy          540.4 ps (limit 100 ps)     448.1 ps            top-route-3, flat timing
-Top's own registers, from the clock pin         not recorded                390 to 627 ps       top-cts-4
-Slice flops, from the slice pin                 357 to 447 ps (first tree,  not recorded        slice-cts-1
-                                                placement parasitics)
-Skew across the west port registers             325 ps                      not recorded        top-route-3
+Slice registers, from the slice's clock pin     282 to 361 ps               178 to 222 ps       slice-eco-3 views
+Skew across the slice's port registers          20.9 ps (limit 47 ps)       13.9 ps             slice-signoff-4
+Clock slew in a slice, at TT                    55.3 ps (limit 60 ps)                           slice-signoff-4
+Slice clock pins, from the block's pin          246.9 to 250.6 ps           169.5 to 172.1 ps   top-grt-4f
+Top's own registers, from the block's pin       548.5 to 607.1 ps           349.8 to 396.6 ps   top-grt-4f
 ==============================================  ==========================  ==================  =========================
+
+So ``core_clk`` reaches the block's registers about 530 to 610 ps after its pin at SS. Skew across the hierarchy has not
+been measured by flat timing on routed levels. On the first routed top, with the stock tree at both levels, it was
+540.4 ps at SS.
 
 The skew of ``reg_clk`` is 10.9 ps (flat timing on top-route-3), within its limit.
 
@@ -164,8 +171,7 @@ The chains hold 69,106 scan flops, and every one of them shifts on the final net
 top-route-3). The length of each chain is not recorded in the runs. The flow splits each clock's flops into chains by
 position, so their lengths differ, and each level's stitching report (``scan_chains.txt`` in the flow's reports) lists
 them. The scan flops have only an inverted output, so a bit flips at every flop it passes, and the patterns must allow for
-each chain's length. The slice's chains will be stitched again at its next build, by clock net (slice-cts-3), so their
-order and lengths change then. Only the functional and shift modes are timed, and a capture cycle with ``test_mode`` set is
+each chain's length. A slice's two chains are stitched by clock net and then by position. Only the functional and shift modes are timed, and a capture cycle with ``test_mode`` set is
 not a mode of its own in the constraints.
 
 Fixed latencies

@@ -63,10 +63,12 @@ top-grt-4a       a50a317  global route   --        --        --         20406   
 top-grt-4e       eb9553d  global route   --        --        --         11900     --     M2, M3 at 25%, wires estimated on M6
 top-grt-4f       eb9553d  global route   -54.1     -0.16     +8.0       10973     --     same on the routed slice's views
 top-grt-4g       eb9553d  global route   -53.1     -0.16     +8.0       11450     --     node cells under the patch pins
+top-grt-4h       working  global route   -53.4     -0.16     +7.7       11180     --     bands 20 um farther out, put back
+top-grt-4i       working  global route   --        --        --         10087     --     probe: M4 cut 15% in place of 25%
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
-"working" marks runs on RTL between two commits, while the tiler was being re-pipelined, and in throughput-1 the RTL of its
-patch. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
+"working" marks runs on RTL between two commits, while the tiler was being re-pipelined, in throughput-1 the RTL of its
+patch, and in top-grt-4h and 4i flow settings that were tried and not kept. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
 timing), top-place-1 (first top placement), slice-place-7 (outline for a 4:3 block), slice-cts-1 (first clock tree, and the
 reserved tracks that the platform dropped), slice-route-2 (first detailed route on the reserved tracks), top-route-1 (the
 top's clock tree and global route on the slice's clock-tree views), probe-grt (the global router and the reserved tracks),

@@ -18,7 +18,9 @@ wp-2    before the model fix (top-wireplan-2)                    3,326   7,702  
 4d      M2 and M3 at the stock 25%                               1,768   1,827   10,859   14,576
 4e      4d, and signal wires estimated on M6 at placement        1,424   1,520   8,821    11,900
 4f      4e on the routed slice's views                           1,375   1,477   8,026    10,973
-4g      4f, and each node's cells under its patch pins           1,302   1,623   8,372    11,450 
+4g      4f, and each node's cells under its patch pins           1,302   1,623   8,372    11,450
+4h      4g, and the bands 19 to 20 um farther from the spine     1,246   1,967   7,841    11,180
+4i      4h, and M4 cut by 15% instead of 25%                     1,186   1,345   7,435    10,087
 ======  =======================================================  ======  ======  =======  =======
 
 The 4a run was also given 30 iterations. The overflow listed in its reports fell only from 10,960 to 10,494 between the
@@ -41,14 +43,15 @@ capacity of 1 or 2 over the slices and 18 to 21 in the spine. Three causes were 
   along the spine to them. The wire plan now puts the OR gate and register of each bit under its patch pins, which stand at
   the same x on the two pin edges across the spine (4g).
 
-The last change did not lower the overflow (11,450 against 10,973). The nets of ``gen_node`` that the congested cells
+Neither of the last two placement changes lowered the overflow (11,450 and 11,180 against 10,973), and a deeper cut of M4
+in the spine (4i, a probe only) took 10% off. The nets of ``gen_node`` that the congested cells
 still name are the chain itself: each bit's register in column c drives the chain input of column c + 1, about 130 um to
 the east (for example ``gen_node[1].u_node/node_data[40]`` at x = 163 um to its inverter at x = 292 um), so 256 such wires
 cross every column boundary in the spine, beside the distributor's, the record spine's and the register bus's. Summed over
 a vertical cut, the top's horizontal demand is now close to what the spine and the reserved tracks next to it hold, and the
 router keeps the long buses within about 20 um of the spine, where the overflow stays. What is left is a question of the
-plan, not of the flow's settings: the chain's share of the spine against the 12 um channel limit, and bands that start
-farther from the spine.
+plan, not of the flow's settings: the chain's share of the spine against the 12 um channel limit. The bands of 4h were
+put back to their planned heights, since they gained nothing, and the node placement of 4g stays in the flow.
 
 Not done: no run without ``-allow_congestion`` and no detailed routing, since the overflow is not zero. The pictures are
 ``doc/images/grd_top_congestion_4a.png`` and ``doc/images/grd_top_congestion_4g.png`` (made by
