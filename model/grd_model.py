@@ -17,6 +17,11 @@ MAX_CHUNKS = 32
 CHUNK_ENTRIES = 16
 VIS_CYCLES = 32
 PATCH_BEATS = 256
+# Merge loop latencies of the RTL in column 0, one cycle less for each column further east: from a bucket's last
+# gridding cycle to its first east beat when the merger waits for it, and from the start of a buffer's next gridding
+# to the east beat after the last one that its flush read
+READY_LATENCY = 23
+RESTART_LEAD = 5
 ID_VALUE = 0x47524401
 
 Record = namedtuple("Record", "marker u v real imag channel")
@@ -88,12 +93,14 @@ class Patch:
         self.real = [0] * (PATCH_CELLS * PATCH_CELLS)
         self.imag = [0] * (PATCH_CELLS * PATCH_CELLS)
         self.count = 0
+        self.row_pairs = 0
 
     def add(self, real, imag, location, u_row, v_row):
         for cell, cr, ci in taps(real, imag, location, u_row, v_row):
             self.real[cell] = (self.real[cell] + cr) & 0xFFFFFFFF
             self.imag[cell] = (self.imag[cell] + ci) & 0xFFFFFFFF
         self.count += 1
+        self.row_pairs = max(self.row_pairs, (location.ov + 7) // 2 + 1)
 
     def beats(self):
         """The 256 beats of the flush, each a 256-bit integer."""
@@ -272,14 +279,17 @@ class Block:
 
 # Throughput
 
-def throughput(epochs, west_cycles=None, first=1, last=None):
+def throughput(epochs, west_cycles=None, first=1, last=None, ready_latency=READY_LATENCY, restart_lead=RESTART_LEAD):
     """Cycle-level schedule of gridding and east flushes.
 
-    epochs is a list of epochs, each a list of (tile, slice, visibilities) in east order. A slice grids its patches in
-    that order at 32 cycles per visibility into one of its two buffers, and a buffer is free again when its flush ends.
-    The east port takes one patch per 256 cycles in the merge order, or one cycle for an empty epoch. The records of
-    epoch e take west_cycles[e] and start once epoch e - 3 has finished (records wait while two closed epochs are
-    unfinished); its marker leaves once epoch e - 2 has finished. Figures are taken over epochs first..last.
+    epochs is a list of epochs, each a list of (tile, slice, visibilities, row pairs) in east order, where the row pairs
+    that the patch writes (counted from its first row) may be left out for all 16. A slice grids its patches in that
+    order at 32 cycles per visibility into one of its two buffers, and a buffer is free again once its flush has read
+    those row pairs, 16 beats each. The east port takes one patch per 256 cycles in the merge order, or one cycle for an
+    empty epoch. The records of epoch e take west_cycles[e] and start once epoch e - 3 has finished (records wait while
+    two closed epochs are unfinished); its marker leaves once epoch e - 2 has finished. A patch can start on the east
+    port ready_latency cycles after its gridding ends, and its buffer takes the next bucket restart_lead cycles before
+    the east beat after its last read, both less the slice's column. Figures are taken over epochs first..last.
     """
     count = len(epochs)
     last = count - 1 if last is None else last
@@ -307,22 +317,23 @@ def throughput(epochs, west_cycles=None, first=1, last=None):
                     if not free:
                         break
                     buffer = min(free, key=lambda number: buffer_free[index][number])
-                    tile, _, visibilities = pending[index].pop(0)
+                    tile, _, visibilities, *row_pairs = pending[index].pop(0)
                     begin = max(gridder_free[index], close[epoch], buffer_free[index][buffer])
                     gridder_free[index] = begin + VIS_CYCLES * visibilities
                     buffer_free[index][buffer] = None
-                    ready[(tile, index)] = (gridder_free[index], buffer)
+                    reads = PATCH_BEATS * row_pairs[0] // 16 if row_pairs else PATCH_BEATS
+                    ready[(tile, index)] = (gridder_free[index] + ready_latency - index % 4, buffer, reads)
                     progress = True
 
             # merge, in tile order
             while granted < len(patches):
-                tile, index, _ = patches[granted]
+                tile, index = patches[granted][:2]
                 if (tile, index) not in ready:
                     break
-                done, buffer = ready[(tile, index)]
+                done, buffer, reads = ready[(tile, index)]
                 begin = max(east_free, done)
                 east_free = begin + PATCH_BEATS
-                buffer_free[index][buffer] = east_free
+                buffer_free[index][buffer] = begin + reads - restart_lead + index % 4
                 east_spans.append((epoch, begin, east_free))
                 granted += 1
                 progress = True
@@ -334,7 +345,7 @@ def throughput(epochs, west_cycles=None, first=1, last=None):
         finish[epoch] = east_free
 
     # Steady state: epoch finishes over the window, per visibility of the busiest slice.
-    visibilities = max(sum(count for patches in epochs[first:last + 1] for _, owner, count in patches if owner == index)
+    visibilities = max(sum(item[2] for patches in epochs[first:last + 1] for item in patches if item[1] == index)
                        for index in range(8))
     before = finish[first - 1] if first >= 1 else 0
     vis_cycles = (finish[last] - before) / visibilities if visibilities else 0.0
@@ -344,7 +355,7 @@ def throughput(epochs, west_cycles=None, first=1, last=None):
 
 
 def bucket_epochs(block):
-    return [[(tile, index, patch.count) for tile, index, patch in patches] for patches in block.epochs]
+    return [[(tile, index, patch.count, patch.row_pairs) for tile, index, patch in patches] for patches in block.epochs]
 
 
 # Workloads shared with the bench
@@ -504,7 +515,7 @@ def figures():
     writes = bench_kernel_writes(phases)
     block = run_block(writes, workload_records(), phases)
     epochs = bucket_epochs(block)
-    sizes = [count for patches in epochs for _, _, count in patches]
+    sizes = [item[2] for patches in epochs for item in patches]
     west = [8 * 2 * 160 + 1] * len(epochs)
     vis_cycles, _, _ = throughput(epochs, west, first=2, last=len(epochs) - 1)
     print(f"workload: {len(epochs)} epochs, {len(sizes)} patches, {sum(sizes) / len(sizes):.1f} visibilities a bucket")
@@ -512,7 +523,14 @@ def figures():
     block = run_block(writes, workload_records(epochs=40), phases)
     epochs = bucket_epochs(block)
     vis_cycles, _, _ = throughput(epochs, [west[0]] * len(epochs), first=2, last=len(epochs) - 1)
-    print(f"workload tracks over 40 epochs: vis_cycles {vis_cycles:.2f}")
+    ideal, _, _ = throughput(epochs, [west[0]] * len(epochs), first=2, last=len(epochs) - 1, ready_latency=0,
+                             restart_lead=0)
+    print(f"workload tracks over 40 epochs: vis_cycles {vis_cycles:.2f} ({ideal:.2f} without latencies)")
+    block = run_block(writes, workload_records(epochs=3, steps=72), phases)
+    epochs = bucket_epochs(block)
+    vis_cycles, _, _ = throughput(epochs, [8 * 2 * 72 + 1] * 3, first=1, last=2)
+    ideal, _, _ = throughput(epochs, [8 * 2 * 72 + 1] * 3, first=1, last=2, ready_latency=0, restart_lead=0)
+    print(f"bench's workload, 3 epochs of 72 steps: vis_cycles {vis_cycles:.2f} ({ideal:.2f} without latencies)")
 
     block = run_block(writes, small_bucket_records(), phases)
     epochs = bucket_epochs(block)

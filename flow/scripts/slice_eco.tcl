@@ -145,6 +145,59 @@ proc path_cells {path_end} {
   return $cells
 }
 
+# Setup repair
+#
+# The routed slice can end a little under the setup margin at the slow
+# corner (slice-route-5: -0.1 ps before the ECO). Each cell on a failing
+# setup path, the capturing flop excepted, is swapped for its faster twin
+# where hold through it has room, and each swap is timed once made and
+# undone if it lowers the worst setup slack, or takes the worst hold slack
+# lower than it was and below its margin.
+set setup_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set end_count [llength $ends]
+  set cells {}
+  foreach end $ends {
+    lappend cells {*}[path_cells $end]
+  }
+  set made 0
+  set tried {}
+  foreach cell $cells {
+    lassign $cell inst pin
+    if {[dict exists $tried $inst]} {
+      continue
+    }
+    dict set tried $inst 1
+    set master [$inst getMaster]
+    set twin [faster_twin [$master getName]]
+    if {$twin eq "" || [get_property $pin slack_min] < $hold_margin + $swap_allowance} {
+      continue
+    }
+    set before [sta::worst_slack -max -corner slow]
+    set hold_before [sta::worst_slack -min -corner fast]
+    $inst swapMaster $twin
+    if {[sta::worst_slack -min -corner fast] < min($hold_before, $hold_margin)
+        || [sta::worst_slack -max -corner slow] < $before} {
+      $inst swapMaster $master
+      continue
+    }
+    puts "  [$inst getName]: [$master getName] to [$twin getName]"
+    incr made
+    incr setup_swaps
+  }
+  puts "Setup round $round: $end_count endpoints under the setup margin, $made swaps"
+  timing_summary "After setup round $round"
+  if {$made == 0} {
+    break
+  }
+}
+puts "Setup swaps: $setup_swaps made"
+
 # Hold repair
 #
 # A swap slows a cell by some picoseconds, so a cell is taken only where

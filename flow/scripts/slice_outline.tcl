@@ -42,15 +42,21 @@ foreach inst [$block getInsts] {
 # row). Later netlists are checked against it here: the utilization they
 # give is reported, and the outline stays.
 #
-# The rows start one row (0.27 um) above the south edge: pdngen stops the M5
-# straps short of the pins there, so a rail on the edge itself gets no via.
+# The rows start two rows (0.54 um) above the south edge. pdngen stops the M5
+# straps at 0.3 um, short of the pins, so a rail below that gets no via: with
+# one row the VSS rail at 0.27 um was fed from its west end only and dropped
+# 5.19% (slice-signoff-4). At 0.54 um every strap crosses the lowest rail.
+# The rows end 0.282 um below the north edge, so that the top rail's vias
+# and the straps' ends stay inside the outline (they reached 183.083 um with
+# a row up to 183.06 um).
 set width 117.936
 set height 183.072
-set bottom 0.27
+set bottom 0.54
+set top 182.79
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $bottom $width $height]
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $bottom $width $top]
 
 puts [format "Slice outline: %.2f x %.2f um, cells %.1f um2 after scan, %d SRAMs %.1f um2, %.1f%% of the free area" \
   $width $height $cell_area $macro_count $macro_area \
-  [expr {100.0 * $cell_area / ($width * ($height - $bottom) - $macro_area)}]]
+  [expr {100.0 * $cell_area / ($width * ($top - $bottom) - $macro_area)}]]

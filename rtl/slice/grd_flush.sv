@@ -3,7 +3,9 @@
 // A grant starts the address counter in the next cycle, the SRAMs return the data one
 // cycle later and the output register holds it one cycle after that, so beat 0 leaves
 // three cycles after the grant. A cell that was never written goes out as zero, and
-// patch_out is zero whenever no beat is in it.
+// patch_out is zero whenever no beat is in it. The reads stop after the last row pair that
+// the patch wrote, so the rest of the patch goes out as zero while the buffer takes the
+// next bucket.
 module grd_flush (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,6 +13,7 @@ module grd_flush (
 
   input  logic         start,
   input  logic         start_buffer,
+  input  logic [3:0]   last_pair,
 
   output logic         flush_enable,
   output logic         flush_buffer,
@@ -22,6 +25,7 @@ module grd_flush (
   output logic [255:0] patch_out
 );
 
+  logic [7:0] last_address;
   logic out_enable;
   logic out_clk;
   logic beat_read;
@@ -38,12 +42,18 @@ module grd_flush (
       flush_buffer <= start_buffer;
       flush_address <= '0;
     end else if (flush_enable) begin
-      flush_enable <= (flush_address != 8'd255);
+      flush_enable <= (flush_address != last_address);
       flush_address <= flush_address + 8'd1;
     end
   end
 
-  assign flush_done = flush_enable && (flush_address == 8'd255);
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_address <= {last_pair, 4'hF};
+    end
+  end
+
+  assign flush_done = flush_enable && (flush_address == last_address);
 
   // Beat in the SRAM outputs, then in the output register
   always_ff @(posedge clk) begin
@@ -76,12 +86,23 @@ module grd_flush (
     end
   end
 
-  // A random start state can show rst_n already released, so the checks
-  // wait for the first reset.
+  // A random start state can show rst_n already released, or low for a few
+  // cycles while the reset pipeline flushes its random contents, so the checks arm only
+  // on a reset that has lasted longer than that.
+  localparam logic [3:0] ARMING_CYCLES = 4'd8;
+  logic [3:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != ARMING_CYCLES) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == ARMING_CYCLES) begin
       checks_armed <= 1'b1;
     end
   end

@@ -45,6 +45,7 @@ module grd_gridder #(
   logic         bucket_done_buffer;
   logic         flush_start;
   logic         flush_start_buffer;
+  logic [3:0]   flush_last_pair;
 
   logic         v_load;
   logic         u_load;
@@ -85,6 +86,7 @@ module grd_gridder #(
     .sv_valid           (sv_valid),
     .sv_empty           (sv_empty),
     .sv_first           (sv_first),
+    .sv_ov              (sv_entry[41:37]),
     .sv_tile            (sv_tile),
     .sv_epoch_last      (sv_epoch_last),
     .sv_ready           (sv_ready),
@@ -97,6 +99,7 @@ module grd_gridder #(
     .epoch_done         (epoch_done),
     .flush_start        (flush_start),
     .flush_start_buffer (flush_start_buffer),
+    .flush_last_pair    (flush_last_pair),
     .flush_done         (flush_done),
     .flush_done_buffer  (flush_buffer),
     .st_closed          (st_closed),
@@ -210,6 +213,7 @@ module grd_gridder #(
     .test_mode     (test_mode),
     .start         (flush_start),
     .start_buffer  (flush_start_buffer),
+    .last_pair     (flush_last_pair),
     .flush_enable  (flush_enable),
     .flush_buffer  (flush_buffer),
     .flush_address (flush_address),
@@ -219,12 +223,23 @@ module grd_gridder #(
     .patch_out     (patch_out)
   );
 
-  // A random start state can show rst_n already released, so the checks
-  // wait for the first reset.
+  // A random start state can show rst_n already released, or low for a few
+  // cycles while the reset pipeline flushes its random contents, so the checks arm only
+  // on a reset that has lasted longer than that.
+  localparam logic [3:0] ARMING_CYCLES = 4'd8;
+  logic [3:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != ARMING_CYCLES) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == ARMING_CYCLES) begin
       checks_armed <= 1'b1;
     end
   end

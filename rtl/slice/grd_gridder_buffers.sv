@@ -1,11 +1,11 @@
 // Patch buffer sequencing and the status published to the merger
 //
 // Buckets take the two buffers in turn. A buffer is allocated by a bucket's first entry,
-// ready after the last write of its last visibility, flushed on grant and free after its
-// last flush read. The status describes the oldest patch of the merger's epoch not yet
-// granted, from a buffer if one holds it, else from the stream head. Once the epoch's last
-// patch is granted, or its empty-epoch token is at the head, we report it closed with
-// nothing pending until epoch_done.
+// ready after the last write of its last visibility, flushed on grant and free after the
+// flush has read the last row pair that its visibilities touch. The status describes the
+// oldest patch of the merger's epoch not yet granted, from a buffer if one holds it, else
+// from the stream head. Once the epoch's last patch is granted, or its empty-epoch token is
+// at the head, we report it closed with nothing pending until epoch_done.
 module grd_gridder_buffers (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +13,7 @@ module grd_gridder_buffers (
   input  logic        sv_valid,
   input  logic        sv_empty,
   input  logic        sv_first,
+  input  logic [4:0]  sv_ov,
   input  logic [13:0] sv_tile,
   input  logic        sv_epoch_last,
   output logic        sv_ready,
@@ -28,6 +29,7 @@ module grd_gridder_buffers (
   input  logic        epoch_done,
   output logic        flush_start,
   output logic        flush_start_buffer,
+  output logic [3:0]  flush_last_pair,
   input  logic        flush_done,
   input  logic        flush_done_buffer,
 
@@ -52,6 +54,7 @@ module grd_gridder_buffers (
   buffer_state_t buffer_state [2];
   logic [13:0]   buffer_tile [2];
   logic          buffer_last [2];
+  logic [3:0]    buffer_last_pair [2];
 
   logic          fill_pointer;
   logic          grant_pointer;
@@ -63,6 +66,7 @@ module grd_gridder_buffers (
   logic          head_token;
   logic          pending;
   logic          token_consume;
+  logic [4:0]    entry_last_row;
 
   // Stream handshake. An empty-epoch token stays at the head until its epoch is done.
   assign fill_free = (buffer_state[fill_pointer] == FREE);
@@ -78,6 +82,7 @@ module grd_gridder_buffers (
 
   assign flush_start = grant && (buffer_state[grant_pointer] == READY);
   assign flush_start_buffer = grant_pointer;
+  assign flush_last_pair = buffer_last_pair[grant_pointer];
 
   // Buffer states
   always_ff @(posedge clk) begin
@@ -125,6 +130,20 @@ module grd_gridder_buffers (
       if (accept && sv_first && fill_pointer == 1'(b)) begin
         buffer_tile[b] <= sv_tile;
         buffer_last[b] <= sv_epoch_last;
+      end
+    end
+  end
+
+  // Highest row pair written, from each visibility's first tap row (ov is 1 to 24, so its
+  // last row fits in five bits)
+  assign entry_last_row = sv_ov + 5'd7;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (accept && accept_buffer == 1'(b)) begin
+        if (sv_first || entry_last_row[4:1] > buffer_last_pair[b]) begin
+          buffer_last_pair[b] <= entry_last_row[4:1];
+        end
       end
     end
   end
@@ -186,12 +205,23 @@ module grd_gridder_buffers (
     end
   end
 
-  // A random start state can show rst_n already released, so the checks
-  // wait for the first reset.
+  // A random start state can show rst_n already released, or low for a few
+  // cycles while the reset pipeline flushes its random contents, so the checks arm only
+  // on a reset that has lasted longer than that.
+  localparam logic [3:0] ARMING_CYCLES = 4'd8;
+  logic [3:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != ARMING_CYCLES) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == ARMING_CYCLES) begin
       checks_armed <= 1'b1;
     end
   end

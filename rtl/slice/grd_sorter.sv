@@ -420,12 +420,23 @@ module grd_sorter (
     .sv_ready       (sv_ready)
   );
 
-  // A random start state can show rst_n already released, so the checks
-  // wait for the first reset.
+  // A random start state can show rst_n already released, or low for a few
+  // cycles while the reset pipeline flushes its random contents, so the checks arm only
+  // on a reset that has lasted longer than that.
+  localparam logic [3:0] ARMING_CYCLES = 4'd8;
+  logic [3:0] reset_cycles = '0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != ARMING_CYCLES) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == ARMING_CYCLES) begin
       checks_armed <= 1'b1;
     end
   end
