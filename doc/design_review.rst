@@ -102,8 +102,8 @@ P11  major     The spine's buses stay in the spine. The global router       The 
                                                                             leaves rows of cells over the slices empty.
 P12  major     The modules' assertions are armed by the first low on their  The top's modules arm after 8 consecutive low cycles  Sign-off gatesim of the slice: 22 of 22
                reset input, but the reset pipeline flops between the        (4 on reg_clk), longer than the six that a random     pass on slice-eco-2's netlists with the
-               synchronizer and the modules have no reset, so from a        start can show. The slice's modules keep the first    new arming. The slice's own arming is
-               random start a low there arms the checks on a random state.  low, since its RTL is frozen with its database.       open for its next RTL change.
+               synchronizer and the modules have no reset, so from a        start can show. The slice's modules arm the same way  top's arming, and on slice-eco-4's with
+               random start a low there arms the checks on a random state.  since commit 1063136.                                 the slice's own (slice-signoff-5).
                With the bench powering up with the register reset alone,
                two gate-level runs of reset_core stop at 5 ns.
 W1   major     Bands 3 to 5 put buses whose spans overlap on the same       Every bus whose span overlaps another's in a band     Wire plan script (stops when a register

@@ -241,7 +241,9 @@ Buffer free after its last written row pair        32.00              32.00     
 The last one ends a flush's reads after the highest row pair that the patch's taps reach (rows ov to ov + 7 of each
 visibility), since the slice drives zero whenever it does not read, and lets the buffer take the next bucket then. It meets
 the goal on the bench's workload, at the floor that slice 0 sets, with coverage and mutants unchanged. It is a change to the
-slice's RTL and is not in the hardened slice, so the goal stays open until the slice is built again with it. Longer epochs
+slice's RTL, made after the freeze with the bench report as its reason (commit 1063136), and the slice of slice-route-5 is
+built with it: the bench gives 32.00 there, and the sign-off of that slice (slice-signoff-5) passes bench, coverage,
+equivalence and mutants. Longer epochs
 still lose about 3% in merge rounds.
 
 =============================================  =====================

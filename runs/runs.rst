@@ -65,6 +65,11 @@ top-grt-4f       eb9553d  global route   -54.1     -0.16     +8.0       10973   
 top-grt-4g       eb9553d  global route   -53.1     -0.16     +8.0       11450     --     node cells under the patch pins
 top-grt-4h       working  global route   -53.4     -0.16     +7.7       11180     --     bands 20 um farther out, put back
 top-grt-4i       working  global route   --        --        --         10087     --     probe: M4 cut 15% in place of 25%
+slice-route-5    1063136  detail route   -0.1      0.0       +1.4       0         0      rows off the pin strip; 7 passes, 55 min
+slice-eco-4      1063136  ECO            +15.2     0.0       +5.2       0         0      8 setup, 1 slew and 13 hold Vt swaps
+slice-signoff-5  1063136  sign-off       +15.2     0.0       +5.2       0         0      24 pass; VSS 0.18%; leaf slew, scan_in, rtl
+top-grt-5k       2315e5a  global route   --        --        --         5981      --     spine M6 straps 0.16 um every 5.12 um
+top-grt-5l       working  global route   --        --        --         5356      --     probe: 5k and M4 cut 15% in place of 25%
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined, in throughput-1 the RTL of its
@@ -76,8 +81,9 @@ slice-eco-1 (sign-off timing of the routed slice and its hold ECO), top-route-2 
 (bus registers in the channels), top-route-3 (top-cts-5 to the top's first GDS and sign-off run) slice-signoff-2 (the slice's
 sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its clock tree) top-wireplan-1 (the first global routes of the wire plan) slice-cts-5 (the slice's own clock trunk, on the placement before the pins were spread) top-wireplan-2 (the wire plan on views with a clock tree, and the router's capacity over the slices) top-cts-7 (the top's own core_clk trunk) slice-signoff-3 (the rebuilt slice's sign-off run), slice-ir-1 (the slice's supply grid), throughput-1 (the workload's
 steady state and three changes against its losses), probe-grt-2 (the global router's capacity over a slice) 
-slice-signoff-4 (the slice with trunk and grid by column, routed, ECO and sign-off) and top-grt-4 (the wire plan at global
-route with the router's model fixed). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
+slice-signoff-4 (the slice with trunk and grid by column, routed, ECO and sign-off) top-grt-4 (the wire plan at global
+route with the router's model fixed), slice-route-5 (the slice rebuilt with the buffer release and its rows off the pin
+strip, routed, ECO and sign-off) and top-grt-5 (the spine's M6 straps narrowed). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
 whose only failing endpoints are scan ports and the slices' scan inputs, timed at 941 ps in the flow's SDC. slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only

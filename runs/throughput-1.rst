@@ -149,3 +149,10 @@ Open and unchecked
   nothing from attempt 3, and the model still gives 33.07 over 40 epochs of 160 time steps, 3% over the goal.
 * No run checks the release point by itself. A flush that stops too early fails the patch comparison, but one that reads
   to the end only costs cycles, which no run judges.
+
+Adopted
+-------
+
+Attempt 3 is in the slice's RTL since commit 1063136 (``runs/throughput-1.patch`` is the same change against 4d97fdc, kept
+with this record). The slice of slice-route-5 is built from it, and its sign-off run (slice-signoff-5) gives
+``bench_vis_cycles`` 32.00 and 256 idle cycles of the east port (388 before).
