@@ -32,7 +32,14 @@ nets: the placer spread its 5,126 cells over the west margin (606), the channel 
 x = 20 to 260 um (about 2,200), so its internal wiring runs along the spine of columns 0 and 1 beside the patch chain, where
 the overflow is worst: of the congested cells that the router's report lists, 3,217 of 9,046 in 4f and 1,752 of 4,956 in
 5k lie over column 1's slices (x = 134 to 264 um), and 1,156 and 901 in its spine. The specification puts
-the distributor at the west end of the spine. A region that holds it to the west margin and the spine of column 0 is the
-next change to judge at global route; it was not judged in this session.
+the distributor at the west end of the spine, so a region that holds it there is the next change to judge at global route.
+A first try (a probe, not in the flow) put its cells into an inclusive region of the west margin (y = 100 to 290 um) and the
+spine of column 0. Added to the region directly, without a group, the placer ignored it (2,771 of 5,120 cells outside);
+with a group, global placement stopped::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The region holds about 2,150 um2 for the distributor's 888 um2 of cells and whatever else the placer puts there, in two
+pieces 4 um and 11.8 um wide. Not judged at global route.
 
 Not checked: the top's static drop with the narrower straps, which sign-off measures only on a routed top.
