@@ -40,6 +40,7 @@ with a group, global placement stopped::
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
 
 The region holds about 2,150 um2 for the distributor's 888 um2 of cells and whatever else the placer puts there, in two
-pieces 4 um and 11.8 um wide. Not judged at global route.
+pieces 4 um and 11.8 um wide. A second region that adds the channel west of column 1 (x = 122 to 134 um, y = 100 to
+290 um), where the placer had put 1,777 of its cells, diverged the same way. Not judged at global route.
 
 Not checked: the top's static drop with the narrower straps, which sign-off measures only on a routed top.
