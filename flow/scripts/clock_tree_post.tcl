@@ -110,6 +110,99 @@ foreach leaf $split_leaves {
 }
 puts "Clock leaves split: [llength $split_leaves], with $split_buffers buffers"
 
+# Registers moved to a nearer sibling leaf
+#
+# The tree builder clusters each gated clock's registers and can leave one
+# register far from the rest of its cluster. In slice-route-5 one BUFx12f
+# leaf under u_sorter/g_slot[9] drove six flops within 4 um and one 21 um
+# away, next to a sibling leaf buffer; the router took that net over 126 um
+# and the pins saw 107 ps of slew at TT. Siblings hang on the same net, so a
+# register that moves between them keeps its number of stages. A register
+# moves when a sibling's buffer is under half the distance of its own and
+# its own is more than 10 um away, and no leaf grows past the largest of its
+# siblings as the tree builder made them.
+set move_distance [expr {10 * $um}]
+set moved_registers 0
+set parents {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  if {$input_net ne "NULL"} {
+    dict lappend parents [$input_net getName] $driver
+  }
+}
+proc leaf_registers {driver} {
+  set count 0
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm isClocked]} {
+      incr count
+    }
+  }
+  return $count
+}
+dict for {parent siblings} $parents {
+  if {[llength $siblings] < 2} {
+    continue
+  }
+  set registers {}
+  foreach driver $siblings {
+    dict set registers $driver [leaf_registers $driver]
+  }
+  set largest [tcl::mathfunc::max {*}[dict values $registers]]
+  foreach driver $siblings {
+    set leaf [[$driver findITerm Y] getNet]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    foreach iterm [$leaf getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$iterm isClocked] || [$master isBlock]
+          || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set own [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$own <= $move_distance} {
+        continue
+      }
+      set best ""
+      set best_distance $own
+      foreach sibling $siblings {
+        if {$sibling eq $driver || [dict get $registers $sibling] >= $largest} {
+          continue
+        }
+        lassign [[$sibling findITerm Y] getAvgXY] found sibling_x sibling_y
+        set distance [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]
+        if {$distance < $best_distance} {
+          set best $sibling
+          set best_distance $distance
+        }
+      }
+      if {$best ne "" && 2 * $best_distance < $own} {
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        dict incr registers $best
+        dict incr registers $driver -1
+        incr moved_registers
+      }
+    }
+  }
+}
+puts "Clock registers moved to a nearer sibling leaf: $moved_registers"
+estimate_parasitics -placement
+
 # Branch balance
 #
 # A branch is what hangs on one load of a tap: a clock gate, the head buffer
