@@ -61,6 +61,10 @@ export SCAN_CHAINS = core_clk 0 core_clk 1
 export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(GRD_SCRIPTS)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 8
+# Repair keeps slew a tenth under the limit. Extracted, a 119 um scan hop
+# of the routed slice came out 1.4% over it (slice-signoff-6), where the
+# estimate at global route had it under.
+export SLEW_MARGIN = 10
 
 # Clock tree
 #
