@@ -383,7 +383,10 @@ and its drops to the slice pins run about 110 um over slice 3. So the spine carr
 slice row at most about 180 of its 572 reserved tracks. The wires between two registers of a band run straight over the
 slices. The wires from a channel register down to the slice pins, and the record beat's climb from the west end over slice
 0, are L-shaped, and either leg order is as short, so they rely on the router to prefer the slice side, where M7 is nearly
-free, over the spine. The registers are placed by ``flow/scripts/top_wire_plan.tcl`` after global placement, found by their
+free, over the spine. That is a weakness of the plan: when the patch chain's inverters were moved into the channels on rows
+of their own (top-grt-6d), the router took the spine and channel legs for most chain wires at 10 iterations. With the flow's
+30 iterations the spine clears, and the overflow that is left (1,921 in top-grt-6c) lies on a few rows over column 1 whose
+routing cells hold one or two reserved M6 tracks. The registers are placed by ``flow/scripts/top_wire_plan.tcl`` after global placement, found by their
 instance names, and it stops if a register would land more than one row pair from its row. ``scripts/wire_plan.tcl``
 counts the placed top's nets across each cut by function.
 

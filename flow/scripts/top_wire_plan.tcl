@@ -349,3 +349,52 @@ if {$node_placed == 0} {
   utl::error FLW 907 "Wire plan: no node cell found on the slices' patch pins"
 }
 puts "Wire plan: $node_placed node cells under the patch pins"
+
+# Patch chain over the slice rows
+#
+# Between two nodes each chain bit passes one inverter (the scan flops have
+# only QN). Left in the spine, the 256 chain wires of a column took most of
+# its horizontal tracks, and the rest of the top's buses overflowed along
+# the spine and within 10 um of it (top-grt-5). Each chain inverter goes into
+# the channel between the two nodes instead, on a row of its own beyond the
+# outermost band, so that the wire climbs over the slice on M7, crosses the
+# column on a reserved M6 track and comes down again at the next node. The
+# first 150 bits go over the north row, the rest over the south row. At the
+# flow's 30 iterations this took the global route's overflow from 1,921 to
+# 740 (top-grt-6c and 6e).
+set chain_bands {north 84.0 150 south 122.0 106}
+set chain_placed 0
+foreach net [$block getNets] {
+  if {![regexp {^gen_node\[([0-9])\]\.chain_data\[([0-9]+)\]$} [string map {\\ {}} [$net getName]] -> node bit]
+      || $node == 0} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential] || [$driver getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set index $bit
+  foreach {row offset count} $chain_bands {
+    if {$index < $count} {
+      break
+    }
+    set index [expr {$index - $count}]
+  }
+  set distance [expr {round($offset * $um) + $index * $pitch}]
+  if {$row eq "north"} {
+    set y [expr {$spine_top + $distance}]
+  } else {
+    set y [expr {$spine_bottom - $distance - [$site getHeight]}]
+  }
+  place_bus_register $driver $strip_rows $node $y
+  incr chain_placed
+}
+if {$chain_placed == 0} {
+  utl::error FLW 908 "Wire plan: no patch chain inverter found"
+}
+puts "Wire plan: $chain_placed patch chain cells in the channels"
