@@ -76,13 +76,14 @@ P5   major     On the routed slice a buffer ECO makes the detailed router   The 
                route every net again (two hours), and the ECO's own         slower Vt twins, which keep footprint and pins, and   on the ECO database.
                extraction reorders the wires and drops the router's         reads the final report's SPEF.
                patches, which sign-off LVS then misses in the GDS.
-P6   major     The stock tree gives the gated schedule clock only two       Long leaves split (81.7 ps left on 19 pins,           Sign-off clocks check on the slice (open);
-               levels; one BUFx8 leaf drives 18 flops over 129 um, with     slice-signoff-3), then the slice's own trunk with     run slice-cts-5.
-               153 ps of clock slew at TT against 60.                       branches balanced (slice-cts-5: 45 ps at TT). Open
-                                                                            until routed.
-P7   minor     Scan chains are stitched after the flow buffers the ports,   A buffer at each scan output after stitching          Sign-off electrical check (slice open
-               so the last flop of a chain drives scan_out directly.        (scan_port_buffers.tcl); the top runs it, the slice   until its next placement).
-                                                                            needs a new placement.
+P6   major     The stock tree gives the gated schedule clock only two       Long leaves split (81.7 ps left on 19 pins,           Sign-off clocks check on the slice: 34.5 ps
+               levels; one BUFx8 leaf drives 18 flops over 129 um, with     slice-signoff-3), then the slice's own trunk with     at TT, passes (slice-signoff-7); run
+               153 ps of clock slew at TT against 60.                       branches balanced (slice-cts-5: 45 ps at TT), then    slice-cts-5.
+                                                                            registers moved to a nearer sibling leaf (106.84 ps
+                                                                            on one leaf before, in slice-signoff-5).
+P7   minor     Scan chains are stitched after the flow buffers the ports,   A buffer at each scan port after stitching            Sign-off electrical check: port buffers
+               so the last flop of a chain drives scan_out directly, and    (scan_port_buffers.tcl), inputs as well since         pass at the slice (slice-signoff-7).
+               a scan_in port meets its first flop directly.                slice-signoff-5, where scan_in[1] had none.
 P8   major     The RTL's assertions are armed by the synchronized reset.    Each module's checks are armed by a simulation-only   Sign-off gatesim (22 of 22 runs pass from
                From a random or all-ones start that reset shows as          flag that is set on the first cycle of reset; it      random and all-ones starts).
                released before the first clock edge, so every gate-level    has no load in synthesis.

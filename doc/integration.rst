@@ -58,15 +58,15 @@ Bumps in the drop analysis  130 per rail on M9, 40 um apart each way, VSS offset
                             by ``scripts/bump_sources.tcl``)
 Current per rail            about 0.6 A at 0.7 V (96 SRAMs at 3 mW and about 150 mW of       specification
                             logic), the same on VDD and VSS
-Power at sign-off           47.86 mW a slice at TT with the workload run's activity;         slice-signoff-5
+Power at sign-off           47.92 mW a slice at TT with the workload run's activity;         slice-signoff-7
                             388 mW for the block on the first routed top                     top-route-3
 Static drop budget          2.5% per rail, 0.5% inside a slice and 2.0% in the top's grid    specification
-Drop inside a slice         0.17% on VDD, 0.18% on VSS                                       slice-signoff-5
+Drop inside a slice         0.20% on VDD, 0.19% on VSS                                       slice-signoff-7
 Drop in the top's grid      not measured                                                     top-route-3
 ==========================  ===============================================================  ===============
 
 The drop is measured from the bump points on M9, so whatever the chip loses before its bumps comes on top of it. Inside a
-slice VDD uses 0.17% of the 2.5% and VSS 0.18% (slice-signoff-5; before the slice's rows were lifted off the pin strip, a
+slice VDD uses 0.20% of the 2.5% and VSS 0.19% (slice-signoff-7; before the slice's rows were lifted off the pin strip, a
 VSS rail there was fed from one end and dropped 5.19%). The top's drop could not be measured on the first
 routed top, because neither supply is in one piece there. Its M7 edge straps (VDD at x = 0.064 and 514.624 um, VSS at
 x = 0.192 and 514.752 um) connect to nothing. So the block's total drop is not known yet, and the chip should plan for the
@@ -94,8 +94,8 @@ the top is not routed yet. They are estimates until the top's final timing views
 Figure                                          SS                          FF                  Run
 ==============================================  ==========================  ==================  =========================
 Slice registers, from the slice's clock pin     282 to 361 ps               178 to 222 ps       slice-eco-3 views
-Skew across the slice's port registers          24.0 ps (limit 47 ps)       21.8 ps             slice-signoff-5
-Clock slew in a slice, at TT                    106.84 ps, one leaf (open)                      slice-signoff-5
+Skew across the slice's port registers          17.0 ps (limit 47 ps)       15.9 ps             slice-signoff-7
+Clock slew in a slice, at TT                    34.5 ps (limit 60 ps)                           slice-signoff-7
 Slice clock pins, from the block's pin          246.9 to 250.6 ps           169.5 to 172.1 ps   top-grt-4f
 Top's own registers, from the block's pin       548.5 to 607.1 ps           349.8 to 396.6 ps   top-grt-4f
 ==============================================  ==========================  ==================  =========================

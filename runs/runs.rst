@@ -70,6 +70,17 @@ slice-eco-4      1063136  ECO            +15.2     0.0       +5.2       0       
 slice-signoff-5  1063136  sign-off       +15.2     0.0       +5.2       0         0      24 pass; VSS 0.18%; leaf slew, scan_in, rtl
 top-grt-5k       2315e5a  global route   --        --        --         5981      --     spine M6 straps 0.16 um every 5.12 um
 top-grt-5l       working  global route   --        --        --         5356      --     probe: 5k and M4 cut 15% in place of 25%
+slice-route-6    b9ce9fe  detail route   +19.4     0.0       -0.2       0         0      scan inputs buffered, 78 leaf moves; 63 min
+slice-eco-5      b9ce9fe  ECO            +19.4     0.0       +0.7       0         0      2 slew and 13 hold Vt swaps
+slice-signoff-6  b9ce9fe  sign-off       +19.4     0.0       +5.0       0         0      26 pass; one scan hop 324.5 ps slew
+top-grt-6a       1fea3d1  global route   --        --        --         6070      --     views of slice-eco-4, 10 iterations
+top-grt-6b       working  global route   --        --        --         6908      --     probe: soft blockage, spine of column 1
+top-grt-6c       1fea3d1  global route   --        --        --         1921      --     6a with 30 iterations
+top-grt-6d       working  global route   --        --        --         6181      --     probe: chain inverters in the channels
+top-grt-6e       working  global route   --        --        --         740       --     6d with 30 iterations; now in the flow
+slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
+slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
+slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined, in throughput-1 the RTL of its
@@ -83,7 +94,7 @@ sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its 
 steady state and three changes against its losses), probe-grt-2 (the global router's capacity over a slice) 
 slice-signoff-4 (the slice with trunk and grid by column, routed, ECO and sign-off) top-grt-4 (the wire plan at global
 route with the router's model fixed), slice-route-5 (the slice rebuilt with the buffer release and its rows off the pin
-strip, routed, ECO and sign-off) and top-grt-5 (the spine's M6 straps narrowed). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
+strip, routed, ECO and sign-off) top-grt-5 (the spine's M6 straps narrowed), slice-route-6 (scan input buffers and sibling leaves, routed, ECO and sign-off) and top-grt-6 (the distributor and the patch chain moved off the spine of column 1, and 30 iterations). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
 whose only failing endpoints are scan ports and the slices' scan inputs, timed at 941 ps in the flow's SDC. slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only

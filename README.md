@@ -6,57 +6,58 @@ into 32 x 32 patches of complex accumulators, and the top level merges the patch
 built on ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts, as one hardened slice (`grd_slice`) placed eight times and
 a top level (`grd_top`).
 
-<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_congestion_5k.png" width="420" alt="grd_top global-route overflow">
+<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_congestion_6e.png" width="420" alt="grd_top global-route overflow">
 
-*Left: the slice after detailed routing (slice-route-5), cells coloured by unit: twelve SRAMs in three rows of facing pairs
+*Left: the slice after detailed routing (slice-route-7), cells coloured by unit: twelve SRAMs in three rows of facing pairs
 with each bank's read-modify-write logic in its channel, and the logic band along the south pin edge. Right: the top's
-global route (top-grt-5k), eight slices in grey and the cells that still overflow along the spine (made by
-`scripts/congestion_picture.py`). The top has not been detail-routed on the current plan.*
+global route (top-grt-6e, a probe with the patch chain's inverters in the channels and 30 iterations), eight slices in grey
+and the 329 routing cells that still overflow (740 of overflow in all), made by `scripts/congestion_picture.py`. The top
+has not been detail-routed on the current plan.*
 
-**Status: not signed off.** The slice was rebuilt from the RTL with the patch buffer released after its last written row
-pair (the throughput goal, now 32.00 in the bench) and its rows lifted off the pin strip, routed with no violation in 55
-minutes, and its ECO now repairs setup as well as slew and hold. Its sign-off (slice-signoff-5, on slice-eco-4's database)
-passes 24 checks, among them slack in both modes at both corners (+15.2 ps setup, +5.2 ps hold), the static drop (VSS 0.18%,
-VDD 0.17%, from 5.19%), port skew, equivalence, DRC, LVS, gate runs from every start, bench, coverage and mutants. Three
-checks stay open: clock slew on one gated leaf (106.84 ps at TT on 7 flops, against 60), the scan input scan_in[1] without
-a buffer, and 16 cycle-0 differences between the RTL and the gates in the random runs, on registers that the check's
-matching left undecided. The trunk share is 88.9% against 90%. The top's global route fell from 10,973 to 5,981 overflow with
-narrower M6 straps in the spine (top-grt-5), but it is not zero, so the top has not been detail-routed, and the top's
-sign-off, flat timing and skew across the hierarchy wait for it. `make signoff` has not been run from a clean checkout in one
-go. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-7, on slice-eco-6's database): 28 checks pass,
+among them slack in both modes at all corners (+21.9 ps setup, +5.2 ps hold), clock slew (34.5 ps at TT), signal slew,
+port buffers, port skew, the static drop (VSS 0.19%, VDD 0.20%), equivalence, DRC, LVS, gate runs from every start, bench,
+coverage and mutants. The one open check is the RTL comparison's random runs, which we hold to be a fault of the command
+(its row in `signoff/pending` starts with `tool:`): the proof leaves 10 registers undecided, and the runs start them from
+different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
+any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
+trunk share is 89.0% against 90%. The top's global route, with the patch chain's inverters moved into the channels (now in
+the flow), overflows 740 at the flow's 30 iterations in a probe (top-grt-6e; 1,921 without the move), so the top has not been
+detail-routed, and its sign-off, flat timing and skew across the hierarchy wait for it. `make signoff` has not been run
+from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
-Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 1063136 (slice-route-5,
-slice-eco-4, slice-signoff-5), the top's global route from 2315e5a (top-grt-5).
+Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
+(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Clock `core_clk`, slice, setup | 941 ps at SS | +15.2 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-5 | met |
-| Hold, slice | no violation at FF or SS | +5.2 ps after 13 hold Vt swaps (and 8 for setup, 1 for slew) | slice-signoff-5 | met |
+| Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-7 | met |
+| Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-7 | met |
 | Clock `core_clk`, top | 941 ps | -54.1 ps after the top's own tree with placement parasitics, on scan ports and the slices' scan inputs only (timed at 941 ps in the flow, 10 ns in sign-off's shift mode); not routed | top-grt-4f | open |
-| Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's workload run, the workload's floor (32.46 before the patch buffer was released after its last written row pair) | slice-signoff-5, throughput-1 | met |
+| Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's workload run, the workload's floor (32.46 before the patch buffer was released after its last written row pair) | slice-signoff-7, throughput-1 | met |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
 | Slice patch read to east edge | at most 8 cycles | 7 for the west column, by RTL assertion | bench | met in simulation |
-| Bench | every run passes, under 40 s | 15 of 15 items at the top, 14 of 14 at the slice | slice-signoff-5 | met |
+| Bench | every run passes, under 40 s | 15 of 15 items at the top, 14 of 14 at the slice | slice-signoff-7 | met |
 | Mutants | 85% and 70% caught | top 29 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; survivors below | sign-off mutants | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion with its reason | sign-off coverage | met, in CI |
-| Slice size | about 26,000 cells (ceiling 95,000 after the first synthesis) | 47,559 synthesized cells at 4 phases | slice-signoff-5 | over plan, see specification |
-| Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-5, top-grt-4 | met |
-| Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-5 | met |
+| Slice size | about 26,000 cells (ceiling 95,000 after the first synthesis) | 47,559 synthesized cells at 4 phases | slice-signoff-7 | over plan, see specification |
+| Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-7, top-grt-4 | met |
+| Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
 | Skew across the hierarchy | at most 100 ps | not measured on routed levels; after the top's tree the slice pins arrive within 3.7 ps (246.9 to 250.6 ps at SS) and the top's 4,697 registers at 548.5 to 607.1 ps, against the slices' own registers at 282 to 361 ps behind their pin (views of slice-eco-3) | top-grt-4f | open |
-| SLVT share | at most 28% of cells | 1.2% of the routed slice | slice-route-5 | met at the slice |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.17%, VSS 0.18%; top not measured | slice-signoff-5 | met at the slice, open at the top |
-| Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-5 | met at the slice |
-| Trunks on trunk layers | at least 90% | slice 88.9% on M5 and M6 | slice-route-5 | missed at the slice |
-| Detailed routing | no violation | slice 0; top not routed on the current plan | slice-route-5 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 now (10 extra iterations) | top-wireplan-2, top-grt-4, top-grt-5 | open |
-| Clock slew | at most 60 ps at TT | slice 106.84 ps on one gated leaf of 7 flops (55.3 ps in slice-signoff-4); top 55.2 ps at SS after its tree | slice-signoff-5, top-grt-4g | missed at the slice |
-| Power | reported, workload activity | slice 47.86 mW at TT on the workload run | slice-signoff-5 | reported |
-| Sign-off of the slice | SIGNOFF PASS | 24 checks pass; clock slew, a scan input's buffer and the RTL's random runs open (signoff/pending) | slice-signoff-5 | open |
-| Scan shift through every chain | every chain | slice: both chains (8,040 flops) on slice-eco-4's final netlist; top: 20 chains on the first routed top's netlists | scan-sim, top-route-3 | met at the slice, earlier build at the top |
+| SLVT share | at most 28% of cells | 0.9% of the routed slice | slice-route-7 | met at the slice |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top not measured | slice-signoff-7 | met at the slice, open at the top |
+| Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
+| Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
+| Detailed routing | no violation | slice 0; top not routed on the current plan | slice-route-7 | met at the slice |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels | top-wireplan-2, top-grt-4, top-grt-5, top-grt-6 | open |
+| Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
+| Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
+| Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
+| Scan shift through every chain | every chain | slice: both chains (8,040 flops) on slice-eco-6's final netlist; top: 20 chains on the first routed top's netlists | scan-sim, top-route-3 | met at the slice, earlier build at the top |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: see above; top: not run on the current plan | slice-signoff-5 | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, see above; top: not run on the current plan | slice-signoff-7 | open |
 
 The top's surviving mutant holds the first stage of the east port's reset synchronizer out of reset. It only releases the
 east-port flops one cycle earlier, while the merger logic that feeds them is still in reset, so no port differs for any core
@@ -68,20 +69,24 @@ least 2^24 core cycles (15.8 ms) without a core reset, about 85 times the whole 
 
 The throughput goal is met in the bench since the slice's RTL releases a patch buffer once its flush has read the last row
 pair that the patch's taps reach (throughput-1, attempt 3): 32.00 cycles per visibility, the floor that slice 0 sets in the
-workload run. The slice of slice-route-5 is built from that RTL. Over 40 epochs the reference model gives 33.07.
+workload run. The slices of slice-route-5 to 7 are built from that RTL. Over 40 epochs the reference model gives 33.07.
 
 The top's global route is the main open item. With the router's model of the reserved M6 tracks fixed (probe-grt-2), the
 stock cut on M2 and M3 in the top, and long wires estimated on M6 at placement, the overflow fell to about a fifth. What is
 left lies along the spine and within about 20 um of it over the slices, where the patch chain's 256 wires per column boundary
 share the spine with the distributor, the record spine and the register bus (top-grt-4). Narrower M6 straps in the spine
-halved it (top-grt-5); the distributor, which the placer spreads along the spine of columns 0 and 1, is the next cause to
-remove.
+halved it (top-grt-5). Moving the distributor out of the spine of column 1 did not lower it (top-grt-6b). The flow's 30
+iterations clear the spine (1,921 left, top-grt-6c), and with each patch chain inverter in the channel between its two
+nodes, on a row of its own beyond the outermost band, the chain crosses each column on reserved M6 tracks over the slices
+and 740 are left (top-grt-6e). That change is in the flow; its own global route has not been run. What is left are nets
+between the channel west of column 1 and the middle channel that the router detours far over the slices: repeaters of the
+repairs, status stage outputs and scan hops that the stitching drew across columns.
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
-unknown, not that the minimum lengths are right; the scan simulation has no delays, so shift-path hold is left to timing; the
-slice's scan inputs get a buffer only where hold repair puts one (scan_in[1] has none in slice-route-5); chain 0 of the slice closes at the far corner from its pin, 280 um away
-through five repeaters.
+unknown, not that the minimum lengths are right; the scan simulation has no delays, so shift-path hold is left to timing;
+chain 0 of the slice closes at the far corner from its pin, 280 um away through five repeaters, and the top's stitching
+draws scan hops across columns (122 um from the distributor to column 1's answer stage in top-grt-6e).
 
 ## Test
 
@@ -114,17 +119,17 @@ the databases that sign-off reads: `<level>.gds` (the top with the eight slices 
 and a block abstract with the reserved M7 tracks open), `<level>_{slow,fast,typical}.lib`, `<level>.v` and `<level>_power.v`
 (routed netlist without and with supply pins and physical cells), `<level>_{slow,fast,typical}.spef` and
 `<level>_{func,shift}.sdc`. Each view is read back once by the tool that uses it, and the target fails when a read fails
-(each read is shown failing on a damaged copy). On slice-eco-4 every slice view reads back, the outline included, and the
-Liberty model lies within a median 1.8 ps of the netlist with its SPEF; the top's views wait for a routed top. The rule
+(each read is shown failing on a damaged copy). On slice-eco-6 every slice view reads back, the outline included, and the
+Liberty model lies within a median 1.9 ps of the netlist with its SPEF; the top's views wait for a routed top. The rule
 report of each routed level (`make rule-report`, into `build/rules/`) gives utilization, SLVT share, padding, reserved tracks
-and trunk layers; on slice-eco-4's database (slice-route-5):
+and trunk layers; on slice-eco-6's database (slice-route-7):
 
 ```
-utilization      57.7% (7535 um2 of cells in 13067 um2)                     reported (53% at floorplan)    PASS
-slvt_share       1.2% (616 of 50990 cells)                                  at most 28%                    PASS
+utilization      57.7% (7540 um2 of cells in 13067 um2)                     reported (53% at floorplan)    PASS
+slvt_share       0.9% (469 of 50964 cells)                                  at most 28%                    PASS
 padding          0 of 1675 padded cells closer than 0.054 um                0                              PASS
 reserved_tracks  0 shapes on M6 reserved tracks                             0                              PASS
-trunk_layers     88.9% of 9397.7 um on 643 trunk nets                       at least 90% on M5-M6          FAIL
+trunk_layers     89.0% of 9143.5 um on 634 trunk nets                       at least 90% on M5-M6          FAIL
 ```
 
 The rule script that the build applies to a run-time copy of the kit (`flow/scripts/rules.tcl`) is part of the hand-off; the
