@@ -78,6 +78,7 @@ top-grt-6b       working  global route   --        --        --         6908    
 top-grt-6c       1fea3d1  global route   --        --        --         1921      --     6a with 30 iterations
 top-grt-6d       working  global route   --        --        --         6181      --     probe: chain inverters in the channels
 top-grt-6e       working  global route   --        --        --         740       --     6d with 30 iterations; now in the flow
+top-grt-7        7347c93  global route   -83.5     -0.39     +7.8       988       --     flow, chain in channels, slice-eco-6 views
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row

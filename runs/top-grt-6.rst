@@ -63,4 +63,13 @@ BUFx16f, from x = 130 to 278 um), status stage outputs, and scan hops that the s
 distributor's ``beat_payload[7]`` to the column 1 answer stage's first flop, 122 um). Scan order that stays within a column,
 and repeaters of the repairs placed on the band rows of their nets, are the next changes to judge at global route.
 
-Not checked here: the flow's own global route without overflow allowed, and detailed routing, on any of these placements.
+The flow itself then ran from synthesis on commit 7347c93, with this change and the views of slice-eco-6 (slice-route-7),
+as top-grt-7. Its global route ran its 30 iterations in 1 h 50 min at 4 threads and stopped with 988 of overflow (M6 820,
+M7 137, M4 22, M2 9)::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+After the clock tree the repair left setup at -83.5 ps (TNS -0.39 ns) with placement parasitics, hold +7.8 ps. The top was not
+detail-routed.
+
+Not checked here: detailed routing on any of these placements.

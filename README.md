@@ -22,12 +22,12 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
 trunk share is 89.0% against 90%. The top's global route, with the patch chain's inverters moved into the channels (now in
-the flow), overflows 740 at the flow's 30 iterations in a probe (top-grt-6e; 1,921 without the move), so the top has not been
+the flow), overflows 988 in the flow's own global route (top-grt-7; 740 in a probe on the older views, 1,921 without the move), so the top has not been
 detail-routed, and its sign-off, flat timing and skew across the hierarchy wait for it. `make signoff` has not been run
 from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
-(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6).
+(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6) and from 7347c93 (top-grt-7).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -51,7 +51,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
 | Detailed routing | no violation | slice 0; top not routed on the current plan | slice-route-7 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels | top-wireplan-2, top-grt-4, top-grt-5, top-grt-6 | open |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow | top-wireplan-2, top-grt-4, top-grt-5, top-grt-6, top-grt-7 | open |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
@@ -78,7 +78,8 @@ share the spine with the distributor, the record spine and the register bus (top
 halved it (top-grt-5). Moving the distributor out of the spine of column 1 did not lower it (top-grt-6b). The flow's 30
 iterations clear the spine (1,921 left, top-grt-6c), and with each patch chain inverter in the channel between its two
 nodes, on a row of its own beyond the outermost band, the chain crosses each column on reserved M6 tracks over the slices
-and 740 are left (top-grt-6e). That change is in the flow; its own global route has not been run. What is left are nets
+and 740 are left (top-grt-6e). That change is in the flow, whose own global route on the slice-route-7 views stops at 988
+(top-grt-7). What is left are nets
 between the channel west of column 1 and the middle channel that the router detours far over the slices: repeaters of the
 repairs, status stage outputs and scan hops that the stitching drew across columns.
 
