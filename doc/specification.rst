@@ -390,6 +390,17 @@ routing cells hold one or two reserved M6 tracks. The registers are placed by ``
 instance names, and it stops if a register would land more than one row pair from its row. ``scripts/wire_plan.tcl``
 counts the placed top's nets across each cut by function.
 
+The placement keeps to the plan around the registers as well (top-grt-8). Global placement does not keep the buffers of its
+trial repairs, which stood between cells that the plan then moved. The inverter on each band register's output and the gates
+before its data input go to the register's row in its strip. The placement stage's repair puts a long wire's repeaters on the
+straight line between its pins, over a slice; each such cell goes beside its driver instead, on the driver's row in its
+strip or next to it in the spine, so every long wire leaves its source on the source's own row (moved along their rows to
+the nearest channel, the repeaters opened wires on rows that other buses' bits own). The top's scan chains walk each
+channel and each column's spine as a region, rather than stripes across a third of the block that linked band registers in
+neighbouring channels on the band's own tracks. With these the flow's global route falls to 261 of overflow after its 30
+iterations (top-grt-8d, from 988 in top-grt-7), all of it in the spine of column 0 and within 10 um of it, where the
+distributor, the west port and the record west stage sit.
+
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers
 (8 x 33 bits) ran side by side to the merger control and the register block. The one-pass record spine, the status stages

@@ -66,6 +66,12 @@ export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/top_global_place_post.tcl
 export SCAN_CHAINS = core_clk 16 core_clk 17 core_clk 18 reg_clk 19
 export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
+# Timing-driven global placement kept the buffers of its trial repairs, 1,163
+# of them in top-grt-7, where the wire plan then moved their drivers and
+# loads away; the node registers behind them stayed a column east of their
+# gates. The repairs of the placement stage buffer the planned positions.
+export GPL_KEEP_OVERFLOW = 0
+export POST_RESIZE_TCL = $(GRD_SCRIPTS)/top_resize_post.tcl
 export HOLD_SLACK_MARGIN = 8
 
 # Clock tree

@@ -2,5 +2,5 @@
 # buffers on their outputs
 
 source [file join [file dirname [info script]] top_wire_plan.tcl]
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] top_scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_port_buffers.tcl]

@@ -9,116 +9,8 @@
 # placement, before the scan chains are stitched, and detailed placement
 # moves the other cells aside.
 
-set block [ord::get_db_block]
-set um [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] top_strips.tcl]
 
-# Slice columns and rows
-set column_edges {}
-set north_bottom {}
-set south_top {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "grd_slice"} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend column_edges [list [$box xMin] [$box xMax]]
-  if {[$inst getOrient] eq "R0"} {
-    lappend north_bottom [$box yMin]
-  } else {
-    lappend south_top [$box yMax]
-  }
-}
-set column_edges [lsort -unique -integer -index 0 $column_edges]
-set spine_top [tcl::mathfunc::min {*}$north_bottom]
-set spine_bottom [tcl::mathfunc::max {*}$south_top]
-
-# Strip 0 is the west margin, strip c + 1 the channel or margin east of
-# column c
-set core [$block getCoreArea]
-set strips [list [list [$core xMin] [lindex $column_edges 0 0]]]
-for {set c 0} {$c < [llength $column_edges] - 1} {incr c} {
-  lappend strips [list [lindex $column_edges $c 1] [lindex $column_edges [expr {$c + 1}] 0]]
-}
-lappend strips [list [lindex $column_edges end 1] [$core xMax]]
-
-# Row segments inside each strip, by height
-set strip_rows [lrepeat [llength $strips] {}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  for {set s 0} {$s < [llength $strips]} {incr s} {
-    lassign [lindex $strips $s] left right
-    if {[$box xMin] >= $left && [$box xMax] <= $right} {
-      lset strip_rows $s [concat [lindex $strip_rows $s] [list [list [$box yMin] [$box xMin] [$box xMax] $row]]]
-    }
-  }
-}
-
-# Fixed cells in those rows (taps), as blocked spans of each row. The
-# placer's cells there are left to detailed placement.
-set ::bus_blocked [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set s 0} {$s < [llength $strips]} {incr s} {
-    foreach entry [lindex $strip_rows $s] {
-      lassign $entry row_y row_left row_right row
-      if {$row_y >= [$box yMin] && $row_y < [$box yMax] && [$box xMax] > $row_left && [$box xMin] < $row_right} {
-        dict lappend ::bus_blocked $row [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-}
-
-set ::bus_placed 0
-
-# Put one register into strip s on the row nearest to height y (dbu), at the
-# first free site from the row's west end, with a free site on each side for
-# the padding rule
-proc place_bus_register {inst strip_rows s y} {
-  set site_width [[[lindex $strip_rows $s 0 3] getSite] getWidth]
-  set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
-  set best {}
-  set best_distance {}
-  foreach entry [lindex $strip_rows $s] {
-    lassign $entry row_y row_left row_right row
-    set site_width [[$row getSite] getWidth]
-    set spans [expr {[dict exists $::bus_blocked $row] ? [dict get $::bus_blocked $row] : {}}]
-    set x $row_left
-    set moved 1
-    while {$moved} {
-      set moved 0
-      foreach span $spans {
-        lassign $span left right
-        if {$x < $right && $x + $width > $left} {
-          set x [expr {$row_left + int(ceil(double($right - $row_left) / $site_width)) * $site_width}]
-          set moved 1
-        }
-      }
-    }
-    if {$x + $width > $row_right} {
-      continue
-    }
-    set distance [expr {abs($row_y - $y)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best [list $row $x $row_y]
-      set best_distance $distance
-    }
-  }
-  if {$best eq {}} {
-    utl::error FLW 901 "no room in strip $s for [$inst getName]"
-  }
-  lassign $best row x row_y
-  if {$best_distance > 2 * [[$row getSite] getHeight]} {
-    utl::error FLW 906 "Wire plan: [$inst getName] would land [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] um from its row in strip $s"
-  }
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$x + $site_width}] $row_y
-  $inst setPlacementStatus FIRM
-  dict lappend ::bus_blocked $row [list $x [expr {$x + $width}]]
-  incr ::bus_placed
-}
 
 # Bands, from the spine outwards: row (north or south), first height above
 # or below the spine in um, and the register groups in the band. A group is
@@ -398,3 +290,90 @@ if {$chain_placed == 0} {
   utl::error FLW 908 "Wire plan: no patch chain inverter found"
 }
 puts "Wire plan: $chain_placed patch chain cells in the channels"
+
+# Gates and inverters of the band stages beside their registers
+#
+# Global placement put each stage's gates where the stage's registers stood
+# before the plan moved them, so the inverter on a band register's output
+# and the gates before its data input were left in the spine, up to 100 um
+# from the register (top-grt-7: u_record_middle's output inverters at x = 157
+# to 175 um, their registers in the middle channel at 253 um). The wire from
+# such a cell to its register then ran along the spine instead of the band.
+# Each goes to its register's row in the same strip: first the
+# single-input cells on a band register's output, then the gates of its data
+# input cone within its own stage, up to three levels. A cell with no room
+# within three cell rows of that row stays where it is.
+proc follower_cell {cell} {
+  set master [$cell getMaster]
+  return [expr {[$cell getPlacementStatus] eq "PLACED" && ![$master isSequential] && ![$master isBlock]}]
+}
+
+proc signal_input_count {cell} {
+  set count 0
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set follow_placed 0
+set follow_left 0
+set band_registers {}
+dict for {name band_row} $::band_rows {
+  set register [$block findInst $name]
+  set box [$register getBBox]
+  lappend band_registers [list $register [strip_of $strips [$box xMin]] [$box yMin] $name]
+}
+foreach entry $band_registers {
+  lassign $entry register s y name
+  foreach output [$register getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || ![follower_cell $cell] || [signal_input_count $cell] != 1} {
+        continue
+      }
+      if {[place_bus_register $cell $strip_rows $s $y 3 1 PLACED]} {
+        incr follow_placed
+      } else {
+        incr follow_left
+      }
+    }
+  }
+}
+foreach entry $band_registers {
+  lassign $entry register s y name
+  set stage [string range $name 0 [string last / $name]]
+  set frontier [list [$register findITerm D]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach input $frontier {
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$input getNet] getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![follower_cell $cell]
+            || [string first $stage [$cell getName]] != 0} {
+          continue
+        }
+        if {[place_bus_register $cell $strip_rows $s $y 3 1 PLACED]} {
+          incr follow_placed
+        } else {
+          incr follow_left
+        }
+        foreach cell_input [$cell getITerms] {
+          if {[$cell_input isInputSignal]} {
+            lappend next $cell_input
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+puts "Wire plan: $follow_placed stage cells beside their band registers, $follow_left left to the placer"

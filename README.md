@@ -6,12 +6,12 @@ into 32 x 32 patches of complex accumulators, and the top level merges the patch
 built on ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts, as one hardened slice (`grd_slice`) placed eight times and
 a top level (`grd_top`).
 
-<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_congestion_6e.png" width="420" alt="grd_top global-route overflow">
+<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_congestion_8d.png" width="420" alt="grd_top global-route overflow">
 
 *Left: the slice after detailed routing (slice-route-7), cells coloured by unit: twelve SRAMs in three rows of facing pairs
 with each bank's read-modify-write logic in its channel, and the logic band along the south pin edge. Right: the top's
-global route (top-grt-6e, a probe with the patch chain's inverters in the channels and 30 iterations), eight slices in grey
-and the 329 routing cells that still overflow (740 of overflow in all), made by `scripts/congestion_picture.py`. The top
+global route in the flow (top-grt-8d, after its 30 iterations), eight slices in grey and the 16 routing cells that the
+router's report still lists (261 of overflow in the router's own total), made by `scripts/congestion_picture.py`. The top
 has not been detail-routed on the current plan.*
 
 **Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-7, on slice-eco-6's database): 28 checks pass,
@@ -21,13 +21,14 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 (its row in `signoff/pending` starts with `tool:`): the proof leaves 10 registers undecided, and the runs start them from
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
-trunk share is 89.0% against 90%. The top's global route, with the patch chain's inverters moved into the channels (now in
-the flow), overflows 988 in the flow's own global route (top-grt-7; 740 in a probe on the older views, 1,921 without the move), so the top has not been
+trunk share is 89.0% against 90%. The top's global route, with placement that keeps to the wire plan (now in the flow), ends
+at 261 of overflow after the flow's 30 iterations (top-grt-8d; 988 before in top-grt-7), so the top has not been
 detail-routed, and its sign-off, flat timing and skew across the hierarchy wait for it. `make signoff` has not been run
 from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
-(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6) and from 7347c93 (top-grt-7).
+(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7) and from the commit that
+records top-grt-8 (top-grt-8d).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -51,7 +52,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
 | Detailed routing | no violation | slice 0; top not routed on the current plan | slice-route-7 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow | top-wireplan-2, top-grt-4, top-grt-5, top-grt-6, top-grt-7 | open |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan | top-wireplan-2, top-grt-4, top-grt-5, top-grt-6, top-grt-7, top-grt-8d | open |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
@@ -72,22 +73,20 @@ pair that the patch's taps reach (throughput-1, attempt 3): 32.00 cycles per vis
 workload run. The slices of slice-route-5 to 7 are built from that RTL. Over 40 epochs the reference model gives 33.07.
 
 The top's global route is the main open item. With the router's model of the reserved M6 tracks fixed (probe-grt-2), the
-stock cut on M2 and M3 in the top, and long wires estimated on M6 at placement, the overflow fell to about a fifth. What is
-left lies along the spine and within about 20 um of it over the slices, where the patch chain's 256 wires per column boundary
-share the spine with the distributor, the record spine and the register bus (top-grt-4). Narrower M6 straps in the spine
-halved it (top-grt-5). Moving the distributor out of the spine of column 1 did not lower it (top-grt-6b). The flow's 30
-iterations clear the spine (1,921 left, top-grt-6c), and with each patch chain inverter in the channel between its two
-nodes, on a row of its own beyond the outermost band, the chain crosses each column on reserved M6 tracks over the slices
-and 740 are left (top-grt-6e). That change is in the flow, whose own global route on the slice-route-7 views stops at 988
-(top-grt-7). What is left are nets
-between the channel west of column 1 and the middle channel that the router detours far over the slices: repeaters of the
-repairs, status stage outputs and scan hops that the stitching drew across columns.
+stock cut on M2 and M3 in the top, and long wires estimated on M6 at placement, the overflow fell to about a fifth. Narrower
+M6 straps in the spine halved it (top-grt-5), the flow's 30 iterations clear the spine (top-grt-6c), and with each patch
+chain inverter in the channel between its two nodes the chain crosses each column on reserved M6 tracks over the slices
+(top-grt-6e). In the flow's own run on the slice-route-7 views 988 were left (top-grt-7), three quarters of it on nets
+through buffers of the repairs that detailed placement had pushed into the spine. Placement now keeps to the plan around
+the band registers: global placement keeps none of its trial buffers, each band register's output inverter and input gates
+sit on its row, the repair's repeaters sit beside their drivers, and the top stitches its scan chains by region. The
+flow's global route then ends at 261 (top-grt-8d), all of it in and beside the spine of column 0, where the distributor,
+the west port and the record west stage sit.
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
 unknown, not that the minimum lengths are right; the scan simulation has no delays, so shift-path hold is left to timing;
-chain 0 of the slice closes at the far corner from its pin, 280 um away through five repeaters, and the top's stitching
-draws scan hops across columns (122 um from the distributor to column 1's answer stage in top-grt-6e).
+chain 0 of the slice closes at the far corner from its pin, 280 um away through five repeaters.
 
 ## Test
 
