@@ -63,6 +63,8 @@ Run     Change                                              5       10     15   
         (INVx8, x4), 3,322 repeaters
 8d      8b with repeaters beside their drivers              4,958   1,416  369    172    85     47     261
 8e      8d and the strong inverters of 8c                   6,290   3,022  1,018  --     --     --     stopped
+8g      8d and a density cap of 70% over the spine of    4,358   751    280    811    403    325    stopped
+        column 0 during global placement
 ======  ==================================================  ======  =====  =====  =====  =====  =====  ===========
 
 8d's final report::
@@ -94,6 +96,12 @@ are not in the flow. The top's scan stitching changed little at 15 iterations on
 What is left after 30 iterations of 8d lies in the spine of column 0 and within 10 um of it, between x = 10 and 130 um:
 the distributor's own nets and clock nets, the west port and the record west stage, whose registers the placer spread
 along the spine from x = 15 to 210 um, and column 0's record stage in the spine at x = 97 to 113 um.
+
+The repeaters that go beside their drivers fill the spine of column 0: 794 of them sit on node 0's patch chain hops, and
+the cells there take 61 to 71% of the spine's area after detailed placement (46 to 55% after global placement), against 15
+to 50% along the rest of the spine. A partial blockage that capped global placement at 70% over that spine (8g, removed
+again before detailed placement) held it to 34 to 40% after global placement and 41 to 58% after detailed placement, but
+its overflow went up and down with the iterations and stood at 325 after 30 against 8d's 47; it is not in the flow.
 
 The changes of 8d are in the flow. Its global route still stops at 30 iterations with overflow, so the top was not
 detail-routed.
