@@ -399,7 +399,8 @@ the nearest channel, the repeaters opened wires on rows that other buses' bits o
 channel and each column's spine as a region, rather than stripes across a third of the block that linked band registers in
 neighbouring channels on the band's own tracks. With these the flow's global route falls to 261 of overflow after its 30
 iterations (top-grt-8d, from 988 in top-grt-7), all of it in the spine of column 0 and within 10 um of it, where the
-distributor, the west port and the record west stage sit.
+distributor, the west port and the record west stage sit. Twice the iterations do not close it (top-grt-8f: the report fell to one
+routing cell after 45 and 50 iterations and the route ended at 273 after 60).
 
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers

@@ -84,6 +84,8 @@ top-grt-8b       working  global route   --        --        --         2481    
 top-grt-8c       working  global route   --        --        --         751       --     probe: 8b and strong inverters, 15 iterations
 top-grt-8d       working  global route   -109.0    -0.46     +8.0       261       --     repeaters beside drivers; now in the flow
 top-grt-8e       working  global route   --        --        --         1018      --     probe: 8d and strong inverters, 15 iterations
+top-grt-8f       c0cce8a  global route   -109.0    -0.46     +8.0       273       --     probe: 8d with 60 iterations
+top-grt-8g       working  global route   --        --        --         325       --     probe: density cap over column 0's spine, report after 30
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row

@@ -63,7 +63,9 @@ Run     Change                                              5       10     15   
         (INVx8, x4), 3,322 repeaters
 8d      8b with repeaters beside their drivers              4,958   1,416  369    172    85     47     261
 8e      8d and the strong inverters of 8c                   6,290   3,022  1,018  --     --     --     stopped
-8g      8d and a density cap of 70% over the spine of    4,358   751    280    811    403    325    stopped
+8f      8d with 60 iterations (report after 35 to 60:       4,958   1,416  369    172    85     47     273
+        21, 6, 1, 1, 98, 245)
+8g      8d and a density cap of 70% over the spine of       4,358   751    280    811    403    325    stopped
         column 0 during global placement
 ======  ==================================================  ======  =====  =====  =====  =====  =====  ===========
 
@@ -96,6 +98,12 @@ are not in the flow. The top's scan stitching changed little at 15 iterations on
 What is left after 30 iterations of 8d lies in the spine of column 0 and within 10 um of it, between x = 10 and 130 um:
 the distributor's own nets and clock nets, the west port and the record west stage, whose registers the placer spread
 along the spine from x = 15 to 210 um, and column 0's record stage in the spine at x = 97 to 113 um.
+
+With 60 iterations (8f, the same placement as 8d) the report's list fell to 6 after 40 iterations and to a single
+routing cell after 45 and 50: (263.3, 216.0) um, where the middle channel meets column 2 and the cell holds one
+horizontal track for two nets (a register answer and a repeater net). The router then moved wires back out and ended at
+273 after its 60 iterations (M6 208, M7 60), about 3 h 30 min at 4 threads, the last iterations about 4.5 minutes each. More
+iterations alone do not close the route.
 
 The repeaters that go beside their drivers fill the spine of column 0: 794 of them sit on node 0's patch chain hops, and
 the cells there take 61 to 71% of the spine's area after detailed placement (46 to 55% after global placement), against 15

@@ -81,7 +81,9 @@ through buffers of the repairs that detailed placement had pushed into the spine
 the band registers: global placement keeps none of its trial buffers, each band register's output inverter and input gates
 sit on its row, the repair's repeaters sit beside their drivers, and the top stitches its scan chains by region. The
 flow's global route then ends at 261 (top-grt-8d), all of it in and beside the spine of column 0, where the distributor,
-the west port and the record west stage sit.
+the west port and the record west stage sit. With 60 iterations the router's report came down to a single routing cell
+after 45 and 50 and the route then ended at 273 (top-grt-8f), and a density cap over that spine during global placement
+did worse (top-grt-8g), so the next change has to lower the demand in the spine of column 0 itself.
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
