@@ -402,6 +402,17 @@ iterations (top-grt-8d, from 988 in top-grt-7), all of it in the spine of column
 distributor, the west port and the record west stage sit. Twice the iterations do not close it (top-grt-8f: the report fell to one
 routing cell after 45 and 50 iterations and the route ended at 273 after 60).
 
+Most of that overflow is added by the router's layer assignment after its two-dimensional route, on M6 and M7, which the
+clock nets above the leaves must take. With each gated clock tree in one level (clock distribution), M6 cut 20% and only
+the repair's single-input cells moved beside their drivers (other cells that global placement left over a slice go to
+detailed placement), the flow's global route ends at 119 (top-grt-9h); its M6 guides are densest in the spine of column 0,
+where 430 to 460 nets cross each cut. Column 0's three record stages placed under the slices' record pins crowded the
+spine's west end and did far worse (top-grt-9c). A further weakness of the plan: the slice's M6 supply wires stand in
+groups every 2.56 um, the router gives the routing cells that hold a group little or no M6 capacity, and the band rows are
+not kept clear of them (about 29% of the rows of routing cells over a slice). Some band bits leave their row over the slice
+and run through the spine (u_return_west's inputs in top-grt-9h); of the two such bits that were read, one lies on such a
+row and one does not, so this explains only part of it.
+
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers
 (8 x 33 bits) ran side by side to the merger control and the register block. The one-pass record spine, the status stages
@@ -427,6 +438,12 @@ The top's registers against the slices' mean arrival   20 ps       flat timing a
 
 Flat timing (both levels' netlists and parasitics) measures the sum. Insertion is kept short as well, because the 5% derate
 on about a nanosecond of it costs about 50 ps of every path whose launch and capture clocks part early.
+
+Below each clock gate and each feed of the top, the tree builder's tree keeps one level: the buffer at the gate drives the
+leaf buffers itself over one net. The global router keeps clock nets above the leaves on M6 and M7, and the branch nets of
+the H-trees that the builder made for the distributor's 16 entry clocks, whose registers spread over the whole spine of
+column 0, ran along that spine on M6 and met at the same few x on M7; with one level each entry's clock crosses a cut of
+the spine about once, and the top's global route lost most of its M7 overflow (top-grt-9).
 
 Power
 -----

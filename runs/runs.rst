@@ -86,6 +86,14 @@ top-grt-8d       working  global route   -109.0    -0.46     +8.0       261     
 top-grt-8e       working  global route   --        --        --         1018      --     probe: 8d and strong inverters, 15 iterations
 top-grt-8f       c0cce8a  global route   -109.0    -0.46     +8.0       273       --     probe: 8d with 60 iterations
 top-grt-8g       working  global route   --        --        --         325       --     probe: density cap over column 0's spine, report after 30
+top-grt-9a       working  global route   -111.1    -0.42     +8.0       178       --     gated trees in one level
+top-grt-9b       working  global route   -111.1    -0.42     +8.0       115       --     probe: 9a and M6 cut 20%
+top-grt-9c       working  global route   -111.6    -0.75     +2.4       9408      --     probe: record stages under their pins, 10 iterations
+top-grt-9d       working  global route   -111.6    -0.75     +2.4       8740      --     probe: 9c and M6 cut 20%, 10 iterations
+top-grt-9e       working  global route   -105.8    -0.35     +6.0       6549      --     probe: 9d, single-input cells only, 10 iterations
+top-grt-9f       working  global route   -109.0    -0.35     +7.9       182       --     probe: 9a, repeaters at band registers, single-input
+top-grt-9g       working  global route   -109.0    -0.35     +7.9       200       --     probe: 9f and M6 cut 20%
+top-grt-9h       working  global route   -109.6    -0.36     +7.7       119       --     9b and single-input cells only; now in the flow
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row
@@ -102,7 +110,7 @@ sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its 
 steady state and three changes against its losses), probe-grt-2 (the global router's capacity over a slice) 
 slice-signoff-4 (the slice with trunk and grid by column, routed, ECO and sign-off) top-grt-4 (the wire plan at global
 route with the router's model fixed), slice-route-5 (the slice rebuilt with the buffer release and its rows off the pin
-strip, routed, ECO and sign-off) top-grt-5 (the spine's M6 straps narrowed), slice-route-6 (scan input buffers and sibling leaves, routed, ECO and sign-off) top-grt-6 (the distributor and the patch chain moved off the spine of column 1, and 30 iterations), top-grt-7 (the flow's own global route on slice-eco-6's views) and top-grt-8 (placement that keeps to the wire plan; the overflow of the stopped probes is the router's report after 15 iterations). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
+strip, routed, ECO and sign-off) top-grt-5 (the spine's M6 straps narrowed), slice-route-6 (scan input buffers and sibling leaves, routed, ECO and sign-off) top-grt-6 (the distributor and the patch chain moved off the spine of column 1, and 30 iterations), top-grt-7 (the flow's own global route on slice-eco-6's views) and top-grt-8 (placement that keeps to the wire plan; the overflow of the stopped probes is the router's report after 15 iterations) and top-grt-9 (clock trees and the spine of column 0; stopped probes after 10 iterations). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
 whose only failing endpoints are scan ports and the slices' scan inputs, timed at 941 ps in the flow's SDC. slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only

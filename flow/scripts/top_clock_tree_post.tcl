@@ -75,6 +75,126 @@ proc add_buffer {name cell loads xy} {
   return $name
 }
 
+# Gated trees in one level
+#
+# The tree builder gives each net below a clock gate or a feed an H-tree: a
+# buffer at the net's driver, one or two levels of branch buffers, then the
+# leaf buffers at the register groups. Each of the distributor's 16 entries
+# spreads its 85 registers over the whole spine of column 0 (x = 0 to
+# 131 um), so each entry's branch nets ran along the spine on M6, the global
+# router's clock layers, and the vertical legs of all 16 trees met at the
+# same few x on M7. In top-grt-8d's route guides, the clock nets above the
+# leaves held 39% of the M6 guides in the 907 routing cells with nine or
+# more M6 guides, and 80% of the M7 guides in the 25 cells with eight or
+# more M7 guides, most of them in and beside the spine of column 0.
+# The branch buffers are taken out here, so the first buffer drives the
+# leaf buffers itself over one net, which crosses a cut of the spine about
+# once. A tree whose first buffer would then drive more than 16 leaf
+# buffers keeps its levels. The leaves, and the delay added below, are
+# unchanged.
+proc clock_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  $output getNet
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A branch buffer drives only buffers that drive something
+proc branch_buffer {inst} {
+  set net [output_net $inst]
+  if {![clock_buffer $inst] || $net eq "NULL" || ![llength [input_loads $net]]} {
+    return 0
+  }
+  foreach load [input_loads $net] {
+    set cell [$load getInst]
+    if {![clock_buffer $cell] || [output_net $cell] eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The inputs below a net's branch buffers, and those buffers
+proc leaves_below {net} {
+  set leaves {}
+  set branches {}
+  foreach load [input_loads $net] {
+    set cell [$load getInst]
+    if {[branch_buffer $cell]} {
+      lassign [leaves_below [output_net $cell]] cell_leaves cell_branches
+      set leaves [concat $leaves $cell_leaves]
+      set branches [concat $branches [list $cell] $cell_branches]
+    } else {
+      lappend leaves $load
+    }
+  }
+  list $leaves $branches
+}
+
+set tree_tops {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_tops [[$inst findITerm GCLK] getNet]
+  } elseif {[regexp {^core_clk_(flops|gates)_} [$inst getName]]
+             && ![string match *_drive [$inst getName]]} {
+    lappend tree_tops [output_net $inst]
+  }
+}
+set flat_trees 0
+set flat_buffers 0
+set deep_trees 0
+foreach top $tree_tops {
+  if {$top eq "NULL"} {
+    continue
+  }
+  set loads [input_loads $top]
+  set first_net $top
+  if {[llength $loads] == 1 && [clock_buffer [[lindex $loads 0] getInst]]} {
+    set first_net [output_net [[lindex $loads 0] getInst]]
+  }
+  if {$first_net eq "NULL"} {
+    continue
+  }
+  lassign [leaves_below $first_net] leaves branches
+  if {![llength $branches]} {
+    continue
+  }
+  if {[llength $leaves] > 16} {
+    incr deep_trees
+    continue
+  }
+  foreach leaf $leaves {
+    $leaf disconnect
+    $leaf connect $first_net
+  }
+  foreach cell $branches {
+    set net [output_net $cell]
+    odb::dbInst_destroy $cell
+    if {$net ne "NULL" && ![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  incr flat_trees
+  incr flat_buffers [llength $branches]
+}
+puts "Clock trees in one level: $flat_trees, $flat_buffers branch buffers taken out; $deep_trees trees keep their levels"
+estimate_parasitics -placement
+
 # Long leaves split
 #
 # The tree builder leaves some leaf nets with a driver far from its sinks or

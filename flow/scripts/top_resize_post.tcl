@@ -14,7 +14,14 @@
 # detailed placement legalizes it. Repeaters driven by repeaters follow in
 # order, so a chain of them stays at its source and drives the whole wire.
 # Where the strip has no room within eight cell rows, the cell is left to
-# detailed placement.
+# detailed placement. Only cells with one signal input (the repair's
+# buffers and inverters) move so. Other cells that global placement left
+# over a slice (581 in top-grt-9a, 137 of them the distributor's) go to
+# detailed placement, which finds each a site within 27 um: moved beside the
+# driver of their first input, registers went beside their scan
+# predecessors (the distributor's gen_entry[11].stored[70] from over slice 0
+# at x = 13 um to the channel at 127 um), and their scan and data wires
+# crossed the whole spine of column 0.
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] top_strips.tcl]
@@ -61,9 +68,20 @@ proc input_driver {inst} {
   return {}
 }
 
+proc signal_inputs {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set waiting {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
+      && ![[$inst getMaster] isSequential] && [signal_inputs $inst] == 1
       && [deep_inside $inst $slice_boxes $inside]} {
     lappend waiting $inst
   }

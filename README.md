@@ -6,13 +6,14 @@ into 32 x 32 patches of complex accumulators, and the top level merges the patch
 built on ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts, as one hardened slice (`grd_slice`) placed eight times and
 a top level (`grd_top`).
 
-<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_congestion_8d.png" width="420" alt="grd_top global-route overflow">
+<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_m6_guides_9h.png" width="420" alt="grd_top M6 route guides">
 
 *Left: the slice after detailed routing (slice-route-7), cells coloured by unit: twelve SRAMs in three rows of facing pairs
 with each bank's read-modify-write logic in its channel, and the logic band along the south pin edge. Right: the top's
-global route in the flow (top-grt-8d, after its 30 iterations), eight slices in grey and the 16 routing cells that the
-router's report still lists (261 of overflow in the router's own total), made by `scripts/congestion_picture.py`. The top
-has not been detail-routed on the current plan.*
+global route in the flow (top-grt-9h, after its 30 iterations), eight slices in grey and the routing cells with 7, 8 and 9
+or more M6 route guides, drawn by `scripts/route_guides.py`: the spine of column 0 is the densest. The router's report
+lists 12 of overflow there after 30 iterations, and its layer assignment ends at 119 in all. The top has not been
+detail-routed on the current plan.*
 
 **Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-7, on slice-eco-6's database): 28 checks pass,
 among them slack in both modes at all corners (+21.9 ps setup, +5.2 ps hold), clock slew (34.5 ps at TT), signal slew,
@@ -21,14 +22,14 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 (its row in `signoff/pending` starts with `tool:`): the proof leaves 10 registers undecided, and the runs start them from
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
-trunk share is 89.0% against 90%. The top's global route, with placement that keeps to the wire plan (now in the flow), ends
-at 261 of overflow after the flow's 30 iterations (top-grt-8d; 988 before in top-grt-7), so the top has not been
-detail-routed, and its sign-off, flat timing and skew across the hierarchy wait for it. `make signoff` has not been run
+trunk share is 89.0% against 90%. The top's global route, with placement that keeps to the wire plan, each gated clock tree
+in one level and M6 cut 20% (now in the flow), ends at 119 of overflow after the flow's 30 iterations (top-grt-9h; 261 in
+top-grt-8d, 988 in top-grt-7), so the top has not been detail-routed, and its sign-off, flat timing and skew across the hierarchy wait for it. `make signoff` has not been run
 from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
-(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7) and from the commit that
-records top-grt-8 (top-grt-8d).
+(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d) and from the commit that
+records top-grt-9 (top-grt-9h).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,7 +53,7 @@ records top-grt-8 (top-grt-8d).
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
 | Detailed routing | no violation | slice 0; top not routed on the current plan | slice-route-7 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan | top-wireplan-2, top-grt-4, top-grt-5, top-grt-6, top-grt-7, top-grt-8d | open |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20% | top-wireplan-2, top-grt-4, top-grt-5, top-grt-6, top-grt-7, top-grt-8d, top-grt-9h | open |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
@@ -83,7 +84,14 @@ sit on its row, the repair's repeaters sit beside their drivers, and the top sti
 flow's global route then ends at 261 (top-grt-8d), all of it in and beside the spine of column 0, where the distributor,
 the west port and the record west stage sit. With 60 iterations the router's report came down to a single routing cell
 after 45 and 50 and the route then ended at 273 (top-grt-8f), and a density cap over that spine during global placement
-did worse (top-grt-8g), so the next change has to lower the demand in the spine of column 0 itself.
+did worse (top-grt-8g). Most of what was left came from the router's layer assignment on M6 and M7, which the clock nets
+above the leaves must take: the tree builder's H-trees for the distributor's 16 entry clocks ran their branch nets along
+the spine of column 0. With each gated tree in one level, M6 cut 20% as the router's log asks, and only the repair's
+single-input cells moved beside their drivers, the route ends at 119 (top-grt-9h). Its M6 guides are densest in the spine
+of column 0, where 430 to 460 nets cross each cut (the distributor's own 110 to 160). Placing column 0's record stages
+under the slices' record pins made it far worse (top-grt-9c). Some band bits also leave their rows over the slices, where
+the slices' M6 supply groups leave some routing cells with little or no M6 capacity for the router; the band rows are not
+yet kept clear of those cells.
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
@@ -112,7 +120,8 @@ can start from the slice's clock-tree views with `SLICE_ABSTRACT_DB=build/flow/g
 `make accounting` runs the bench's workload run with read-only probes into the slices and prints where every cycle goes
 (outside sign-off, since the sign-off bench may not reach inside the design). `scripts/wire_plan.tcl` counts the placed top's
 nets across each vertical cut by function. `scripts/congestion_picture.py` draws a global route's overflow from the
-router's congestion report, and `scripts/drop_picture.py` a supply's static drop from sign-off's voltage file.
+router's congestion report, `scripts/route_guides.py` counts a global route's guides by layer, cut and net group (and
+draws its M6 guides per routing cell), and `scripts/drop_picture.py` a supply's static drop from sign-off's voltage file.
 
 ## Hand-off views
 
