@@ -409,9 +409,11 @@ detailed placement), the flow's global route ends at 119 (top-grt-9h); its M6 gu
 where 430 to 460 nets cross each cut. Column 0's three record stages placed under the slices' record pins crowded the
 spine's west end and did far worse (top-grt-9c). A further weakness of the plan: the slice's M6 supply wires stand in
 groups every 2.56 um, the router gives the routing cells that hold a group little or no M6 capacity, and the band rows are
-not kept clear of them (about 29% of the rows of routing cells over a slice). Some band bits leave their row over the slice
-and run through the spine (u_return_west's inputs in top-grt-9h); of the two such bits that were read, one lies on such a
-row and one does not, so this explains only part of it.
+not kept clear of them (about 29% of the rows of routing cells over a slice). A bit whose row has no M6 in the router's
+model takes a neighbour's, whose bit then detours in turn: in top-grt-9h 358 nets with no pin within 4 um of the spine have
+route guides in it, most of them with their pins on the rows of band 1 and band 4. Physically every row of routing cells
+over a slice holds one or two reserved tracks, since the supply groups lie between them; the router's model does not yet
+say so.
 
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers

@@ -111,9 +111,14 @@ Among the nets through repair buffers across x = 60 um in 9h, 19 carry u_return_
 (1, 147) um by way of the spine at y = 187 to 193 um. The slice's M6 supply wires stand in groups of four every 2.56 um
 across the whole slice, between its reserved tracks, and the router's model gives the routing cells that hold such a
 group little or no M6 capacity (specification, wire plan): counted from the slice LEF, 29% of the rows of routing cells
-over slice 4 hold part of a group. Bit 2's row is one of them, bit 1's is not, and both detour, so the supply groups
-explain only part of it; why the router leaves bit 1's row was not found. The plan does not yet keep its band rows clear
-of those cells. That, and the 28 beat bits through repeaters to column 1's near stage, are the next causes to look at.
+over slice 4 hold part of a group. Bit 2's row is one of them, bit 1's is not, and both detour: a band gives every
+bit a row pair (0.54 um, about one routing cell), so a bit whose cell row has no M6 takes a neighbour's, and the
+neighbour's bit then has none either. Counted over the whole top, 358 nets that have no pin within 4 um of the spine have
+guides in it (251 of them through repair buffers, 43 u_return_west's, 20 u_return_middle's), with their pins on the rows
+of band 1 (y = 200 to 270 um) and band 4 (y = 120 to 180 um). The plan does not yet keep its band rows clear of those
+cells, and the router's model does not give each row of routing cells the reserved tracks that it has (one or two, since
+the supply groups lie between the reserved tracks); that is the next cause to take out, with the 28 beat bits through
+repeaters to column 1's near stage.
 
 In the flow now: gated trees in one level, M6 cut 20%, and only single-input cells beside their drivers (9h). Its global
 route still stops with overflow (119), so the top was not detail-routed.

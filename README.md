@@ -12,13 +12,13 @@ a top level (`grd_top`).
 with each bank's read-modify-write logic in its channel, and the logic band along the south pin edge. Right: the top's
 global route in the flow (top-grt-9h, after its 30 iterations), eight slices in grey and the routing cells with 7, 8 and 9
 or more M6 route guides, drawn by `scripts/route_guides.py`: the spine of column 0 is the densest. The router's report
-lists 12 of overflow there after 30 iterations, and its layer assignment ends at 119 in all. The top has not been
+lists 12 of overflow after 30 iterations, and its layer assignment ends at 119 in all. The top has not been
 detail-routed on the current plan.*
 
 **Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-7, on slice-eco-6's database): 28 checks pass,
 among them slack in both modes at all corners (+21.9 ps setup, +5.2 ps hold), clock slew (34.5 ps at TT), signal slew,
 port buffers, port skew, the static drop (VSS 0.19%, VDD 0.20%), equivalence, DRC, LVS, gate runs from every start, bench,
-coverage and mutants. The one open check is the RTL comparison's random runs, which we hold to be a fault of the command
+coverage and mutants. The one open check is the RTL comparison's random runs, which is taken to be a fault of the command
 (its row in `signoff/pending` starts with `tool:`): the proof leaves 10 registers undecided, and the runs start them from
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
