@@ -94,6 +94,7 @@ top-grt-9e       working  global route   -105.8    -0.35     +6.0       6549    
 top-grt-9f       working  global route   -109.0    -0.35     +7.9       182       --     probe: 9a, repeaters at band registers, single-input
 top-grt-9g       working  global route   -109.0    -0.35     +7.9       200       --     probe: 9f and M6 cut 20%
 top-grt-9h       working  global route   -109.6    -0.36     +7.7       119       --     9b and single-input cells only; now in the flow
+top-grt-9i       working  global route   -109.6    -0.36     +7.7       0         --     diagnostic: 9h with clock nets on M2-M7
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row

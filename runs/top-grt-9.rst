@@ -65,6 +65,8 @@ Run     Change                                              5       10     15   
         single-input cells beside drivers
 9g      9f and M6 cut 20%                                   2,656   423    232    104    22     1      200
 9h      9b, only single-input cells beside drivers          2,760   309    95     4      8      12     119
+9i      9h's clock tree, clock nets above the leaves on     2,894   383    95     18     5      6      0
+        M2 to M7 (diagnostic, global route stage only)
 ======  ==================================================  ======  =====  =====  =====  =====  =====  ===========
 
 Final reports::
@@ -74,7 +76,8 @@ Final reports::
     9f  M6  1278838  144135  11.27%  3 / 0 / 171    M7  2850016  467190  16.39%  1 / 1 / 10    Total 4 / 2 / 182
     9g  M6  1344458  153337  11.41%  3 / 0 / 166    M7  2850016  453747  15.92%  0 / 2 / 34    Total 3 / 2 / 200
     9h  M6  1344458  155564  11.57%  2 / 0 / 105    M7  2850016  463504  16.26%  1 / 1 / 14    Total 3 / 1 / 119
-    (columns: resource, demand, usage, max H / max V / overflow; GRT-0116 in each)
+    9i  M6  1344458  154783  11.51%  0 / 0 / 0      M7  2850016  449268  15.76%  0 / 0 / 0     Total 0 / 0 / 0
+    (columns: resource, demand, usage, max H / max V / overflow; GRT-0116 in each but 9i)
 
 What the runs show
 ------------------
@@ -119,6 +122,16 @@ of band 1 (y = 200 to 270 um) and band 4 (y = 120 to 180 um). The plan does not 
 cells, and the router's model does not give each row of routing cells the reserved tracks that it has (one or two, since
 the supply groups lie between the reserved tracks); that is the next cause to take out, with the 28 beat bits through
 repeaters to column 1's near stage.
+
+9i settles what the layer assignment adds. It is 9h's database after the clock tree, routed again with one change in the
+global route's pre script, ``set_routing_layers -signal M2-M7 -clock M2-M7``: the clock nets above the leaves may use
+every layer, as the leaves already do. The report after 30 iterations lists 6 and the route ends with no overflow at all
+(wire length 973,937 um), so the M6 that the layer assignment could not find in 9h is the clock nets' share of it. The
+run was a diagnostic and is not in the flow: the project's rule puts at least 90% of each level's trunk length on its
+trunk layers (M6 and M7 at the top), and with this range the router may lay the top's trunks, the project's own core_clk
+trunk among them, on any layer. The top's trunk share under it was not measured (the stage's repairs after the route were
+still running when this was written). Keeping the project's own trunk on M6 and M7 and freeing only the gated trees'
+single-level nets, or the model of the reserved tracks above, are the ways on from here.
 
 In the flow now: gated trees in one level, M6 cut 20%, and only single-input cells beside their drivers (9h). Its global
 route still stops with overflow (119), so the top was not detail-routed.

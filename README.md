@@ -91,7 +91,9 @@ single-input cells moved beside their drivers, the route ends at 119 (top-grt-9h
 of column 0, where 430 to 460 nets cross each cut (the distributor's own 110 to 160). Placing column 0's record stages
 under the slices' record pins made it far worse (top-grt-9c). Some band bits also leave their rows over the slices, where
 the slices' M6 supply groups leave some routing cells with little or no M6 capacity for the router; the band rows are not
-yet kept clear of those cells.
+yet kept clear of those cells. Routed again with the clock nets above the leaves allowed on every layer, the same
+database ends with no overflow (top-grt-9i), so what the layer assignment adds is the clock nets' share of M6 in that
+spine; that run is a diagnostic and not in the flow, since the top's trunks must keep 90% of their length on M6 and M7.
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
