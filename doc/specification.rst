@@ -403,17 +403,19 @@ distributor, the west port and the record west stage sit. Twice the iterations d
 routing cell after 45 and 50 iterations and the route ended at 273 after 60).
 
 Most of that overflow is added by the router's layer assignment after its two-dimensional route, on M6 and M7, which the
-clock nets above the leaves must take. With each gated clock tree in one level (clock distribution), M6 cut 20% and only
-the repair's single-input cells moved beside their drivers (other cells that global placement left over a slice go to
-detailed placement), the flow's global route ends at 119 (top-grt-9h); its M6 guides are densest in the spine of column 0,
-where 430 to 460 nets cross each cut. Column 0's three record stages placed under the slices' record pins crowded the
-spine's west end and did far worse (top-grt-9c). A further weakness of the plan: the slice's M6 supply wires stand in
-groups every 2.56 um, the router gives the routing cells that hold a group little or no M6 capacity, and the band rows are
-not kept clear of them (about 29% of the rows of routing cells over a slice). A bit whose row has no M6 in the router's
-model takes a neighbour's, whose bit then detours in turn: in top-grt-9h 358 nets with no pin within 4 um of the spine have
-route guides in it, most of them with their pins on the rows of band 1 and band 4. Physically every row of routing cells
-over a slice holds one or two reserved tracks, since the supply groups lie between them; the router's model does not yet
-say so.
+clock nets above the leaves must take. With each gated clock tree in one level (clock distribution), M6 cut 16% as the
+router's log asks and only the repair's single-input cells moved beside their drivers (other cells that global placement
+left over a slice go to detailed placement), the flow's global route ends at 103 (top-grt-10f; 119 with M6 cut 20%,
+top-grt-9h). Its M6 guides are densest in the spine of column 0, where 430 to 460 nets cross each cut. The router's
+two-dimensional stage counts every layer's capacity for every net, so it sends the clock nets through that spine with the
+signals, and only the layer assignment finds its M6 full: with the clock nets above the leaves allowed on M4 to M7 the
+route ends at 28, on M2 to M7 at none, but the router then lays the trunks on the lowest layers it may, and their share of
+guide length on M6 and M7 falls from 86% to about 19%, far below the rule's 90% (top-grt-10). Copies of the clock gates
+along their registers, the slice's M6 supply ports left out of the router's model, and column 0's record stages placed
+under the slices' record pins all did worse (top-grt-9c, top-grt-10). The flow therefore routes on with the overflow
+allowed, and detailed routing must end without violations. The next cause to take out is the hold repair of the west
+port's registers, whose clock arrives about 80 ps after the mean arrival that the port's input delay counts from at the
+fast corner: 132 of the 359 hold buffers in the spine of column 0 serve those 84 registers.
 
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers

@@ -95,6 +95,15 @@ top-grt-9f       working  global route   -109.0    -0.35     +7.9       182     
 top-grt-9g       working  global route   -109.0    -0.35     +7.9       200       --     probe: 9f and M6 cut 20%
 top-grt-9h       working  global route   -109.6    -0.36     +7.7       119       --     9b and single-input cells only; now in the flow
 top-grt-9i       working  global route   -109.6    -0.36     +7.7       0         --     diagnostic: 9h with clock nets on M2-M7
+top-grt-10a      working  global route   -105.1    -0.34     +7.5       777       --     probe: gate copies every 30 um, with trees
+top-grt-10b      working  clock tree     -106.9    -0.34     +5.9       --        --     probe: gates at registers, ICGx2; slew 156.5 ps
+top-grt-10c      working  clock tree     --        --        --         --        --     probe: ICGx5, 12 in 15 um; DPL-0036
+top-grt-10d      working  global route   -106.8    -0.54     +7.1       2726      --     probe: ICGx5, 16 in 20 um; report after 30
+top-grt-10e      52bd942  global route   -109.6    -0.36     +7.7       140       --     probe: 9h without M6 supply ports
+top-grt-10f      working  global route   -109.6    -0.36     +7.7       103       --     M6 cut 16%; now in the flow
+top-grt-10g      52bd942  global route   -109.6    -0.36     +7.7       28        --     diagnostic: 9h, clock nets on M4-M7
+top-grt-10h      52bd942  global route   -109.6    -0.36     +7.7       0         --     diagnostic: 9h, clock nets on M2-M7, guides
+top-grt-10i      52bd942  global route   -109.6    -0.36     +7.7       1114      --     diagnostic: 9h with -use_cugr, its own units
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row
@@ -111,7 +120,7 @@ sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its 
 steady state and three changes against its losses), probe-grt-2 (the global router's capacity over a slice) 
 slice-signoff-4 (the slice with trunk and grid by column, routed, ECO and sign-off) top-grt-4 (the wire plan at global
 route with the router's model fixed), slice-route-5 (the slice rebuilt with the buffer release and its rows off the pin
-strip, routed, ECO and sign-off) top-grt-5 (the spine's M6 straps narrowed), slice-route-6 (scan input buffers and sibling leaves, routed, ECO and sign-off) top-grt-6 (the distributor and the patch chain moved off the spine of column 1, and 30 iterations), top-grt-7 (the flow's own global route on slice-eco-6's views) and top-grt-8 (placement that keeps to the wire plan; the overflow of the stopped probes is the router's report after 15 iterations) and top-grt-9 (clock trees and the spine of column 0; stopped probes after 10 iterations). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
+strip, routed, ECO and sign-off) top-grt-5 (the spine's M6 straps narrowed), slice-route-6 (scan input buffers and sibling leaves, routed, ECO and sign-off) top-grt-6 (the distributor and the patch chain moved off the spine of column 1, and 30 iterations), top-grt-7 (the flow's own global route on slice-eco-6's views) and top-grt-8 (placement that keeps to the wire plan; the overflow of the stopped probes is the router's report after 15 iterations) top-grt-9 (clock trees and the spine of column 0; stopped probes after 10 iterations) and top-grt-10 (clock gates, the slice supply model and the clock layers; 10b to 10d stopped at or after the clock tree). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
 whose only failing endpoints are scan ports and the slices' scan inputs, timed at 941 ps in the flow's SDC. slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only

@@ -6,7 +6,7 @@
 # area, and one on M5 also empties about half the rows of M6 above it
 # (probe-grt-2). M5 over each slice is cut to nothing here, except the
 # 0.3 um strip at the pin edge. The reserved M6 tracks are modelled by a cut
-# of 60% on top of the layer's 25% (62.5% on top of the 20% set below, the
+# of 60% on top of the layer's 25% (64.3% on top of the 16% set below, the
 # same 30% of the tracks): a 0.57 um routing cell holds eight or nine M6
 # tracks and one or two reserved ones (1.78 on average), and the router then
 # gives it one or two (1.74 on average over a whole slice). The complete
@@ -21,13 +21,14 @@ source [file join [file dirname [info script]] global_route_pre.tcl]
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.25
 
-# M6 at a cut of 20%, as the router's own log asks (GRT-0704). The clock
-# nets above the leaves may use only M6 and M7, so in the spine, where M6
-# carries no pin access, their horizontal runs compete with the long buses
-# for M6 alone: at the stock cut the layer assignment after the
-# two-dimensional route left 158 of overflow on M6 (top-grt-9a), at this cut
-# 97 (9b). The cut over the slices goes up to match (below).
-set_global_routing_layer_adjustment M6 0.20
+# M6 at a cut of 16%, as the router's own log asks (GRT-0704, once at the
+# stock 25% and again at 20%). The clock nets above the leaves may use only
+# M6 and M7, so in the spine, where M6 carries no pin access, their
+# horizontal runs compete with the long buses for M6 alone: the layer
+# assignment after the two-dimensional route left 158 of overflow on M6 at
+# the stock cut (top-grt-9a), 97 at 20% (9b). The cut over the slices goes
+# up to match (below).
+set_global_routing_layer_adjustment M6 0.16
 
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
@@ -41,7 +42,7 @@ foreach inst [$block getInsts] {
   set y1 [expr {double([$box yMin]) / $um}]
   set x2 [expr {double([$box xMax]) / $um}]
   set y2 [expr {double([$box yMax]) / $um}]
-  set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 0.625
+  set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 0.643
 
   # pin edge at the south, or at the north for a mirrored slice
   if {[$inst getOrient] eq "MX"} {
@@ -65,3 +66,19 @@ foreach net [$block getNets] {
   }
 }
 puts "Global route: non-default rule taken off $ndr_nets clock nets"
+
+# Incremental routes with the overflow allowed
+#
+# The flow's incremental routes after each repair call global_route without
+# its arguments, and the command clears -allow_congestion on every call, so
+# they would stop on the overflow that the first route was allowed to leave
+# (flow/grd_top/config.mk says why it is allowed).
+if {[string match *-allow_congestion* $::env(GLOBAL_ROUTE_ARGS)] && [info commands grd_global_route] eq ""} {
+  rename global_route grd_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    grd_global_route {*}$args
+  }
+}

@@ -12,8 +12,8 @@ a top level (`grd_top`).
 with each bank's read-modify-write logic in its channel, and the logic band along the south pin edge. Right: the top's
 global route in the flow (top-grt-9h, after its 30 iterations), eight slices in grey and the routing cells with 7, 8 and 9
 or more M6 route guides, drawn by `scripts/route_guides.py`: the spine of column 0 is the densest. The router's report
-lists 12 of overflow after 30 iterations, and its layer assignment ends at 119 in all. The top has not been
-detail-routed on the current plan.*
+lists 12 of overflow after 30 iterations, and its layer assignment ends at 119 in all (103 with M6 cut 16%, top-grt-10f).
+The top has not been detail-routed on the current plan.*
 
 **Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-7, on slice-eco-6's database): 28 checks pass,
 among them slack in both modes at all corners (+21.9 ps setup, +5.2 ps hold), clock slew (34.5 ps at TT), signal slew,
@@ -23,13 +23,14 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
 trunk share is 89.0% against 90%. The top's global route, with placement that keeps to the wire plan, each gated clock tree
-in one level and M6 cut 20% (now in the flow), ends at 119 of overflow after the flow's 30 iterations (top-grt-9h; 261 in
-top-grt-8d, 988 in top-grt-7), so the top has not been detail-routed, and its sign-off, flat timing and skew across the hierarchy wait for it. `make signoff` has not been run
+in one level and M6 cut 16% (now in the flow), ends at 103 of overflow after the flow's 30 iterations (top-grt-10f; 119 in
+top-grt-9h, 261 in top-grt-8d, 988 in top-grt-7). That miss stays listed, and the flow now routes on with the overflow
+allowed; the top's detailed route, sign-off, flat timing and skew across the hierarchy wait for that run. `make signoff` has not been run
 from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
-(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d) and from the commit that
-records top-grt-9 (top-grt-9h).
+(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
+(top-grt-10).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -53,7 +54,7 @@ records top-grt-9 (top-grt-9h).
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
 | Detailed routing | no violation | slice 0; top not routed on the current plan | slice-route-7 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20% | top-wireplan-2, top-grt-4, top-grt-5, top-grt-6, top-grt-7, top-grt-8d, top-grt-9h | open |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16%; 0 only with the clock trunks off their layers (about 19% of their length on M6 and M7) | top-wireplan-2, top-grt-4 to top-grt-10 | missed |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
@@ -93,7 +94,14 @@ under the slices' record pins made it far worse (top-grt-9c). Some band bits als
 the slices' M6 supply groups leave some routing cells with little or no M6 capacity for the router; the band rows are not
 yet kept clear of those cells. Routed again with the clock nets above the leaves allowed on every layer, the same
 database ends with no overflow (top-grt-9i), so what the layer assignment adds is the clock nets' share of M6 in that
-spine; that run is a diagnostic and not in the flow, since the top's trunks must keep 90% of their length on M6 and M7.
+spine. The router's two-dimensional stage counts every layer for every net and sends those clock nets through the spine
+with the signals; allowed on more layers, it lays the trunks on the lowest it may, about 19% of their guide length on M6
+and M7 against the rule's 90% (top-grt-10g, 10h), so that range stays out of the flow. Gate copies along their registers
+and the slice supply ports left out of the router's model did worse (top-grt-10), and M6 cut 16% as the router's log
+asks brought 103. After these attempts the zero-overflow target stays listed with that figure, and the flow routes on
+with the overflow allowed (a wrapper in `flow/scripts/top_global_route_pre.tcl` keeps it allowed in the incremental routes
+after each repair). The next cause to take out is the hold repair of the west port's 84 registers, whose clock arrives
+about 80 ps after the mean arrival at the fast corner: 132 of the 359 hold buffers in the spine of column 0 serve them.
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
