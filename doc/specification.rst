@@ -405,17 +405,17 @@ routing cell after 45 and 50 iterations and the route ended at 273 after 60).
 Most of that overflow is added by the router's layer assignment after its two-dimensional route, on M6 and M7, which the
 clock nets above the leaves must take. With each gated clock tree in one level (clock distribution), M6 cut 16% as the
 router's log asks and only the repair's single-input cells moved beside their drivers (other cells that global placement
-left over a slice go to detailed placement), the flow's global route ends at 103 (top-grt-10f; 119 with M6 cut 20%,
-top-grt-9h). Its M6 guides are densest in the spine of column 0, where 430 to 460 nets cross each cut. The router's
-two-dimensional stage counts every layer's capacity for every net, so it sends the clock nets through that spine with the
-signals, and only the layer assignment finds its M6 full: with the clock nets above the leaves allowed on M4 to M7 the
-route ends at 28, on M2 to M7 at none, but the router then lays the trunks on the lowest layers it may, and their share of
-guide length on M6 and M7 falls from 86% to about 19%, far below the rule's 90% (top-grt-10). Copies of the clock gates
-along their registers, the slice's M6 supply ports left out of the router's model, and column 0's record stages placed
-under the slices' record pins all did worse (top-grt-9c, top-grt-10). The flow therefore routes on with the overflow
-allowed, and detailed routing must end without violations. The next cause to take out is the hold repair of the west
-port's registers, whose clock arrives about 80 ps after the mean arrival that the port's input delay counts from at the
-fast corner: 132 of the 359 hold buffers in the spine of column 0 serve those 84 registers.
+left over a slice go to detailed placement), the flow's global route ends at 103 (top-grt-10f, 123 on a fresh build; 119
+with M6 cut 20%, top-grt-9h). Its M6 guides are densest in the spine of column 0, where 430 to 460 nets cross each cut.
+The router's two-dimensional stage counts every layer's capacity for every net, so it sends the clock nets through that
+spine with the signals, and only the layer assignment finds its M6 full: with the clock nets above the leaves allowed on
+M4 to M7 the route ends at 28, on M2 to M7 at none, but the router then lays the trunks on the lowest layers it may, and
+their share of guide length on M6 and M7 falls from 86% to about 19%, far below the rule's 90% (top-grt-10). Copies of
+the clock gates along their registers, the slice's M6 supply ports left out of the router's model, and column 0's record
+stages placed under the slices' record pins all did worse (top-grt-9c, top-grt-10). The flow therefore routes on with
+the overflow allowed, and detailed routing must end without violations. What is left to lower is the demand across the
+spine of column 0 itself, where the distributor's own nets and 359 hold buffers stand (132 of them for the west port's
+84 registers, whose hold need at the fast corner comes mostly from the 5% derates on the clock insertion).
 
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers

@@ -104,6 +104,10 @@ top-grt-10f      working  global route   -109.6    -0.36     +7.7       103     
 top-grt-10g      52bd942  global route   -109.6    -0.36     +7.7       28        --     diagnostic: 9h, clock nets on M4-M7
 top-grt-10h      52bd942  global route   -109.6    -0.36     +7.7       0         --     diagnostic: 9h, clock nets on M2-M7, guides
 top-grt-10i      52bd942  global route   -109.6    -0.36     +7.7       1114      --     diagnostic: 9h with -use_cugr, its own units
+top-grt-10j      working  global route   -109.7    -0.36     +7.6       103       --     probe: 10f, feed trees keep their levels
+top-grt-10k      working  global route   -110.0    -0.36     +7.5       0         --     probe: 10f, port registers on own feeds
+top-grt-10l      82e6278  global route   -109.2    -0.35     +7.6       123       --     the flow on a fresh build, 12 threads
+top-grt-10m      working  global route   -107.7    -0.34     +6.6       463       --     probe: 10l, port registers on own feeds
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row

@@ -82,3 +82,20 @@ if {[string match *-allow_congestion* $::env(GLOBAL_ROUTE_ARGS)] && [info comman
     grd_global_route {*}$args
   }
 }
+
+# Legalization after the repairs
+#
+# The repair after the route buffers the long wires that it finds over the
+# slew limit (1,558 buffers in top-grt-10k), and in the spine of column 0
+# the legalization that follows found no site for 3 cells within its stock
+# window (DPL-0036). The flow's legalizations in this stage search as far as
+# the one after the clock tree's hold repair (top_clock_tree_post.tcl).
+if {[info commands grd_detailed_placement] eq ""} {
+  rename detailed_placement grd_detailed_placement
+  proc detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {2000 400}
+    }
+    grd_detailed_placement {*}$args
+  }
+}

@@ -23,8 +23,8 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
 trunk share is 89.0% against 90%. The top's global route, with placement that keeps to the wire plan, each gated clock tree
-in one level and M6 cut 16% (now in the flow), ends at 103 of overflow after the flow's 30 iterations (top-grt-10f; 119 in
-top-grt-9h, 261 in top-grt-8d, 988 in top-grt-7). That miss stays listed, and the flow now routes on with the overflow
+in one level and M6 cut 16% (now in the flow), ends at 103 of overflow after the flow's 30 iterations on top-grt-9h's
+placement and at 123 on a fresh build (top-grt-10f, 10l; 119 in top-grt-9h, 261 in top-grt-8d, 988 in top-grt-7). That miss stays listed, and the flow now routes on with the overflow
 allowed; the top's detailed route, sign-off, flat timing and skew across the hierarchy wait for that run. `make signoff` has not been run
 from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
@@ -54,7 +54,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
 | Detailed routing | no violation | slice 0; top not routed on the current plan | slice-route-7 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16%; 0 only with the clock trunks off their layers (about 19% of their length on M6 and M7) | top-wireplan-2, top-grt-4 to top-grt-10 | missed |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 only with the clock trunks off their layers (about 19% of their length on M6 and M7) | top-wireplan-2, top-grt-4 to top-grt-10 | missed |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
@@ -75,33 +75,37 @@ pair that the patch's taps reach (throughput-1, attempt 3): 32.00 cycles per vis
 workload run. The slices of slice-route-5 to 7 are built from that RTL. Over 40 epochs the reference model gives 33.07.
 
 The top's global route is the main open item. With the router's model of the reserved M6 tracks fixed (probe-grt-2), the
-stock cut on M2 and M3 in the top, and long wires estimated on M6 at placement, the overflow fell to about a fifth. Narrower
-M6 straps in the spine halved it (top-grt-5), the flow's 30 iterations clear the spine (top-grt-6c), and with each patch
-chain inverter in the channel between its two nodes the chain crosses each column on reserved M6 tracks over the slices
-(top-grt-6e). In the flow's own run on the slice-route-7 views 988 were left (top-grt-7), three quarters of it on nets
-through buffers of the repairs that detailed placement had pushed into the spine. Placement now keeps to the plan around
-the band registers: global placement keeps none of its trial buffers, each band register's output inverter and input gates
-sit on its row, the repair's repeaters sit beside their drivers, and the top stitches its scan chains by region. The
-flow's global route then ends at 261 (top-grt-8d), all of it in and beside the spine of column 0, where the distributor,
-the west port and the record west stage sit. With 60 iterations the router's report came down to a single routing cell
-after 45 and 50 and the route then ended at 273 (top-grt-8f), and a density cap over that spine during global placement
-did worse (top-grt-8g). Most of what was left came from the router's layer assignment on M6 and M7, which the clock nets
-above the leaves must take: the tree builder's H-trees for the distributor's 16 entry clocks ran their branch nets along
-the spine of column 0. With each gated tree in one level, M6 cut 20% as the router's log asks, and only the repair's
-single-input cells moved beside their drivers, the route ends at 119 (top-grt-9h). Its M6 guides are densest in the spine
-of column 0, where 430 to 460 nets cross each cut (the distributor's own 110 to 160). Placing column 0's record stages
-under the slices' record pins made it far worse (top-grt-9c). Some band bits also leave their rows over the slices, where
-the slices' M6 supply groups leave some routing cells with little or no M6 capacity for the router; the band rows are not
-yet kept clear of those cells. Routed again with the clock nets above the leaves allowed on every layer, the same
+stock cut on M2 and M3 in the top, and long wires estimated on M6 at placement, the overflow fell to about a fifth.
+Narrower M6 straps in the spine halved it (top-grt-5), the flow's 30 iterations clear the spine (top-grt-6c), and with
+each patch chain inverter in the channel between its two nodes the chain crosses each column on reserved M6 tracks over
+the slices (top-grt-6e). In the flow's own run on the slice-route-7 views 988 were left (top-grt-7), three quarters of
+it on nets through buffers of the repairs that detailed placement had pushed into the spine. Placement now keeps to the
+plan around the band registers: global placement keeps none of its trial buffers, each band register's output inverter
+and input gates sit on its row, the repair's repeaters sit beside their drivers, and the top stitches its scan chains by
+region. The flow's global route then ends at 261 (top-grt-8d), all of it in and beside the spine of column 0, where the
+distributor, the west port and the record west stage sit. With 60 iterations the router's report came down to a single
+routing cell after 45 and 50 and the route then ended at 273 (top-grt-8f), and a density cap over that spine during
+global placement did worse (top-grt-8g). Most of what was left came from the router's layer assignment on M6 and M7,
+which the clock nets above the leaves must take: the tree builder's H-trees for the distributor's 16 entry clocks ran
+their branch nets along the spine of column 0. With each gated tree in one level, M6 cut 20% as the router's log asks,
+and only the repair's single-input cells moved beside their drivers, the route ends at 119 (top-grt-9h). Its M6 guides
+are densest in the spine of column 0, where 430 to 460 nets cross each cut (the distributor's own 110 to 160). Placing
+column 0's record stages under the slices' record pins made it far worse (top-grt-9c). Some band bits also leave their
+rows over the slices, but with the slices' M6 supply ports left out of the router's model, which gave it 8% more M6, the
+route was no better (top-grt-10e). Routed again with the clock nets above the leaves allowed on every layer, the same
 database ends with no overflow (top-grt-9i), so what the layer assignment adds is the clock nets' share of M6 in that
 spine. The router's two-dimensional stage counts every layer for every net and sends those clock nets through the spine
 with the signals; allowed on more layers, it lays the trunks on the lowest it may, about 19% of their guide length on M6
 and M7 against the rule's 90% (top-grt-10g, 10h), so that range stays out of the flow. Gate copies along their registers
 and the slice supply ports left out of the router's model did worse (top-grt-10), and M6 cut 16% as the router's log
-asks brought 103. After these attempts the zero-overflow target stays listed with that figure, and the flow routes on
-with the overflow allowed (a wrapper in `flow/scripts/top_global_route_pre.tcl` keeps it allowed in the incremental routes
-after each repair). The next cause to take out is the hold repair of the west port's 84 registers, whose clock arrives
-about 80 ps after the mean arrival at the fast corner: 132 of the 359 hold buffers in the spine of column 0 serve them.
+asks brought 103 (123 on a fresh build, and anything from 0 to 463 with small changes of the clock tree). After these
+attempts the zero-overflow target stays listed with that figure, and the flow routes on with the overflow allowed (a
+wrapper in `flow/scripts/top_global_route_pre.tcl` keeps it allowed in the incremental routes after each repair).  In
+the stage's run on a route without overflow (top-grt-10k) the repair after the route added 1,558 buffers for 1,283 slew
+violations and the legalization after it found no site for 3 cells in the spine of column 0, so that legalization now
+searches as far as the one after the clock tree's hold repair; the flow's stage has not yet run through with it. What is
+left to lower is the demand across the spine of column 0 itself: 430 to 460 nets per cut, the distributor's 110 to 160
+and 359 hold buffers among them.
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
