@@ -73,13 +73,35 @@ puts "Global route: non-default rule taken off $ndr_nets clock nets"
 # its arguments, and the command clears -allow_congestion on every call, so
 # they would stop on the overflow that the first route was allowed to leave
 # (flow/grd_top/config.mk says why it is allowed).
+#
+# Repairs after the route with one rip-up pass per incremental route
+#
+# Each buffer that a repair puts in has its nets routed at once, and the
+# router then runs its rip-up and reroute passes over the whole design as
+# long as any overflow is left, up to the count of the last global_route
+# call (30 after the first route, and the command's default of 50 on each
+# incremental call). With the overflow that the first route leaves, each
+# buffer took about 5 s and the repair of top-route-4 put in 500 buffers in
+# its first 40 minutes: its stack stood in FastRouteCore::mazeRouteMSMD and
+# getOverflow2Dmaze under GlobalRouter::updateDirtyRoutes, called from
+# makeRepeater. Those passes cannot clear that overflow, which the first
+# route's 30 passes left, so after the first route the router makes one
+# pass per incremental route.
+set ::grd_incremental_passes 1
 if {[string match *-allow_congestion* $::env(GLOBAL_ROUTE_ARGS)] && [info commands grd_global_route] eq ""} {
   rename global_route grd_global_route
   proc global_route {args} {
+    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
     if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
+    if {$incremental && "-congestion_iterations" ni $args} {
+      lappend args -congestion_iterations $::grd_incremental_passes
+    }
     grd_global_route {*}$args
+    if {!$incremental} {
+      grt::set_congestion_iterations $::grd_incremental_passes
+    }
   }
 }
 
