@@ -449,6 +449,12 @@ the H-trees that the builder made for the distributor's 16 entry clocks, whose r
 column 0, ran along that spine on M6 and met at the same few x on M7; with one level each entry's clock crosses a cut of
 the spine about once, and the top's global route lost most of its M7 overflow (top-grt-9).
 
+The clock tree stage balances against its own wire estimate, which holds only where the route follows it. On the global
+route of top-grt-10l's clock tree (top-grt-11), the eight slice clock pins, within 3.2 ps in that estimate, spread over
+52.8 ps (column 0 about 50 ps late, column 3 on time), and the top's registers over 186 ps instead of 74 ps, because the
+clock nets above the leaves, which may take only M6 and M7, go around the spine of column 0 where those layers overflow.
+The budget above is not met until the balance is made against the routed trunk.
+
 Power
 -----
 

@@ -25,18 +25,23 @@ any would repeat the command's own comparison; the equivalence check and the gat
 trunk share is 89.0% against 90%. The top's global route, with placement that keeps to the wire plan, each gated clock tree
 in one level and M6 cut 16% (now in the flow), ends at 103 of overflow after the flow's 30 iterations on top-grt-9h's
 placement and at 123 on a fresh build (top-grt-10f, 10l; 119 in top-grt-9h, 261 in top-grt-8d, 988 in top-grt-7). That miss stays listed, and the flow now routes on with the overflow
-allowed; the top's detailed route, sign-off, flat timing and skew across the hierarchy wait for that run. `make signoff` has not been run
+allowed. The route stage's repairs ran through for the first time in a probe that resumed the stage from its route
+(top-grt-11c): with the route's parasitics the top then misses setup by 207 ps on 20 endpoints, and its clock is no longer
+balanced (slice clock pins over 52.8 ps, the top's registers over 186 ps), because the clock nets above the leaves go
+around the spine of column 0 where M6 and M7 overflow. The flow's own stage spends about 3 s of incremental routing on
+each repair buffer and had not finished when this was written (top-grt-11b). The top's detailed route, sign-off, flat
+timing and skew across the hierarchy wait for that stage. `make signoff` has not been run
 from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
 (slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
-(top-grt-10).
+(top-grt-10), and from 4635e94 (top-grt-11).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-7 | met |
 | Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-7 | met |
-| Clock `core_clk`, top | 941 ps | -54.1 ps after the top's own tree with placement parasitics, on scan ports and the slices' scan inputs only (timed at 941 ps in the flow, 10 ns in sign-off's shift mode); not routed | top-grt-4f | open |
+| Clock `core_clk`, top | 941 ps | -207.0 ps on 20 endpoints after the route stage's repairs, with global route parasitics (-54.1 ps after the top's own tree with placement parasitics in top-grt-4f); not detail-routed | top-grt-11c | open |
 | Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's workload run, the workload's floor (32.46 before the patch buffer was released after its last written row pair) | slice-signoff-7, throughput-1 | met |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
@@ -48,7 +53,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-7, top-grt-4 | met |
 | Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
-| Skew across the hierarchy | at most 100 ps | not measured on routed levels; after the top's tree the slice pins arrive within 3.7 ps (246.9 to 250.6 ps at SS) and the top's 4,697 registers at 548.5 to 607.1 ps, against the slices' own registers at 282 to 361 ps behind their pin (views of slice-eco-3) | top-grt-4f | open |
+| Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics the slice clock pins spread over 52.8 ps and the top's registers over 186 ps (top-grt-11); after the top's tree the slice pins arrive within 3.7 ps (246.9 to 250.6 ps at SS) and the top's 4,697 registers at 548.5 to 607.1 ps, against the slices' own registers at 282 to 361 ps behind their pin (views of slice-eco-3) | top-grt-4f, top-grt-11 | open |
 | SLVT share | at most 28% of cells | 0.9% of the routed slice | slice-route-7 | met at the slice |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top not measured | slice-signoff-7 | met at the slice, open at the top |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
