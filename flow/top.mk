@@ -71,14 +71,43 @@ TOP_GRT_INPUTS = $(KIT_DIR)/rules.hash $(addprefix $(GRD_ROOT)/flow/scripts/,glo
 TOP_ROUTE_INPUTS = $(GRD_ROOT)/flow/scripts/top_detail_route_pre.tcl $(SLICE_VIEWS_DIR)/grd_slice.lef
 TOP_FINAL_INPUTS = $(GRD_ROOT)/flow/scripts/top_layer_rc.tcl $(SLICE_ECO_RESULTS)/6_final.gds
 
-top-cts top-grt top-route top-final: NUM_CORES = $(TOP_CORES)
+top-cts top-grt-route top-grt top-route top-final: NUM_CORES = $(TOP_CORES)
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: top-place
 	$(call flow_stage,grd_top,cts,place,Routing,$(TOP_CTS_INPUTS),do-cts,$(TOP_RESULTS)/4_cts.odb,$(FLOW_DONT_USE))
 
-top-grt: top-cts
-	$(call flow_stage,grd_top,grt,cts,Final,$(TOP_GRT_INPUTS),do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,$(FLOW_DONT_USE))
+# Global route in two steps
+#
+# The flow's stage routes, then repairs on the route's parasitics and routes
+# each changed net again at once. In the top the router then reworked its
+# whole grid for each net (about 3 s a buffer, 2.5 hours after a route of one
+# hour in top-grt-11). The route step runs the flow's stage without its
+# repairs and keeps its database with the route's guides (5_1_grt_route.odb).
+# The repair step reads that database in a session of its own, where the
+# router takes the route from the guides, and writes 5_1_grt.odb for detailed
+# routing (flow/scripts/top_grt_repair.tcl).
+TOP_GRT_REPAIR_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,top_grt_repair.tcl top_clock_balance.tcl)
+
+.PHONY: top-grt-route
+top-grt-route: top-cts
+	$(call flow_stage,grd_top,grt_route,cts,Final,$(TOP_GRT_INPUTS),do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 \
+	  && cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_route.odb \
+	  && cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_1_grt_route.sdc,$(TOP_RESULTS)/5_1_grt_route.odb,$(FLOW_DONT_USE))
+
+top-grt: top-grt-route
+	@key=$$( { cat $(FLOW_BUILD)/grd_top/hash/grt_route; cat $(TOP_GRT_REPAIR_INPUTS); \
+	    echo '$(FLOW_DONT_USE) $(FLOW_HOME)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$key" = "$$(cat $(FLOW_BUILD)/grd_top/hash/grt 2>/dev/null)" ] && [ -f $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	  echo "grd_top grt: inputs unchanged, keeping 5_1_grt.odb"; \
+	else \
+	  rm -f $(FLOW_BUILD)/grd_top/hash/grt; \
+	  echo "grd_top grt: running the repairs on the route"; \
+	  $(call flow_orfs,grd_top,$(FLOW_DONT_USE)) \
+	    run RUN_SCRIPT=$(GRD_ROOT)/flow/scripts/top_grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
+	    > /dev/null && \
+	  echo $$key > $(FLOW_BUILD)/grd_top/hash/grt; \
+	fi
 
 top-route: top-grt
 	$(call flow_stage,grd_top,route,grt,Final,$(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb,$(FLOW_DONT_USE))

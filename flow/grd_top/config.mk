@@ -104,6 +104,12 @@ export PRE_DETAIL_ROUTE_TCL = $(GRD_SCRIPTS)/top_detail_route_pre.tcl
 # signoff/pending, and detailed routing must end without violations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_REPORT_METRICS = 1
+# The global route stage's antenna repair is left out: the kit has no antenna
+# diode cell, so it can only report (it found no violation in top-grt-12a),
+# and after it the stage had no route left for its last parasitics estimate
+# (EST-0005), which stopped the stage after its 48-minute route. Detailed
+# routing checks antennas again, and sign-off checks them in the layout.
+export SKIP_ANTENNA_REPAIR = 1
 
 # Final
 #
