@@ -11,7 +11,8 @@
 #     pin arrives with the latest of them;
 #   - delay at each feed of the top's registers and before each clock gate,
 #     so that the registers below arrive at the slices' pins plus the
-#     slices' mean insertion, as in the clock tree stage.
+#     slices' mean insertion, as in the clock tree stage;
+#   - delay before each leaf buffer whose core_clk registers arrive early.
 #
 # Delay cells are added right before the pin or taken off the end of its
 # chain (the clock tree stage's cells included). Feeds are not moved up the
@@ -130,16 +131,17 @@ proc grd_clock::delay_driver {pin} {
   return ""
 }
 
+# The new cell and net keep the names that insert_buffer gives them (the
+# name asked for with a number appended): the router's incremental pin
+# access knows a cell by the name that it was made with, and stopped on a
+# renamed one (DRT-0297).
 proc grd_clock::add_delay {pin} {
   variable delay_cell
   variable delay_count
-  set name clock_delay_r$delay_count
+  set name clock_delay_r${delay_count}_
   incr delay_count
-  set inst [insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] \
-    -load_pins [list $pin] -location [pin_xy $pin] -buffer_name $name -net_name $name]
-  set db_inst [sta::sta_to_db_inst $inst]
-  $db_inst rename $name
-  [[$db_inst findITerm Y] getNet] rename $name
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] \
+    -load_pins [list $pin] -location [pin_xy $pin] -buffer_name $name -net_name $name
 }
 
 # Delay cells added before a pin or taken off its chain while each step
@@ -221,6 +223,56 @@ proc grd_clock::balance_registers {} {
   }
 }
 
+# Leaf buffers
+#
+# Feeds and gates move the mean of everything below them. On the route the
+# registers below one feed still spread over up to 86 ps (the distributor's
+# gated trees below core_clk_gates_1 at 635 to 671 ps, its registers on
+# core_clk_flops_0 at 525 to 579 ps, top-grt-12b), since the nets from a
+# tree's first buffer to its leaf buffers take detours of their own. A leaf
+# buffer whose registers arrive more than 10 ps before the target at the
+# slow corner gets delay before its input; a late one can only lose delay
+# cells that stand before it.
+proc grd_clock::leaf_buffers {} {
+  set leaves {}
+  foreach cell [get_cells -filter "ref_name =~ BUF*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[[sta::sta_to_db_pin $output] getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] \
+        -filter "direction == input && is_register_clock"] {
+      set clocks [get_property $pin clocks]
+      if {[get_property [get_cells -of_objects $pin] ref_name] ne "grd_slice"
+          && [llength $clocks] && [get_property [lindex $clocks 0] name] eq "core_clk"} {
+        lappend registers $pin
+      }
+    }
+    if {[llength $registers]} {
+      lappend leaves [list $cell $registers]
+    }
+  }
+  return $leaves
+}
+
+proc grd_clock::balance_leaves {} {
+  variable slow_target
+  variable fast_target
+  set tuned 0
+  foreach leaf [leaf_buffers] {
+    lassign $leaf cell registers
+    set slow_need [expr {$slow_target - [mean [lmap pin $registers {slow $pin}]]}]
+    set fast_need [expr {$fast_target - [mean [lmap pin $registers {fast $pin}]]}]
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    if {$slow_need > 10.0 || ($slow_need < -10.0 && [delay_driver $input] ne "")} {
+      tune $input $slow_need $fast_need
+      incr tuned
+    }
+  }
+  puts "Clock leaves tuned on the route: $tuned"
+}
+
 # Incremental route of the new and changed nets, then fresh parasitics
 proc grd_clock::route_changes {} {
   log_cmd global_route -start_incremental
@@ -252,7 +304,8 @@ proc report_clock_balance {label} {
 }
 
 # Two passes: the slice pins and the registers on the route, an incremental
-# route, then the registers again on the fresh parasitics. The constraints
+# route, then the registers and their leaf buffers again on the fresh
+# parasitics. The constraints
 # are read again at the end, with their derates.
 proc grd_balance_on_route {} {
   set_propagated_clock [all_clocks]
@@ -268,6 +321,7 @@ proc grd_balance_on_route {} {
   report_clock_balance "Clock arrivals on the route, after the first pass"
   grd_clock::set_targets
   grd_clock::balance_registers
+  grd_clock::balance_leaves
   grd_clock::route_changes
   report_clock_balance "Clock arrivals on the route, after the second pass"
   puts "Clock delay on the route: $grd_clock::delay_count cells added,\

@@ -16,9 +16,10 @@
 # Why a session of its own: in the flow's stage each net that a repair
 # changes is routed again at once, and the router then reworked its whole
 # grid each time, about 3 s a buffer in the top (top-grt-11b, 2.5 hours for
-# the 3,200 buffers of the two repairs). Started from the guides, the router
-# routes the changed nets against the usage of the routed ones; the same
-# repairs took 32 minutes in all (top-grt-11c).
+# the 3,200 buffers of the two repairs). Started from the guides, the same
+# repairs took 20 minutes (top-grt-12b). How far the router, started so,
+# weighs the changed nets against the usage of the others was not examined;
+# detailed routing shows what it left.
 
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -87,6 +87,49 @@ foreach inst [$block getInsts] {
   }
 }
 set over_slices [llength $waiting]
+
+# Port buffers beside their ports
+#
+# A buffer that drives an output port went beside its driver with the rest,
+# which for a slice's scan output is the slice's pin: in top-grt-12 the port
+# buffer of scan_out[6] stood at the east end of the spine, 430 um from its
+# port on the north edge, and drove that wire alone (345 ps of wire delay,
+# 1,038 ps of slew at the port, which no repair sees, since a port has no
+# slew limit). Each cell with one signal input that drives an output port
+# goes to its port instead, wherever it stands, and the repairs then buffer
+# the wire from its driver to it.
+proc output_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        return $bterm
+      }
+    }
+  }
+  return ""
+}
+
+set at_ports 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]
+      || [[$inst getMaster] isSequential] || [signal_inputs $inst] != 1} {
+    continue
+  }
+  set bterm [output_port $inst]
+  if {$bterm eq ""} {
+    continue
+  }
+  set master [$inst getMaster]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $inst setLocation $x $y
+  incr at_ports
+  set i [lsearch -exact $waiting $inst]
+  if {$i >= 0} {
+    set waiting [lreplace $waiting $i $i]
+  }
+}
 set in_strips 0
 set in_spine 0
 set left 0
@@ -120,4 +163,4 @@ while {[llength $waiting]} {
   }
   set waiting $deferred
 }
-puts "Repeaters over the slices: $over_slices, beside drivers in the channels and margins $in_strips, in the spine $in_spine, left to detailed placement $left"
+puts "Repeaters over the slices: $over_slices, beside their ports $at_ports, beside drivers in the channels and margins $in_strips, in the spine $in_spine, left to detailed placement $left"
