@@ -7,8 +7,10 @@ edge, patches leave on the east edge, and the register port, clocks, resets and 
 formats, registers and reset rules are in the interface document, and the reasons behind the numbers are in the
 specification.
 
-The block is not signed off. The slice is routed and passes 25 sign-off checks with three open (slice-signoff-2). The top is
-routed only as a first pass (top-route-3), with its spine's buses still in the spine and its violations left in the layout.
+The block is not signed off. The slice is routed and passes 28 sign-off checks, with one open on a fault of the command
+(slice-signoff-7). The top on the current plan has a global route without overflow (top-grt-12c), but its detailed
+routing does not yet converge (top-route-4); the only routed top is a first pass on the earlier plan (top-route-3), with
+its spine's buses still in the spine and its violations left in the layout.
 Each figure below names the run it comes from. Where a figure has not been measured yet, the notes say so.
 
 Outline and pins
@@ -98,9 +100,12 @@ Skew across the slice's port registers          17.0 ps (limit 47 ps)       15.9
 Clock slew in a slice, at TT                    34.5 ps (limit 60 ps)                           slice-signoff-7
 Slice clock pins, from the block's pin          246.9 to 250.6 ps           169.5 to 172.1 ps   top-grt-4f
 Top's own registers, from the block's pin       548.5 to 607.1 ps           349.8 to 396.6 ps   top-grt-4f
+Slice clock pins, global route, no derate       304.3 to 317.1 ps           216.1 to 225.2 ps   top-grt-12c
+Top's own registers, global route, no derate    550.7 to 736.7 ps           371.6 to 500.9 ps   top-grt-12c
 ==============================================  ==========================  ==================  =========================
 
-So ``core_clk`` reaches the block's registers about 530 to 610 ps after its pin at SS. Skew across the hierarchy has not
+So ``core_clk`` reaches the block's registers about 530 to 610 ps after its pin at SS in the clock tree stage's
+estimate, and about 550 to 740 ps on the global route of top-grt-12c, where the top's trees take detours. Skew across the hierarchy has not
 been measured by flat timing on routed levels. On the first routed top, with the stock tree at both levels, it was
 540.4 ps at SS.
 
@@ -201,10 +206,12 @@ Several figures rest on models that are not sign-off quality, and should be read
   rest on it.
 * The kit has no SRAM layout. The merged GDS keeps the SRAM cells empty, and DRC and LVS take them as black boxes from
   their LEF pins (slice-route-2). The chip must merge the real SRAM layouts.
-* The top's timing (setup -295 ps and hold -368 ps at SS, top-route-3) reads each slice through its Liberty abstract, and
-  the top's clock tree balances against the slice insertion that the abstract gives (top-route-1).
-* The top's global route over the slices reads a slice LEF without its M6 rectangles and a 30% cut of M6 capacity
-  (probe-grt), so its overflow of 38,220 (top-grt-3) rests on that model.
+* The top's timing (setup -275.6 ps at SS and hold +7.0 ps at FF on the global route's parasitics, top-grt-12c; setup
+  -295 ps and hold -368 ps on the first routed top, top-route-3) reads each slice through its Liberty abstract, and the
+  top's clock tree balances against the slice insertion that the abstract gives (top-route-1).
+* The top's global route over the slices reads a slice LEF without its M5 and M6 rectangles and cuts of the router's
+  capacity in their place (probe-grt-2), so its overflow (none in top-grt-12c) rests on that model; detailed routing
+  reads the full obstruction (top-route-4).
 * Flat timing (top-route-3) reads both levels' netlists with parasitics, but 4,725 of the top's drivers had none because
   their routes were open.
 

@@ -417,6 +417,22 @@ the overflow allowed, and detailed routing must end without violations. What is 
 spine of column 0 itself, where the distributor's own nets and 359 hold buffers stand (132 of them for the west port's
 84 registers, whose hold need at the fast corner comes mostly from the 5% derates on the clock insertion).
 
+Port buffers stand at their ports. The placement stage moved every one-input cell over a slice beside its driver, port
+buffers too, so the buffer of a slice's scan output stood at the slice's pin and drove the wire to its north port alone
+(430 um for ``scan_out[6]``). With each one-input cell that drives an output port placed at its port, the repairs buffer
+that wire, and the flow's global route ends without overflow on a fresh build (top-grt-12c, from 123 in top-grt-10l).
+One run does not close the target, since the route has swung from 0 to 463 with small changes of the clock tree before.
+
+The global route stage runs in two steps: the flow's stage routes without its repairs and keeps its database, and a
+session of its own reads the route back from its guides, tunes the clock delays on the route's parasitics (clock
+distribution) and runs the stage's repairs. Started so, the repairs take about 20 minutes; in the flow's own stage the
+router reworked its whole grid for each repaired net, about 2.5 hours in all (top-grt-11, top-grt-12).
+
+Detailed routing does not yet converge on this plan. After its first pass on top-grt-12b's route the router counts
+929,205 violations, and two thirds of the markers in its report lie within 20 um of the west edge between the slices of
+column 0 (top-route-4): the west port's 98 pins span 37 um of the 4 um west margin around the 11.8 um spine, and its
+registers, the distributor's west end and 636 hold buffers (top-grt-12c) stand there.
+
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers
 (8 x 33 bits) ran side by side to the merger control and the register block. The one-pass record spine, the status stages
@@ -453,7 +469,15 @@ The clock tree stage balances against its own wire estimate, which holds only wh
 route of top-grt-10l's clock tree (top-grt-11), the eight slice clock pins, within 3.2 ps in that estimate, spread over
 52.8 ps (column 0 about 50 ps late, column 3 on time), and the top's registers over 186 ps instead of 74 ps, because the
 clock nets above the leaves, which may take only M6 and M7, go around the spine of column 0 where those layers overflow.
-The budget above is not met until the balance is made against the routed trunk.
+
+The global route stage therefore tunes the clock again on the route's parasitics, with the clock tree stage's measures:
+delay before each column buffer until every slice clock pin arrives with the latest, then delay at each feed, clock gate
+and leaf buffer whose registers arrive before the target (``flow/scripts/top_clock_balance.tcl``). The slice clock pins
+then lie within 22.9 ps (top-grt-12b) and 12.8 ps (top-grt-12c) of each other, inside their 30 ps. The top's registers
+still spread over about 180 ps on the route (550.7 to 736.7 ps in 12c, without derates), inside the trees below the
+feeds and gates: the 1,901 registers below the distributor's clock gate feed arrive from 596.8 to 683.1 ps and the west
+port's 83 from 524.8 to 574.3 ps, against a target of about 582 ps (12b). Delay can be added or taken off before a
+pin, but a late tree cannot be made faster that way, so the budget for the top's registers is not met.
 
 Power
 -----

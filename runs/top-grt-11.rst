@@ -27,6 +27,9 @@ Run    What ran                                                        Result
                                                                        routes for
 =====  ==============================================================  ==================================================
 
+11b's second try was stopped with the session that ran it, still in the repair after the route (985 buffers at 11,000
+of 25,224 nets). The stage has since been split in two (top-grt-12).
+
 The repair's run time
 ---------------------
 

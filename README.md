@@ -6,14 +6,13 @@ into 32 x 32 patches of complex accumulators, and the top level merges the patch
 built on ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts, as one hardened slice (`grd_slice`) placed eight times and
 a top level (`grd_top`).
 
-<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_m6_guides_9h.png" width="420" alt="grd_top M6 route guides">
+<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_m6_guides_12c.png" width="420" alt="grd_top M6 route guides">
 
 *Left: the slice after detailed routing (slice-route-7), cells coloured by unit: twelve SRAMs in three rows of facing pairs
 with each bank's read-modify-write logic in its channel, and the logic band along the south pin edge. Right: the top's
-global route in the flow (top-grt-9h, after its 30 iterations), eight slices in grey and the routing cells with 7, 8 and 9
-or more M6 route guides, drawn by `scripts/route_guides.py`: the spine of column 0 is the densest. The router's report
-lists 12 of overflow after 30 iterations, and its layer assignment ends at 119 in all (103 with M6 cut 16%, top-grt-10f).
-The top has not been detail-routed on the current plan.*
+global route without overflow (top-grt-12c), eight slices in grey and the routing cells with 7, 8 and 9 or more M6 route
+guides, drawn by `scripts/route_guides.py`: the spine of column 0 is the densest. The top has not been detail-routed
+clean on the current plan.*
 
 **Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-7, on slice-eco-6's database): 28 checks pass,
 among them slack in both modes at all corners (+21.9 ps setup, +5.2 ps hold), clock slew (34.5 ps at TT), signal slew,
@@ -22,26 +21,27 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 (its row in `signoff/pending` starts with `tool:`): the proof leaves 10 registers undecided, and the runs start them from
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
-trunk share is 89.0% against 90%. The top's global route, with placement that keeps to the wire plan, each gated clock tree
-in one level and M6 cut 16% (now in the flow), ends at 103 of overflow after the flow's 30 iterations on top-grt-9h's
-placement and at 123 on a fresh build (top-grt-10f, 10l; 119 in top-grt-9h, 261 in top-grt-8d, 988 in top-grt-7). That miss stays listed, and the flow now routes on with the overflow
-allowed. The route stage's repairs ran through for the first time in a probe that resumed the stage from its route
-(top-grt-11c): with the route's parasitics the top then misses setup by 207 ps on 20 endpoints, and its clock is no longer
-balanced (slice clock pins over 52.8 ps, the top's registers over 186 ps), because the clock nets above the leaves go
-around the spine of column 0 where M6 and M7 overflow. The flow's own stage spends about 3 s of incremental routing on
-each repair buffer and had not finished when this was written (top-grt-11b). The top's detailed route, sign-off, flat
-timing and skew across the hierarchy wait for that stage. `make signoff` has not been run
-from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
+trunk share is 89.0% against 90%. The top's global route
+ended with overflow in every attempt up to top-grt-11 (123 on a fresh build in top-grt-10l); with each port buffer at its
+port, a fresh build of the flow ends with none for the first time (top-grt-12c), which stays listed until further builds
+show that it holds. The route stage now runs in two steps, the flow's route and then its repairs in a session of their
+own that reads the route back, tunes the clock delays on the route's parasitics and takes about 20 minutes instead of
+about 2.5 hours. On 12c's route the slice clock pins then lie within 12.8 ps, but the top's registers spread over about
+180 ps inside their trees, and setup misses by 275.6 ps, mostly at the scan output ports (the worst functional path
+misses by 78.5 ps); hold passes on the route's parasitics after its repair. Detailed routing does not converge yet: its first pass on the route of
+top-grt-12b leaves 929,205 violations, two thirds of them at the west end, where the west port's pins, registers and hold
+buffers meet the 4 um margin (top-route-4). The top's detailed route, sign-off, flat timing and skew across the hierarchy
+wait for it. `make signoff` has not been run from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
 (slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
-(top-grt-10), and from 4635e94 (top-grt-11).
+(top-grt-10), from 4635e94 (top-grt-11), and from 332155f and 0a2b28a (top-grt-12, top-route-4).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-7 | met |
 | Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-7 | met |
-| Clock `core_clk`, top | 941 ps | -207.0 ps on 20 endpoints after the route stage's repairs, with global route parasitics (-54.1 ps after the top's own tree with placement parasitics in top-grt-4f); not detail-routed | top-grt-11c | open |
+| Clock `core_clk`, top | 941 ps | -275.6 ps (TNS -2.15 ns) after the two-step route stage on a route without overflow, with global route parasitics: 14 of the 25 worst endpoints are scan output ports, the worst functional path -78.5 ps; hold +7.0 ps; not detail-routed | top-grt-12c | open |
 | Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's workload run, the workload's floor (32.46 before the patch buffer was released after its last written row pair) | slice-signoff-7, throughput-1 | met |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
@@ -53,13 +53,13 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-7, top-grt-4 | met |
 | Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
-| Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics the slice clock pins spread over 52.8 ps and the top's registers over 186 ps (top-grt-11); after the top's tree the slice pins arrive within 3.7 ps (246.9 to 250.6 ps at SS) and the top's 4,697 registers at 548.5 to 607.1 ps, against the slices' own registers at 282 to 361 ps behind their pin (views of slice-eco-3) | top-grt-4f, top-grt-11 | open |
+| Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics after the route stage's clock tuning the slice clock pins lie within 12.8 ps and the top's registers spread over 186 ps (550.7 to 736.7 ps, without derates), inside the trees below the feeds and gates (52.8 ps and 186 ps before the tuning, top-grt-11) | top-grt-12c | open |
 | SLVT share | at most 28% of cells | 0.9% of the routed slice | slice-route-7 | met at the slice |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top not measured | slice-signoff-7 | met at the slice, open at the top |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
-| Detailed routing | no violation | slice 0; top not routed on the current plan | slice-route-7 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 only with the clock trunks off their layers (about 19% of their length on M6 and M7) | top-wireplan-2, top-grt-4 to top-grt-10 | missed |
+| Detailed routing | no violation | slice 0; top: 929,205 after its first pass on top-grt-12b's route, two thirds of the report's markers at the west end | slice-route-7, top-route-4 | met at the slice |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on a fresh build with the port buffers at their ports, in one run so far | top-wireplan-2, top-grt-4 to top-grt-12 | open |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
@@ -110,12 +110,20 @@ the stage's run on a route without overflow (top-grt-10k) the repair after the r
 violations and the legalization after it found no site for 3 cells in the spine of column 0, so that legalization now
 searches as far as the one after the clock tree's hold repair; the flow's stage has not yet run through with it. What is
 left to lower is the demand across the spine of column 0 itself: 430 to 460 nets per cut, the distributor's 110 to 160
-and 359 hold buffers among them.
+and 359 hold buffers among them. The buffer of each slice's scan output then stood beside the slice's pin and drove the wire to
+its north port alone; placed at its port, with the repairs buffering the wire to it, the flow's global route ended without
+overflow on a fresh build (top-grt-12c). The route stage now keeps its route and runs its repairs in a session of their own
+(about 20 minutes), after tuning the clock delays on the route's parasitics (top-grt-12). Its first detailed pass is far
+from clean, mostly at the west end (top-route-4).
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
 unknown, not that the minimum lengths are right; the scan simulation has no delays, so shift-path hold is left to timing;
-chain 0 of the slice closes at the far corner from its pin, 280 um away through five repeaters.
+chain 0 of the slice closes at the far corner from its pin, 280 um away through five repeaters, so the slice's scan output
+leaves it 704 ps after its clock pin and the top's scan output ports miss their budget (top-grt-12c). In the flow, the
+route stage's repair step starts the router from the guides in its database; how far the router then weighs the changed
+nets against the usage of the others was not examined, and the step's clock tuning repeats procedures of the clock tree
+stage's script on the route's parasitics instead of sharing them.
 
 ## Test
 
