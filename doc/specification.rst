@@ -431,7 +431,9 @@ router reworked its whole grid for each repaired net, about 2.5 hours in all (to
 Detailed routing does not yet converge on this plan. After its first pass on top-grt-12b's route the router counts
 929,205 violations, and two thirds of the markers in its report lie within 20 um of the west edge between the slices of
 column 0 (top-route-4): the west port's 98 pins span 37 um of the 4 um west margin around the 11.8 um spine, and its
-registers, the distributor's west end and 636 hold buffers (top-grt-12c) stand there.
+registers, the distributor's west end and 636 hold buffers (top-grt-12c) stand there. On the route without overflow of
+top-grt-12c the first pass leaves 129,060 and the sixth 42,055, three quarters of them in the spine of column 0 west of
+x = 60 um (top-route-5): the demand there, not the global route's overflow, is what detailed routing cannot place.
 
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers

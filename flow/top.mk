@@ -105,7 +105,7 @@ top-grt: top-grt-route
 	  echo "grd_top grt: running the repairs on the route"; \
 	  $(call flow_orfs,grd_top,$(FLOW_DONT_USE)) \
 	    run RUN_SCRIPT=$(GRD_ROOT)/flow/scripts/top_grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
-	    > /dev/null && \
+	    > /dev/null || { tail -5 $(FLOW_BUILD)/grd_top/logs/asap7/grd_top/base/5_1_grt_repair.log; exit 1; }; \
 	  echo $$key > $(FLOW_BUILD)/grd_top/hash/grt; \
 	fi
 

@@ -116,7 +116,8 @@ top-grt-12b      332155f  global route   -255.0    -2.41     +5.3       123     
 top-route-4      332155f  detail route   --        --        --         123       929k   first pass of 12b, then stopped
 top-grt-12c      0a2b28a  global route   -275.6    -2.15     +7.0       0         --     port buffers at ports; fresh build
 top-grt-12d      0a2b28a  global route   -249.4    -2.28     -1.9       123       --     repair step with leaf tuning, 11b's route
-top-route-5      0a2b28a  detail route   --        --        --         0         --     12c's detailed route; running
+top-grt-12e      81f8fac  global route   -275.5    -2.45     +8.1       0         --     probe: 12c, delay cells for hold; not kept
+top-route-5      0a2b28a  detail route   --        --        --         0         42k    12c; 42,055 after 6 passes; running
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row

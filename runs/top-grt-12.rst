@@ -25,6 +25,11 @@ Run    What ran                                                        Result
        repair step with the leaf tuning, 4 threads                     +7.0 ps
 12d    the repair step of commit 0a2b28a (leaf tuning) on 11b's route  setup -249.4 ps, hold -1.9 ps after the last
                                                                        legalization
+12e    probe: 12c's route, the repair step of commit 81f8fac with      1,058 hold buffers put in (1,460 cells named as
+       setup and hold repaired apart and the kit's delay cells         hold buffers, 524 of them HB4xp67, against 1,758
+       (HB1xp67 to HB4xp67) allowed for hold                           BUFx2 in 12c), but 465 still on the record inputs
+                                                                       at the west end (468 in 12c); hold +8.1 ps, setup
+                                                                       -275.5 ps; not kept
 =====  ==============================================================  ==================================================
 
 The antenna repair of the flow's stage can only report in this kit, which has no antenna diode cell; in 12a it found no
@@ -108,9 +113,25 @@ x < 20 um, y = 140 to 240 um    45,450    the west margin (4 um), the west ends 
 the rest                        21,922    spread, most near the spine of columns 0 and 1 and at x = 240 um
 ==============================  ========  ======================================================================
 
+Of the 636 hold buffers within that window in 12c, 468 stand on the record inputs before the west port's registers
+(about 5.5 a bit), 57 between the west port and the distributor, and the rest on the distributor's own paths; 12e shows
+that the kit's delay cells do not take those 468 away.
+
 By type: V6 cut shorts 7,716, M6 spacing 5,503, V6 cut spacing 4,503, M6 shorts 3,376, M6 end-of-line keep-out 3,230,
 V5 cut spacing 3,177, M3 shorts 2,623, and below 2,600 each of the rest; nearly all are between signal nets, 1,103 and
 1,022 involve slices 0 and 4, 1,053 and 879 the supplies.
+
+Detailed routing of 12c (top-route-5)
+-------------------------------------
+
+``make top-route`` on 12c's route (commit 0a2b28a, 8 threads) counted 129,060 violations after its first pass (about 30
+minutes), then 49,973, 48,311, 43,865, 42,482 and 42,055 after passes 2 to 6, about 20 to 35 minutes each. The report
+after the sixth pass lists 29,669 markers: 23,184 (78%) lie in the spine of column 0 and beside it between x = 0 and 60
+um and y = 180 and 200 um, 11,726 within 20 um of the west edge between y = 140 and 240 um, and 3,715 at the foot of the
+middle channel (x = 240 to 260 um, y = 200 to 240 um), where the north pins' nets come down to the spine. By type: M4
+end-of-line keep-out 3,317, M2 shorts 2,733, M6 shorts 2,479, M2 end-of-line keep-out 2,464, M4 shorts 2,175, and below
+2,000 each of the rest. The route without overflow takes the first pass from 929,205 to 129,060, but the spine of column
+0 does not clear: the run was still in its passes when these records were written.
 
 What the runs show
 ------------------
@@ -123,7 +144,9 @@ What the runs show
   slice chain near its slice, or scan ports timed in the shift mode alone, are the choices, and neither is made yet.
 * The first detailed pass is far from clean, and two thirds of its markers lie at the west end, where the west port's
   pins, registers and hold buffers meet the narrow margin; detailed routing does not converge there in useful time.
-* 12c's detailed routing (top-route-5, ``make top-route`` at 8 threads) was started on commit 0a2b28a and was still in
-  its passes when these records were written.
+* On 12c's route the detailed router stalls at about 42,000 violations after six passes, three quarters of them in the
+  spine of column 0 west of x = 60 um: the demand there, not the global route's overflow, is what detailed routing
+  cannot place. Fewer cells at the west end (the 468 hold buffers on the record inputs) and fewer nets through that
+  spine come next.
 
 None of this is a sign-off figure; the top has not been detail-routed clean on the current plan.

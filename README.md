@@ -30,12 +30,13 @@ about 2.5 hours. On 12c's route the slice clock pins then lie within 12.8 ps, bu
 180 ps inside their trees, and setup misses by 275.6 ps, mostly at the scan output ports (the worst functional path
 misses by 78.5 ps); hold passes on the route's parasitics after its repair. Detailed routing does not converge yet: its first pass on the route of
 top-grt-12b leaves 929,205 violations, two thirds of them at the west end, where the west port's pins, registers and hold
-buffers meet the 4 um margin (top-route-4). The top's detailed route, sign-off, flat timing and skew across the hierarchy
+buffers meet the 4 um margin (top-route-4); on 12c's route it stands at 42,055 after six passes, three quarters of them in
+the spine of column 0 west of x = 60 um (top-route-5). The top's detailed route, sign-off, flat timing and skew across the hierarchy
 wait for it. `make signoff` has not been run from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
 (slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
-(top-grt-10), from 4635e94 (top-grt-11), and from 332155f and 0a2b28a (top-grt-12, top-route-4).
+(top-grt-10), from 4635e94 (top-grt-11), and from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -58,7 +59,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top not measured | slice-signoff-7 | met at the slice, open at the top |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
-| Detailed routing | no violation | slice 0; top: 929,205 after its first pass on top-grt-12b's route, two thirds of the report's markers at the west end | slice-route-7, top-route-4 | met at the slice |
+| Detailed routing | no violation | slice 0; top: 929,205 after its first pass on top-grt-12b's route, two thirds of the report's markers at the west end; 42,055 after six passes on top-grt-12c's route, three quarters in the spine of column 0 west of x = 60 um | slice-route-7, top-route-4, top-route-5 | met at the slice |
 | Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on a fresh build with the port buffers at their ports, in one run so far | top-wireplan-2, top-grt-4 to top-grt-12 | open |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
