@@ -95,6 +95,22 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$reg_outside -max 430 [get_ports {scan_out[19]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[19]}]
 
+# Functional mode: scan ports
+#
+# With scan_en held at 0 every scan flop takes its D input. A scan input
+# reaches only the scan input of the first flop of its chain, directly or
+# through a slice's scan_in, so it changes no register, and a scan output is
+# read only while shifting. Their paths get ten periods of their clock, at
+# least one shift cycle, with the hold check kept on the launch edge. The bench drives
+# scan_in with random values in every run, and its checks show that no
+# register takes them.
+if {$mode eq "func"} {
+  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+}
+
 # Asynchronous resets
 #
 # Each reset pin reaches only the asynchronous clear and set of its own

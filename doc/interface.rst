@@ -39,7 +39,9 @@ Port                 Dir    Width  Function
 ===================  =====  =====  ======================================================================
 
 Scan chains 0 to 15 belong to the slices (slice k owns chains 2k and 2k + 1), chains 16 to 18 to the top's ``core_clk``
-registers and chain 19 to its ``reg_clk`` registers. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+registers and chain 19 to its ``reg_clk`` registers. In functional mode ``scan_en`` and ``test_mode`` must be 0. ``scan_in``
+is then ignored and may toggle freely, and ``scan_out`` carries no meaning, so the scan ports are timed for the shift mode
+alone.
 
 Record format
 -------------

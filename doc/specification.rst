@@ -290,6 +290,13 @@ Scan is full scan. The flow swaps plain flops for SDFH scan flops by an odb scri
 location after global placement, per clock domain, with no chain ending on a synchronizer's first stage. A slice has two chains
 with ports in its RTL; the top adds three chains for ``core_clk`` and one for ``reg_clk``.
 
+The scan ports carry data only while shifting. With ``scan_en`` at 0 a scan input reaches only the scan input of its chain's
+first flop, which then takes its D input, so the top's constraints give the scan port paths of the functional mode ten periods
+of their clock, with the hold check kept on the launch edge. Before this the functional mode timed them at the core period, and
+the scan outputs of the slices, which leave a slice about 704 ps after its clock pin, missed by up to 345 ps at the top's north
+edge (top-grt-12c). The bench drives ``scan_in`` with random values in every run, so its checks on the netlists show that no
+register takes them.
+
 Floorplan
 ---------
 

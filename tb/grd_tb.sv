@@ -46,6 +46,12 @@ module grd_tb;
   logic [31:0] reg_rdata;
   logic [19:0] scan_out;
 
+  // Scan inputs toggle at random in every run. With scan_en at 0 no register
+  // may take them, which the functional mode's false path from scan_in assumes.
+  logic [19:0] scan_in_noise = '0;
+
+  always @(posedge core_clk) scan_in_noise <= 20'($urandom);
+
   grd_top dut (
     .core_clk        (core_clk),
     .reg_clk         (reg_clk),
@@ -67,7 +73,7 @@ module grd_tb;
     .reg_rdata       (reg_rdata),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
-    .scan_in         (20'd0),
+    .scan_in         (scan_in_noise),
     .scan_out        (scan_out)
   );
 
