@@ -58,9 +58,13 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 #
-# The top's cells sit in the spine, channels and margins only. With their
-# padding the placer sees them fill about 60% of the rows left there.
-export PLACE_DENSITY = 0.60
+# The top's cells sit in the spine, channels and margins only. At a target
+# density of 60% the distributor's FIFO and read multiplexers, the patch
+# node of column 0 and the later buffers filled the west end of the spine
+# to 92%, and the detailed router stalled there on the distributor's own
+# nets (top-route-5). At 30% the placer spreads the distributor along the
+# spine, into the west margin and the channel east of column 0 (top-grt-13).
+export PLACE_DENSITY = 0.30
 export LAYER_PARASITICS_FILE = $(GRD_SCRIPTS)/top_wire_rc.tcl
 export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/top_global_place_post.tcl
