@@ -102,10 +102,13 @@ Slice clock pins, from the block's pin          246.9 to 250.6 ps           169.
 Top's own registers, from the block's pin       548.5 to 607.1 ps           349.8 to 396.6 ps   top-grt-4f
 Slice clock pins, global route, no derate       304.3 to 317.1 ps           216.1 to 225.2 ps   top-grt-12c
 Top's own registers, global route, no derate    550.7 to 736.7 ps           371.6 to 500.9 ps   top-grt-12c
+Slice clock pins, global route, no derate       384.4 to 407.8 ps           238.1 to 260.5 ps   top-grt-13d
+Top's own registers, global route, no derate    641.4 to 886.9 ps           395.9 to 561.8 ps   top-grt-13d
 ==============================================  ==========================  ==================  =========================
 
 So ``core_clk`` reaches the block's registers about 530 to 610 ps after its pin at SS in the clock tree stage's
-estimate, and about 550 to 740 ps on the global route of top-grt-12c, where the top's trees take detours. Skew across the hierarchy has not
+estimate, about 550 to 740 ps on the global route of top-grt-12c, where the top's trees take detours, and about 640 to
+890 ps on that of top-grt-13d, whose cells are spread wider. Skew across the hierarchy has not
 been measured by flat timing on routed levels. On the first routed top, with the stock tree at both levels, it was
 540.4 ps at SS.
 

@@ -442,6 +442,16 @@ registers, the distributor's west end and 636 hold buffers (top-grt-12c) stand t
 top-grt-12c the first pass leaves 129,060 and the sixth 42,055, three quarters of them in the spine of column 0 west of
 x = 60 um (top-route-5): the demand there, not the global route's overflow, is what detailed routing cannot place.
 
+That demand was local. Placed at a target density of 60%, the distributor's FIFO entries and read multiplexers stood in
+the spine of column 0 with that column's patch node, and with the repairs' buffers that part of the spine ended 91 to 95%
+full; most of the markers there were on the distributor's own nets. The top is therefore placed at a target density of
+30%, which spreads the distributor along the spine, into the west margin and into the channel east of column 0. The spine
+of column 0 then ends 66 to 83% full, the global route still ends without overflow, and the detailed router's passes
+fall from 67,119 after the first to 6,158 after the sixth (top-grt-13, top-route-6). More than half of what is left lies at
+the foot of the middle channel, where the register block stands among the north pins' nets, and most of the rest where the
+spine meets the channel east of column 0 and beside the west port. The price is in the clock: spread out, the
+top's registers arrive over 245.5 ps on the route instead of 186 ps, the latest in the channel east of column 0.
+
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers
 (8 x 33 bits) ran side by side to the merger control and the register block. The one-pass record spine, the status stages
@@ -486,7 +496,11 @@ then lie within 22.9 ps (top-grt-12b) and 12.8 ps (top-grt-12c) of each other, i
 still spread over about 180 ps on the route (550.7 to 736.7 ps in 12c, without derates), inside the trees below the
 feeds and gates: the 1,901 registers below the distributor's clock gate feed arrive from 596.8 to 683.1 ps and the west
 port's 83 from 524.8 to 574.3 ps, against a target of about 582 ps (12b). Delay can be added or taken off before a
-pin, but a late tree cannot be made faster that way, so the budget for the top's registers is not met.
+pin, but a late tree cannot be made faster that way, so the budget for the top's registers is not met. With the top
+placed at 30% (top-grt-13d) the slice clock pins lie within 23.4 ps and the top's registers spread over 245.5 ps (641.4 to
+886.9 ps): the latest are the band stages in the channel east of column 0 and the distributor's FIFO entries that now
+stand there, whose leaf buffers get the clock about 200 ps after the leaves near the middle channel. A clock structure
+that reaches the channels' band stages as early as the spine is still to be built.
 
 Power
 -----

@@ -131,7 +131,7 @@ um and y = 180 and 200 um, 11,726 within 20 um of the west edge between y = 140 
 middle channel (x = 240 to 260 um, y = 200 to 240 um), where the north pins' nets come down to the spine. By type: M4
 end-of-line keep-out 3,317, M2 shorts 2,733, M6 shorts 2,479, M2 end-of-line keep-out 2,464, M4 shorts 2,175, and below
 2,000 each of the rest. The route without overflow takes the first pass from 929,205 to 129,060, but the spine of column
-0 does not clear: the run was still in its passes when these records were written.
+0 does not clear: the run was stopped with its session in the seventh pass, at 41,931 when 30% done.
 
 What the runs show
 ------------------

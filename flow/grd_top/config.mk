@@ -101,11 +101,12 @@ export SETUP_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(GRD_SCRIPTS)/top_global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(GRD_SCRIPTS)/top_detail_route_pre.tcl
 # The router's model of the slices is set in the pre script (probe-grt-2).
-# Global routing should end without overflow, but it ends at 103 to 123 in
-# the spine of column 0 (top-grt-10), where the clock nets above the leaves
-# may take only M6 and M7 while the two-dimensional stage counts every
-# layer. Routing goes on with that overflow, which stays listed in
-# signoff/pending, and detailed routing must end without violations.
+# Global routing ends without overflow on the fresh builds since the port
+# buffers stand at their ports (top-grt-12c, 13c, 13d). The incremental
+# route after the route step's hold repair still ends with some congestion,
+# so the overflow stays allowed, and the pre script carries the allowance
+# into the incremental routes; detailed routing must end without
+# violations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_REPORT_METRICS = 1
 # The global route stage's antenna repair is left out: the kit has no antenna

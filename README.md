@@ -21,28 +21,29 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 (its row in `signoff/pending` starts with `tool:`): the proof leaves 10 registers undecided, and the runs start them from
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
-trunk share is 89.0% against 90%. The top's global route
-ended with overflow in every attempt up to top-grt-11 (123 on a fresh build in top-grt-10l); with each port buffer at its
-port, a fresh build of the flow ends with none for the first time (top-grt-12c), which stays listed until further builds
-show that it holds. The route stage now runs in two steps, the flow's route and then its repairs in a session of their
-own that reads the route back, tunes the clock delays on the route's parasitics and takes about 20 minutes instead of
-about 2.5 hours. On 12c's route the slice clock pins then lie within 12.8 ps, but the top's registers spread over about
-180 ps inside their trees, and setup misses by 275.6 ps, mostly at the scan output ports (the worst functional path
-misses by 78.5 ps); hold passes on the route's parasitics after its repair. Detailed routing does not converge yet: its first pass on the route of
-top-grt-12b leaves 929,205 violations, two thirds of them at the west end, where the west port's pins, registers and hold
-buffers meet the 4 um margin (top-route-4); on 12c's route it stands at 42,055 after six passes, three quarters of them in
-the spine of column 0 west of x = 60 um (top-route-5). The top's detailed route, sign-off, flat timing and skew across the hierarchy
-wait for it. `make signoff` has not been run from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
+trunk share is 89.0% against 90%. The top's global route ends without overflow on every fresh build since each port buffer
+stands at its port (top-grt-12c, 13c, 13d). The route stage runs in two steps, the flow's route and then its repairs in a
+session of their own that reads the route back and tunes the clock delays on the route's parasitics. Detailed routing
+stalled at 42,055 violations on the route of 12c (top-route-5), most of them on the distributor's own nets in the spine of
+column 0, which the distributor, that column's patch node and the repairs' buffers filled to 91 to 95%. The top is now
+placed at a target density of 30% instead of 60% (top-grt-13d): the router's passes fall from 67,119 after the first to
+6,158 after the sixth (top-route-6), more than half of them at the foot of the middle channel, where the register block
+stands among the north pins' nets, and the run was still going when these figures were taken. Spread out, the top's registers arrive over
+245.5 ps on the route (641.4 to 886.9 ps, without derates), the latest in the channel east of column 0, while the slice
+clock pins lie within 23.4 ps. In the functional mode the scan ports are now timed with ten periods of their clock, since
+they carry data only while shifting; the worst functional setup on 12c's database is then -78.5 ps (the distributor's
+`close_pending`). The top's sign-off, flat timing and skew across the hierarchy wait for its detailed route. `make signoff`
+has not been run from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
 (slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
-(top-grt-10), from 4635e94 (top-grt-11), and from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5).
+(top-grt-10), from 4635e94 (top-grt-11), from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5), and from d4049f8 (top-grt-13, top-route-6).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-7 | met |
 | Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-7 | met |
-| Clock `core_clk`, top | 941 ps | -275.6 ps (TNS -2.15 ns) after the two-step route stage on a route without overflow, with global route parasitics: 14 of the 25 worst endpoints are scan output ports, the worst functional path -78.5 ps; hold +7.0 ps; not detail-routed | top-grt-12c | open |
+| Clock `core_clk`, top | 941 ps | in the flow's mode -274.0 ps (TNS -1.83 ns) after the two-step route stage, with global route parasitics, the worst endpoints scan output ports, hold +4.0 ps (top-grt-13d); in the functional mode, with the scan ports timed over ten periods, the worst path is -78.5 ps on 12c's database; not detail-routed | top-grt-13d, top-grt-12c | open |
 | Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's workload run, the workload's floor (32.46 before the patch buffer was released after its last written row pair) | slice-signoff-7, throughput-1 | met |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
@@ -54,13 +55,13 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-7, top-grt-4 | met |
 | Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
-| Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics after the route stage's clock tuning the slice clock pins lie within 12.8 ps and the top's registers spread over 186 ps (550.7 to 736.7 ps, without derates), inside the trees below the feeds and gates (52.8 ps and 186 ps before the tuning, top-grt-11) | top-grt-12c | open |
+| Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics after the route stage's clock tuning the slice clock pins lie within 23.4 ps and the top's registers spread over 245.5 ps (641.4 to 886.9 ps, without derates), the latest in the channel east of column 0 (186 ps in 12c, at the earlier placement density) | top-grt-13d | open |
 | SLVT share | at most 28% of cells | 0.9% of the routed slice | slice-route-7 | met at the slice |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top not measured | slice-signoff-7 | met at the slice, open at the top |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
-| Detailed routing | no violation | slice 0; top: 929,205 after its first pass on top-grt-12b's route, two thirds of the report's markers at the west end; 42,055 after six passes on top-grt-12c's route, three quarters in the spine of column 0 west of x = 60 um | slice-route-7, top-route-4, top-route-5 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on a fresh build with the port buffers at their ports, in one run so far | top-wireplan-2, top-grt-4 to top-grt-12 | open |
+| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route, three quarters in the spine of column 0 west of x = 60 um; placed at 30%, 67,119 after the first pass and 6,158 after the sixth, more than half at the foot of the middle channel, still running | slice-route-7, top-route-5, top-route-6 | met at the slice |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (three so far, at both placement densities) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on three fresh builds, but the repairs' incremental route ends congested |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
@@ -114,8 +115,9 @@ left to lower is the demand across the spine of column 0 itself: 430 to 460 nets
 and 359 hold buffers among them. The buffer of each slice's scan output then stood beside the slice's pin and drove the wire to
 its north port alone; placed at its port, with the repairs buffering the wire to it, the flow's global route ended without
 overflow on a fresh build (top-grt-12c). The route stage now keeps its route and runs its repairs in a session of their own
-(about 20 minutes), after tuning the clock delays on the route's parasitics (top-grt-12). Its first detailed pass is far
-from clean, mostly at the west end (top-route-4).
+(about 20 minutes), after tuning the clock delays on the route's parasitics (top-grt-12). Its detailed route stalled at
+the west end of the spine, which the distributor filled at the placer's target density of 60%; placed at 30%, the top's
+detailed route falls several times faster (top-grt-13, top-route-6).
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
@@ -124,7 +126,10 @@ chain 0 of the slice closes at the far corner from its pin, 280 um away through 
 leaves it 704 ps after its clock pin and the top's scan output ports miss their budget (top-grt-12c). In the flow, the
 route stage's repair step starts the router from the guides in its database; how far the router then weighs the changed
 nets against the usage of the others was not examined, and the step's clock tuning repeats procedures of the clock tree
-stage's script on the route's parasitics instead of sharing them.
+stage's script on the route's parasitics instead of sharing them. The functional mode's multicycle paths at the scan
+ports rest on the scan muxes holding their D input while `scan_en` is 0; the bench now drives `scan_in` with random
+values, which shows this only on netlists that have chains (the gate runs of the sign-off command), and those runs have not
+yet been made on a top with the change, nor seen to fail with `scan_en` held at 1.
 
 ## Test
 
@@ -149,7 +154,8 @@ can start from the slice's clock-tree views with `SLICE_ABSTRACT_DB=build/flow/g
 (outside sign-off, since the sign-off bench may not reach inside the design). `scripts/wire_plan.tcl` counts the placed top's
 nets across each vertical cut by function. `scripts/congestion_picture.py` draws a global route's overflow from the
 router's congestion report, `scripts/route_guides.py` counts a global route's guides by layer, cut and net group (and
-draws its M6 guides per routing cell), and `scripts/drop_picture.py` a supply's static drop from sign-off's voltage file.
+draws its M6 guides per routing cell), `scripts/drc_markers.py` counts and draws the detailed router's violation markers
+by place, and `scripts/drop_picture.py` a supply's static drop from sign-off's voltage file.
 
 ## Hand-off views
 
