@@ -8,9 +8,10 @@ formats, registers and reset rules are in the interface document, and the reason
 specification.
 
 The block is not signed off. The slice is routed and passes 28 sign-off checks, with one open on a fault of the command
-(slice-signoff-7). The top on the current plan has a global route without overflow (top-grt-12c), but its detailed
-routing does not yet converge (top-route-4); the only routed top is a first pass on the earlier plan (top-route-3), with
-its spine's buses still in the spine and its violations left in the layout.
+(slice-signoff-7). The top on the current plan has a global route without overflow on every fresh build since
+top-grt-12c, but its detailed routing has not yet ended clean (top-route-6: 4,299 violations after eleven passes); the only
+routed top is a first pass on the earlier plan (top-route-3), with its spine's buses still in the spine and its
+violations left in the layout.
 Each figure below names the run it comes from. Where a figure has not been measured yet, the notes say so.
 
 Outline and pins
@@ -166,6 +167,8 @@ Outside these budgets the block assumes the following.
 * The register master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is up, and follows the
   four-phase handshake, so these cross to ``core_clk`` as held data.
 * ``scan_en`` and ``test_mode`` are 0 in functional operation and change only between shift and capture.
+* ``scan_in`` is ignored and ``scan_out`` carries nothing in functional operation, so the scan ports' budgets above hold
+  in the shift mode, and the functional mode gives their paths ten periods of their clock.
 
 Scan
 ----

@@ -447,7 +447,7 @@ the spine of column 0 with that column's patch node, and with the repairs' buffe
 full; most of the markers there were on the distributor's own nets. The top is therefore placed at a target density of
 30%, which spreads the distributor along the spine, into the west margin and into the channel east of column 0. The spine
 of column 0 then ends 66 to 83% full, the global route still ends without overflow, and the detailed router's passes
-fall from 67,119 after the first to 6,158 after the sixth (top-grt-13, top-route-6). More than half of what is left lies at
+fall from 67,119 after the first to 6,158 after the sixth and 4,299 after the eleventh (top-grt-13, top-route-6). More than half of what is left lies at
 the foot of the middle channel, where the register block stands among the north pins' nets, and most of the rest where the
 spine meets the channel east of column 0 and beside the west port. The price is in the clock: spread out, the
 top's registers arrive over 245.5 ps on the route instead of 186 ps, the latest in the channel east of column 0.

@@ -123,8 +123,9 @@ top-grt-13b      3816b7d  placement      --        --        --         --      
 top-grt-13c      working  global route   -270.9    -1.41     -162.8     0         --     density 35%; fresh build
 top-grt-13d      d4049f8  global route   -274.0    -1.83     +4.0       0         --     density 30%; fresh build
 top-grt-13e      d4049f8  detail route   --        --        --         0         67k    probe: 13d's first pass and report
-top-route-6      d4049f8  detail route   --        --        --         0         6158   13d; 6,158 after 6 passes; running
-top-route-7      working  detail route   --        --        --         0         63k    13c; 63,138 after 1 pass; running
+top-route-6      d4049f8  detail route   --        --        --         0         4299   13d; 4,299 after 11 passes; running
+top-route-7      working  detail route   --        --        --         0         63k    13c; 63,138 after 1 pass; stopped
+top-grt-13f      working  global route   --        --        --         0         --     probe: middle channel foot kept clear
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row

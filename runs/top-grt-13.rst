@@ -67,11 +67,15 @@ route overflow, wire length     0, 972,158 um               0, 981,101 um
 setup after the route step      -275.6 ps, TNS -2.15 ns     -274.0 ps, TNS -1.83 ns
 hold after the route step       +7.0 ps                     +4.0 ps
 hold buffers                    1,702                       1,932
+on the record inputs            469                         153
+into the distributor            197                         691
 slice clock pins                304.3 to 317.1 ps           384.4 to 407.8 ps
 top registers                   550.7 to 736.7 ps           641.4 to 886.9 ps
 ==============================  ==========================  ==========================
 
-The worst setup endpoints are still the scan output ports, which the functional mode no longer times at the core period
+The hold buffers are counted by the paths they stand on, over the whole top: fewer sit on the record inputs, more on the
+distributor's own paths and on those from the west port into it, whose registers now arrive later (below). The worst
+setup endpoints are still the scan output ports, which the functional mode no longer times at the core period
 (commit 0dd5818); the flow's own mode keeps them.
 
 The top's registers on the route
@@ -98,6 +102,11 @@ Pass    top-route-5 (12c, 60%)      top-route-6 (13d, 30%)
 4       43,865                      7,307
 5       42,482                      6,648
 6       42,055                      6,158
+7       stopped in this pass        5,840
+8       --                          5,664
+9       --                          5,358
+10      --                          4,957
+11      --                          4,299
 ======  ==========================  ==========================
 
 The first two passes took 39 and 43 minutes, the later ones 11 to 14. The report after 13d's first pass (13e, 41,693
@@ -126,8 +135,16 @@ um: 519, the record inputs' hold buffers and the west port) and the meeting of t
 
 Left: top-route-5 after its sixth pass (12c, target density 60%). Right: top-route-6 after its sixth pass (13d, 30%).
 
-top-route-6 was still in its seventh pass when this was written (5,980 at 60% of it). top-route-7, the detailed route of
-13c (35%), left 63,138 violations after its first pass, about as many as 13d's, and was also still running.
+top-route-6 went on falling by 5 to 13% a pass after the sixth (4,299 after the eleventh) and was still running when this
+was written. top-route-7, the detailed route of 13c (35%), left 63,138 violations after its first pass, about as many as
+13d's, and was then stopped to free its threads for 13f.
+
+13f, a probe not in the repository: 13d's flow with a placement blockage of 10% over the middle channel from 30 um south
+to 60 um north of the spine during global placement only. The register block's ``u_top_regs`` then leaves the channel's
+foot (151 um2 there in 13d, none in 13f) for the spine of columns 1 and 2 and the foot of the channel east of column 2,
+and the global route ends without overflow (997,441 um, 1.7% longer than 13d's). After the route step's clock tuning, before its repairs, the slice clock pins lie within 9.4
+ps and the top's registers at 596.2 to 864.6 ps; the repairs were still running when this was written, and 13f has not
+been detail-routed.
 
 What the runs show
 ------------------

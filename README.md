@@ -27,8 +27,9 @@ session of their own that reads the route back and tunes the clock delays on the
 stalled at 42,055 violations on the route of 12c (top-route-5), most of them on the distributor's own nets in the spine of
 column 0, which the distributor, that column's patch node and the repairs' buffers filled to 91 to 95%. The top is now
 placed at a target density of 30% instead of 60% (top-grt-13d): the router's passes fall from 67,119 after the first to
-6,158 after the sixth (top-route-6), more than half of them at the foot of the middle channel, where the register block
-stands among the north pins' nets, and the run was still going when these figures were taken. Spread out, the top's registers arrive over
+6,158 after the sixth and 4,299 after the eleventh (top-route-6), more than half of them at the foot of the middle
+channel, where the register block stands among the north pins' nets; the run was still going when these figures were
+taken. Spread out, the top's registers arrive over
 245.5 ps on the route (641.4 to 886.9 ps, without derates), the latest in the channel east of column 0, while the slice
 clock pins lie within 23.4 ps. In the functional mode the scan ports are now timed with ten periods of their clock, since
 they carry data only while shifting; the worst functional setup on 12c's database is then -78.5 ps (the distributor's
@@ -60,7 +61,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top not measured | slice-signoff-7 | met at the slice, open at the top |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
-| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route, three quarters in the spine of column 0 west of x = 60 um; placed at 30%, 67,119 after the first pass and 6,158 after the sixth, more than half at the foot of the middle channel, still running | slice-route-7, top-route-5, top-route-6 | met at the slice |
+| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route, three quarters in the spine of column 0 west of x = 60 um; placed at 30%, 67,119 after the first pass, 6,158 after the sixth (more than half at the foot of the middle channel) and 4,299 after the eleventh, still running | slice-route-7, top-route-5, top-route-6 | met at the slice |
 | Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (three so far, at both placement densities) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on three fresh builds, but the repairs' incremental route ends congested |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
