@@ -53,7 +53,7 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard $(GRD_ROOT)/rtl/lib/*.sv)) $(sort $(wildcar
   $(GRD_ROOT)/constraints/grd_top.sdc $(SLICE_VIEWS_DIR)/views.hash
 TOP_FLOORPLAN_INPUTS = $(KIT_DIR)/rules.hash $(KIT_DIR)/make_tracks_grd_top.tcl \
   $(addprefix $(GRD_ROOT)/flow/scripts/,top_outline.tcl top_floorplan.tcl scan_swap.tcl top_pdn.tcl top_pdn_m7.tcl)
-TOP_PLACE_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,scan_stitch.tcl scan_port_buffers.tcl top_strips.tcl top_wire_plan.tcl top_scan_stitch.tcl top_global_place_post.tcl top_resize_post.tcl top_wire_rc.tcl)
+TOP_PLACE_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,top_global_place_pre.tcl scan_stitch.tcl scan_port_buffers.tcl top_strips.tcl top_wire_plan.tcl top_scan_stitch.tcl top_global_place_post.tcl top_resize_post.tcl top_wire_rc.tcl)
 
 top-synth top-floorplan top-place top-report: NUM_CORES = $(TOP_CORES)
 top-synth: slice-abstract

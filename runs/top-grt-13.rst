@@ -139,12 +139,17 @@ top-route-6 went on falling by 5 to 13% a pass after the sixth (4,299 after the 
 was written. top-route-7, the detailed route of 13c (35%), left 63,138 violations after its first pass, about as many as
 13d's, and was then stopped to free its threads for 13f.
 
-13f, a probe not in the repository: 13d's flow with a placement blockage of 10% over the middle channel from 30 um south
-to 60 um north of the spine during global placement only. The register block's ``u_top_regs`` then leaves the channel's
+13f: 13d's flow with a placement blockage of 10% over the middle channel from 30 um south to 60 um north of the spine
+during global placement only (``flow/scripts/top_global_place_pre.tcl``, taken off again at the start of the global
+placement's post script). The register block's ``u_top_regs`` then leaves the channel's
 foot (151 um2 there in 13d, none in 13f) for the spine of columns 1 and 2 and the foot of the channel east of column 2,
 and the global route ends without overflow (997,441 um, 1.7% longer than 13d's). After the route step's clock tuning, before its repairs, the slice clock pins lie within 9.4
-ps and the top's registers at 596.2 to 864.6 ps; the repairs were still running when this was written, and 13f has not
-been detail-routed.
+ps and the top's registers at 596.2 to 864.6 ps. The repair step ends at -249.5 ps of setup in the flow's mode (TNS -3.93
+ns, the worst endpoint again ``scan_out[14]``) and +7.7 ps of hold after 1,728 hold buffers, against -273.9 ps (TNS -1.83
+ns), +4.0 ps and 1,932 hold buffers in 13d. After the repairs the slice clock pins lie within 9.9 ps (335.5 to 345.4 ps)
+and the top's registers at 610.5 to 839.4 ps. Its detailed route is top-route-8: 54,754 violations after the first pass, 13,334 after the second, 9,270
+after the third and 3,629 after the fourth, against 67,119, 16,068, 12,790 and 7,307 in top-route-6, so the blockage
+was kept (its record follows when the run ends).
 
 What the runs show
 ------------------

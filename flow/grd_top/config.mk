@@ -66,7 +66,7 @@ export MAX_ROUTING_LAYER = M7
 # spine, into the west margin and the channel east of column 0 (top-grt-13).
 export PLACE_DENSITY = 0.30
 export LAYER_PARASITICS_FILE = $(GRD_SCRIPTS)/top_wire_rc.tcl
-export PRE_GLOBAL_PLACE_TCL = $(KIT_DIR)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/top_global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRD_SCRIPTS)/top_global_place_post.tcl
 export SCAN_CHAINS = core_clk 16 core_clk 17 core_clk 18 reg_clk 19
 export PRE_DETAIL_PLACE_TCL = $(KIT_DIR)/padding.tcl
