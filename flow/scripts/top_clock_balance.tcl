@@ -9,9 +9,9 @@
 #
 #   - delay before each column buffer of the trunk, so that every slice clock
 #     pin arrives with the latest of them;
-#   - delay at each feed of the top's registers and before each clock gate,
-#     so that the registers below arrive at the slices' pins plus the
-#     slices' mean insertion, as in the clock tree stage;
+#   - delay at each drive of the top's feeds, at each feed and before each
+#     clock gate, so that the registers below arrive at the slices' pins
+#     plus the slices' mean insertion, as in the clock tree stage;
 #   - delay before each leaf buffer whose core_clk registers arrive early.
 #
 # Delay cells are added right before the pin or taken off the end of its
@@ -207,7 +207,41 @@ proc grd_clock::balance_slices {} {
   }
 }
 
+# The change before a feed, for a gate feed that of its latest gate
+proc grd_clock::feed_need {feed} {
+  set name [get_full_name $feed]
+  if {[string match core_clk_flops_* $name]} {
+    return [need [get_pins $name/Y]]
+  }
+  lindex [lsort -real -index 0 [lmap gate [sinks [get_pins $name/Y]] {need [gated_clock $gate]}]] 0
+}
+
+# The feeds below a drive, through the delay cells before them
+proc grd_clock::drive_feeds {drive} {
+  set feeds {}
+  foreach feed [get_cells -filter "name !~ *_drive" {core_clk_flops_* core_clk_gates_*}] {
+    set pin [get_pins [get_full_name $feed]/A]
+    while {[delay_driver $pin] ne ""} {
+      set pin [get_pins -of_objects [delay_driver $pin] -filter "direction == input"]
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[get_full_name [get_cells -of_objects $driver]] eq [get_full_name $drive]} {
+      lappend feeds $feed
+    }
+  }
+  return $feeds
+}
+
+# The feeds below a drive share the delay that the earliest of them needs,
+# which can also come off the drive's chain when all of them are late.
 proc grd_clock::balance_registers {} {
+  foreach drive [get_cells -quiet core_clk_drive_*] {
+    set feeds [drive_feeds $drive]
+    if {[llength $feeds]} {
+      set needs [lsort -real -index 0 [lmap feed $feeds {feed_need $feed}]]
+      tune [get_pins [get_full_name $drive]/A] {*}[lindex $needs 0]
+    }
+  }
   foreach feed [get_cells -filter "name !~ *_drive" core_clk_flops_*] {
     set name [get_full_name $feed]
     tune [get_pins $name/A] {*}[need [get_pins $name/Y]]
@@ -215,8 +249,7 @@ proc grd_clock::balance_registers {} {
   foreach feed [get_cells -filter "name !~ *_drive" core_clk_gates_*] {
     set name [get_full_name $feed]
     set gates [sinks [get_pins $name/Y]]
-    set needs [lsort -real -index 0 [lmap gate $gates {need [gated_clock $gate]}]]
-    tune [get_pins $name/A] {*}[lindex $needs 0]
+    tune [get_pins $name/A] {*}[feed_need $feed]
     foreach gate $gates {
       tune $gate {*}[need [gated_clock $gate]]
     }

@@ -386,15 +386,17 @@ proc gated_clock {gate} {
   get_pins -of_objects [get_cells -of_objects $gate] -filter "lib_pin_name == GCLK"
 }
 
-# Feeds and gates
+# Drives, feeds and gates
 #
-# Plain registers are delayed at their feed. The clock gates on one feed
-# share the delay that the earliest of them needs, added at the feed, and
-# each gate then gets the rest before its clock pin. A feed whose registers
-# arrive after the target even without delay is first moved one stage up
-# the trunk, from its column buffer's output to its input (about 40 ps at
-# the slow corner). After legalization every feed and gate is tuned once
-# more against fresh parasitics, which can also take cells off a chain.
+# The feeds below one drive share the delay that the earliest of them needs,
+# added at the drive, so paths between their registers see it on their
+# common clock path. Plain registers then get the rest at their feed. The
+# clock gates on one feed share the delay that the earliest of them needs,
+# added at the feed, and each gate then gets the rest before its clock pin.
+# A feed whose registers arrive after the target even without delay is first
+# moved one stage up the trunk, from its drive's output to the drive's input.
+# Drives are tuned once. After legalization every feed and gate is tuned
+# once more against fresh parasitics, which can also take cells off a chain.
 proc move_up {feed} {
   set tap [get_cells -quiet ${feed}_drive]
   if {![llength $tap]} {
@@ -410,7 +412,44 @@ proc move_up {feed} {
   puts "Clock feed $feed moved up to [$upper getName]"
 }
 
+# The change that a feed's registers need before the feed, for a gate feed
+# that of its latest gate
+proc feed_need {feed} {
+  set name [get_full_name $feed]
+  if {[string match core_clk_flops_* $name]} {
+    return [need [get_pins $name/Y]]
+  }
+  lindex [lsort -real -index 0 [lmap gate [clock_sinks [get_pins $name/Y]] {need [gated_clock $gate]}]] 0
+}
+
+proc drive_feeds {drive} {
+  set feeds {}
+  foreach feed [get_cells -filter "name !~ *_drive" {core_clk_flops_* core_clk_gates_*}] {
+    set pin [get_pins [get_full_name $feed]/A]
+    for {set step 0} {$step < 100} {incr step} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      if {![string match clock_delay_* [get_full_name $driver]]} {
+        break
+      }
+      set pin [get_pins -of_objects $driver -filter "direction == input"]
+    }
+    if {[get_full_name $driver] eq [get_full_name $drive]} {
+      lappend feeds $feed
+    }
+  }
+  return $feeds
+}
+
 proc balance {first} {
+  if {$first} {
+    foreach drive [get_cells core_clk_drive_*] {
+      set feeds [drive_feeds $drive]
+      if {[llength $feeds]} {
+        set needs [lsort -real -index 0 [lmap feed $feeds {feed_need $feed}]]
+        tune_delay [get_pins [get_full_name $drive]/A] {*}[lindex $needs 0]
+      }
+    }
+  }
   foreach feed [get_cells -filter "name !~ *_drive" core_clk_flops_*] {
     set name [get_full_name $feed]
     if {$first && [lindex [need [get_pins $name/Y]] 0] < -10.0} {
@@ -422,12 +461,10 @@ proc balance {first} {
     set name [get_full_name $feed]
     set gates [clock_sinks [get_pins $name/Y]]
     if {$first} {
-      set needs [lsort -real -index 0 [lmap gate $gates {need [gated_clock $gate]}]]
-      if {[lindex $needs 0 0] < -10.0} {
+      if {[lindex [feed_need $feed] 0] < -10.0} {
         move_up $name
-        set needs [lsort -real -index 0 [lmap gate $gates {need [gated_clock $gate]}]]
       }
-      tune_delay [get_pins $name/A] {*}[lindex $needs 0]
+      tune_delay [get_pins $name/A] {*}[feed_need $feed]
     }
     foreach gate $gates {
       tune_delay $gate {*}[need [gated_clock $gate]]

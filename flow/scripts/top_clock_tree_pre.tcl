@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] clock_tree_pre.tcl]
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are declared global.
-global block um
+global block um column_xs strips spine_bottom spine_top group_span
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
 set ::top_trunk_cells {}
@@ -40,11 +40,6 @@ proc add_buffer {name cell net loads x y} {
   return $name
 }
 
-proc buffer_x {name} {
-  global block um
-  expr {double([lindex [[$block findInst $name] getLocation] 0]) / $um}
-}
-
 set clock_pins [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
 
 # Slice clock pins by column
@@ -68,21 +63,33 @@ foreach x $column_xs {
   }
 }
 
-# Top sinks by place
+# Places
 #
-# Each clock pin of the top within 50 um of the spine centre goes to the
-# nearest column. One further out lies in a channel or a margin, and goes
-# with the others of that channel, north or south of the spine, to the
-# nearest column at the channel's west side. The register block in the
-# middle channel, for one, sits up to 140 um north of the spine, and the
-# tree builder reached it from the spine with one unbuffered wire.
-set band 50.0
+# The top's cells stand in the spine between the slice rows, and in the
+# channels and margins between the slice columns. A clock pin in the spine
+# belongs to the nearest column. Any other lies in a strip, a channel or a
+# margin north or south of the spine, and the strip's sinks are cut into
+# groups of at most 80 um.
+set spine_bottom 0.0
+set spine_top [expr {double([[$block getDieArea] yMax]) / $um}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "grd_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_top [expr {min($spine_top, double([$box yMin]) / $um)}]
+  } else {
+    set spine_bottom [expr {max($spine_bottom, double([$box yMax]) / $um)}]
+  }
+}
 set die_width [expr {double([[$block getDieArea] xMax]) / $um}]
 set strips [list 0.0]
 for {set index 1} {$index < [llength $column_xs]} {incr index} {
   lappend strips [expr {0.5 * ([lindex $column_xs [expr {$index - 1}]] + [lindex $column_xs $index])}]
 }
 lappend strips $die_width
+set group_span 80.0
 
 proc nearest {values x} {
   set best 0
@@ -94,63 +101,207 @@ proc nearest {values x} {
   return $best
 }
 
-set flops {}
+proc place_of {x y} {
+  global spine_bottom spine_top column_xs strips
+  if {$y >= $spine_bottom && $y <= $spine_top} {
+    return [nearest $column_xs $x]
+  }
+  return [expr {$y > $spine_top ? "north" : "south"}]_[nearest $strips $x]
+}
+
+proc split_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width > $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_groups [lrange $sorted $half end] $span]
+}
+
+# Groups of clock pins as {place {{x y pin} ...}}, one group for each
+# column of the spine
+proc place_groups {pins} {
+  global group_span
+  set places {}
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    dict lappend places [place_of $x $y] [list $x $y $pin]
+  }
+  set groups {}
+  foreach place [lsort [dict keys $places]] {
+    set sinks [dict get $places $place]
+    if {[string is integer $place]} {
+      lappend groups [list $place $sinks]
+    } else {
+      foreach group [split_groups $sinks $group_span] {
+        lappend groups [list $place $group]
+      }
+    }
+  }
+  return $groups
+}
+
+proc centre {sinks} {
+  set count [llength $sinks]
+  list [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+}
+
+# Clock gates split by place
+#
+# The tree builder moves a clock gate to the centre of its registers. Each of
+# the distributor's 16 entries has registers in the spine of column 0, in
+# the west margin and in the channel east of the column, so its gate stood
+# in the spine and its one gated net reached the leaves in the channel about
+# 140 ps after those beside it (top-grt-13f, clock tree stage's estimate).
+# Every gate is copied here for each further place or group of its
+# registers, so that a gate clocks only registers of one group and stands at
+# their centre. The copies share the original's enable and test enable. The
+# gates are then held FIRM, so the tree builder leaves them there.
+set gate_copies 0
+set ::top_gate_cells {}
 set gates {}
+foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
+  if {[string match ICG* [ref_name $pin]] && [get_property $pin lib_pin_name] eq "CLK"} {
+    lappend gates [get_cells -of_objects $pin]
+  }
+}
+foreach cell $gates {
+  set inst [sta::sta_to_db_inst $cell]
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]] \
+    -filter "direction == input"]
+  if {![llength $pins]} {
+    continue
+  }
+  set groups [lmap group [place_groups $pins] {list [llength [lindex $group 1]] {*}$group}]
+  set number 0
+  foreach group [lsort -integer -decreasing -index 0 $groups] {
+    lassign $group size place sinks
+    set gate $inst
+    if {$number} {
+      set suffix [expr {[string is integer $place] ? "column_$place" : "${place}_$number"}]
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$suffix"]
+      foreach terminal {CLK ENA SE} {
+        set net [[$inst findITerm $terminal] getNet]
+        if {$net ne "NULL"} {
+          [$gate findITerm $terminal] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_$suffix"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $sinks {
+        set iterm [sta::sta_to_db_pin [lindex $sink 2]]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    lassign [centre $sinks] x y
+    set master [$gate getMaster]
+    $gate setOrigin [expr {round($x * $um - [$master getWidth] / 2)}] [expr {round($y * $um - [$master getHeight] / 2)}]
+    $gate setPlacementStatus PLACED
+    lappend ::top_gate_cells $gate
+    incr number
+  }
+}
+global_connect
+puts "Clock gates: $gate_copies copies for their further places"
+
+# Top sinks by place and group
+set clock_pins [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
+set flop_pins {}
+set gate_pins {}
 foreach pin $clock_pins {
   set master [ref_name $pin]
   if {$master eq "grd_slice"} {
     continue
   }
-  lassign [pin_xy $pin] x y
-  if {abs($y - $spine_y) <= $band} {
-    set place [nearest $column_xs $x]
-  } else {
-    set strip [nearest $strips $x]
-    set place [expr {max($strip - 1, 0)}]_[expr {$y > $spine_y ? "north" : "south"}]_$strip
-  }
   if {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"} {
-    dict lappend gates $place $pin
+    lappend gate_pins $pin
   } elseif {[get_property $pin is_register_clock]} {
-    dict lappend flops $place $pin
+    lappend flop_pins $pin
   } else {
     utl::error FLW 951 "core_clk reaches [get_full_name $pin], neither a register nor a gate"
   }
 }
 
+# Trunk points
+#
+# The column taps, then the spine splits level by level, each midway
+# between the two buffers below it, in the order in which they are built.
+set trunk_xs $column_xs
+set level_xs $column_xs
+while {[llength $level_xs] > 1} {
+  set joined {}
+  foreach {west east} $level_xs {
+    lappend joined [expr {0.5 * ($west + $east)}]
+  }
+  set trunk_xs [concat $trunk_xs $joined]
+  set level_xs $joined
+}
+
+# Feeds
+#
+# One feed for plain registers and one for clock gates in each column of the
+# spine, at the column's tap. In a strip each group has its feeds at its
+# centre. The feeds of a spine column or of a strip hang on one drive at the
+# trunk point nearest them. For a channel that is the spine split at its
+# foot, a stage above the column taps, and the drive keeps the channel's
+# wire off the split's output. top_clock_tree_post.tcl adds the delay that
+# brings the top's registers to the slices' insertion before the drives,
+# where their feeds share it, and the rest before the feeds and gates.
+set drive_cell BUFx16f_ASAP7_75t_L
+set feed_nets {}
+set feeds {}
+foreach {kind pins} [list flops $flop_pins gates $gate_pins] {
+  set numbers {}
+  foreach group [place_groups $pins] {
+    lassign $group place sinks
+    set loads [lmap sink $sinks {lindex $sink 2}]
+    if {[string is integer $place]} {
+      set feed [add_buffer core_clk_${kind}_$place $feed_cell core_clk $loads [lindex $column_xs $place] $spine_y]
+    } else {
+      dict incr numbers $place
+      set feed [add_buffer core_clk_${kind}_${place}_[expr {[dict get $numbers $place] - 1}] $feed_cell core_clk \
+        $loads {*}[centre $sinks]]
+    }
+    dict lappend feeds $place [get_pins $feed/A]
+    lappend feed_nets $feed
+  }
+}
+set trunk_loads {}
+foreach place [lsort [dict keys $feeds]] {
+  if {[string is integer $place]} {
+    set point $place
+  } else {
+    set point [nearest $trunk_xs [lindex $strips [lindex [split $place _] 1]]]
+  }
+  set drive [add_buffer core_clk_drive_$place $drive_cell core_clk [dict get $feeds $place] \
+    [lindex $trunk_xs $point] $spine_y]
+  dict lappend trunk_loads $point [get_pins $drive/A]
+}
+
 # Column taps
 #
-# The column buffer drives both slice pins and the feeds of the column's
-# top registers: one for plain registers and one for clock gates, in the
-# spine and in each channel that has any. A spine feed stands at the tap,
-# a channel feed at the centre of its sinks, driven over the channel by a
-# buffer at the tap, so that every column buffer sees only local loads and
-# the eight slice pins stay matched. The feeds are where
-# top_clock_tree_post.tcl adds the delay that brings the top's registers
-# to the slices' insertion.
-set feed_nets {}
+# The column buffer drives both slice pins and the drives of its spine
+# column and of the margins beside it, so every column buffer sees only
+# local loads and the eight slice pins stay matched.
 set taps {}
 for {set index 0} {$index < [llength $column_xs]} {incr index} {
   set x [lindex $column_xs $index]
   set loads [dict get $columns $x]
-  foreach {kind sinks} [list flops $flops gates $gates] {
-    foreach place [lsort [dict keys $sinks]] {
-      if {[lindex [split $place _] 0] != $index} {
-        continue
-      }
-      set pins [dict get $sinks $place]
-      set feed_x $x
-      set feed_y $spine_y
-      if {$place ne $index} {
-        set feed_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_xy $pin] 0}]] / [llength $pins]}]
-        set feed_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_xy $pin] 1}]] / [llength $pins]}]
-      }
-      set feed [add_buffer core_clk_${kind}_$place $feed_cell core_clk $pins $feed_x $feed_y]
-      lappend feed_nets $feed
-      if {$place ne $index} {
-        set feed [add_buffer ${feed}_drive $feed_cell core_clk [get_pins $feed/A] $x $spine_y]
-      }
-      lappend loads [get_pins $feed/A]
-    }
+  if {[dict exists $trunk_loads $index]} {
+    set loads [concat $loads [dict get $trunk_loads $index]]
   }
   lappend taps [add_buffer core_clk_column_$index $trunk_cell core_clk $loads $x $spine_y]
 }
@@ -159,13 +310,19 @@ for {set index 0} {$index < [llength $column_xs]} {incr index} {
 #
 # Neighbouring taps are joined pairwise, each split midway between the two
 # buffers it drives, so every slice pin is the same distance from the root.
+# A split also drives the channel drives at its foot.
 set level 0
+set point [llength $column_xs]
 while {[llength $taps] > 1} {
   set joined {}
   foreach {west east} $taps {
-    set x [expr {0.5 * ([buffer_x $west] + [buffer_x $east])}]
+    set loads [get_pins [list $west/A $east/A]]
+    if {[dict exists $trunk_loads $point]} {
+      set loads [concat $loads [dict get $trunk_loads $point]]
+    }
     lappend joined [add_buffer core_clk_spine_${level}_[llength $joined] $trunk_cell core_clk \
-      [get_pins [list $west/A $east/A]] $x $spine_y]
+      $loads [lindex $trunk_xs $point] $spine_y]
+    incr point
   }
   set taps $joined
   incr level
@@ -182,13 +339,16 @@ if {$stray} {
   utl::error FLW 952 "core_clk still has $stray loads besides the root buffer"
 }
 
-# Trunk cells legalized, then held
+# Trunk cells and clock gates legalized, then held
 #
 # They are placed where the trunk needs them, so the later legalizations
 # move the cells around them instead.
 detailed_placement
 foreach name $::top_trunk_cells {
   [$block findInst $name] setPlacementStatus FIRM
+}
+foreach gate $::top_gate_cells {
+  $gate setPlacementStatus FIRM
 }
 puts [format "Clock trunk: %d cells, root at (%.1f, %.1f), spine at y = %.1f, columns at x = %s" \
   [llength $::top_trunk_cells] $root_x $root_y $spine_y [join $column_xs {, }]]
