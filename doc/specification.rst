@@ -450,7 +450,10 @@ of column 0 then ends 66 to 83% full, the global route still ends without overfl
 fall from 67,119 after the first to 6,158 after the sixth and 4,299 after the eleventh (top-grt-13, top-route-6). More than half of what is left lies at
 the foot of the middle channel, where the register block stands among the north pins' nets, and most of the rest where the
 spine meets the channel east of column 0 and beside the west port. The price is in the clock: spread out, the
-top's registers arrive over 245.5 ps on the route instead of 186 ps, the latest in the channel east of column 0.
+top's registers arrive over 245.5 ps on the route instead of 186 ps, the latest in the channel east of column 0, until
+the top's clock is fed by place (see Clock distribution). Keeping the foot of the middle channel clear during global
+placement then moves the register block into the spine, and the detailed router's passes fall to 2,603 after the sixth
+(top-grt-13f, top-route-8), now gathered at the foot of each channel and beside the west port.
 
 Narrower buses came first. The record beat used to run from the west end to a middle stage and back out to the western
 columns, so the western cuts carried its 85 bits twice; the status of all eight slices (8 x 18 bits) and their answers
@@ -478,29 +481,37 @@ The top's registers against the slices' mean arrival   20 ps       flat timing a
 Flat timing (both levels' netlists and parasitics) measures the sum. Insertion is kept short as well, because the 5% derate
 on about a nanosecond of it costs about 50 ps of every path whose launch and capture clocks part early.
 
-Below each clock gate and each feed of the top, the tree builder's tree keeps one level: the buffer at the gate drives the
-leaf buffers itself over one net. The global router keeps clock nets above the leaves on M6 and M7, and the branch nets of
-the H-trees that the builder made for the distributor's 16 entry clocks, whose registers spread over the whole spine of
-column 0, ran along that spine on M6 and met at the same few x on M7; with one level each entry's clock crosses a cut of
-the spine about once, and the top's global route lost most of its M7 overflow (top-grt-9).
+The top's own registers are fed by place. Every core_clk clock pin of the top belongs either to a column of the spine or
+to a strip of a channel or margin north or south of the spine, cut into groups of at most 80 um. Each clock gate is
+copied for every further place or group of its registers, so that a gate clocks registers of one group only and stands
+at their centre, held there while the tree builder runs. Each group has a feed for plain registers and one for gates,
+and the feeds of a spine column or of a strip hang on one drive at the nearest point of the trunk. For a channel that is
+the spine split at its foot, one stage above the column taps. Delay that the top's registers need to reach the slices'
+insertion is added first before the drives, where the feeds of one strip share it, and then before the feeds and gates.
 
-The clock tree stage balances against its own wire estimate, which holds only where the route follows it. On the global
-route of top-grt-10l's clock tree (top-grt-11), the eight slice clock pins, within 3.2 ps in that estimate, spread over
-52.8 ps (column 0 about 50 ps late, column 3 on time), and the top's registers over 186 ps instead of 74 ps, because the
-clock nets above the leaves, which may take only M6 and M7, go around the spine of column 0 where those layers overflow.
+Below each gate and feed the tree builder's tree keeps one level: the buffer at the gate drives the leaf buffers itself
+over one net. The global router keeps clock nets above the leaves on M6 and M7. The distributor's 16 FIFO entries used
+to have one gate each, with registers over the spine of column 0, the west margin and the channel east of the column;
+the tree builder then put the gate at the centre of them, and its single gated net reached the leaves in the channel
+about 140 ps after those beside it (top-grt-13f).
 
-The global route stage therefore tunes the clock again on the route's parasitics, with the clock tree stage's measures:
-delay before each column buffer until every slice clock pin arrives with the latest, then delay at each feed, clock gate
-and leaf buffer whose registers arrive before the target (``flow/scripts/top_clock_balance.tcl``). The slice clock pins
-then lie within 22.9 ps (top-grt-12b) and 12.8 ps (top-grt-12c) of each other, inside their 30 ps. The top's registers
-still spread over about 180 ps on the route (550.7 to 736.7 ps in 12c, without derates), inside the trees below the
-feeds and gates: the 1,901 registers below the distributor's clock gate feed arrive from 596.8 to 683.1 ps and the west
-port's 83 from 524.8 to 574.3 ps, against a target of about 582 ps (12b). Delay can be added or taken off before a
-pin, but a late tree cannot be made faster that way, so the budget for the top's registers is not met. With the top
-placed at 30% (top-grt-13d) the slice clock pins lie within 23.4 ps and the top's registers spread over 245.5 ps (641.4 to
-886.9 ps): the latest are the band stages in the channel east of column 0 and the distributor's FIFO entries that now
-stand there, whose leaf buffers get the clock about 200 ps after the leaves near the middle channel. A clock structure
-that reaches the channels' band stages as early as the spine is still to be built.
+The clock tree stage balances against its own wire estimate, which holds only where the route follows it, so the global
+route stage tunes the clock again on the route's parasitics with the same measures: delay before each column buffer
+until every slice clock pin arrives with the latest, then delay at each drive, feed, clock gate and leaf buffer whose
+registers arrive before the target (``flow/scripts/top_clock_balance.tcl``). Delay can be added or taken off before a
+pin, but a late tree cannot be made faster that way, so the structure must reach every place early.
+
+==========================================  ==============================  ==============================
+On the route, slow corner, without derates  Feeds per column (13f)          By place (14a)
+==========================================  ==============================  ==============================
+Slice clock pins                            319.5 to 328.9 ps               263.6 to 271.1 ps
+Top's registers                             581.4 to 799.5 ps (218.1 ps)    551.0 to 599.1 ps (48.1 ps)
+Top's registers within 20 ps of target      1,988 of 4,697                  4,184 of 4,697
+Hold buffers added by the route stage       1,728                           58
+==========================================  ==============================  ==============================
+
+The top's registers are not yet within their 20 ps: 513 of them arrive up to 36 ps late (top-grt-14a). These are
+global route figures; skew across the hierarchy is measured by flat timing on the routed levels.
 
 Power
 -----

@@ -135,8 +135,8 @@ um: 519, the record inputs' hold buffers and the west port) and the meeting of t
 
 Left: top-route-5 after its sixth pass (12c, target density 60%). Right: top-route-6 after its sixth pass (13d, 30%).
 
-top-route-6 went on falling by 5 to 13% a pass after the sixth (4,299 after the eleventh) and was still running when this
-was written. top-route-7, the detailed route of 13c (35%), left 63,138 violations after its first pass, about as many as
+top-route-6 went on falling by 5 to 29% a pass after the sixth (4,299 after the eleventh, 3,056 after the twelfth) and
+ended with the session in its thirteenth pass, so it wrote no final report. top-route-7, the detailed route of 13c (35%), left 63,138 violations after its first pass, about as many as
 13d's, and was then stopped to free its threads for 13f.
 
 13f: 13d's flow with a placement blockage of 10% over the middle channel from 30 um south to 60 um north of the spine

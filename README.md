@@ -22,29 +22,29 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
 trunk share is 89.0% against 90%. The top's global route ends without overflow on every fresh build since each port buffer
-stands at its port (top-grt-12c, 13c, 13d). The route stage runs in two steps, the flow's route and then its repairs in a
-session of their own that reads the route back and tunes the clock delays on the route's parasitics. Detailed routing
-stalled at 42,055 violations on the route of 12c (top-route-5), most of them on the distributor's own nets in the spine of
-column 0, which the distributor, that column's patch node and the repairs' buffers filled to 91 to 95%. The top is now
-placed at a target density of 30% instead of 60% (top-grt-13d): the router's passes fall from 67,119 after the first to
-6,158 after the sixth and 4,299 after the eleventh (top-route-6), more than half of them at the foot of the middle
-channel, where the register block stands among the north pins' nets; the run was still going when these figures were
-taken. Spread out, the top's registers arrive over
-245.5 ps on the route (641.4 to 886.9 ps, without derates), the latest in the channel east of column 0, while the slice
-clock pins lie within 23.4 ps. In the functional mode the scan ports are now timed with ten periods of their clock, since
+stands at its port (top-grt-12c, 13c, 13d, 13f, 14a). The route stage runs in two steps, the flow's route and then its
+repairs in a session of their own that reads the route back and tunes the clock delays on the route's parasitics.
+Detailed routing stalled at 42,055 violations on the route of 12c (top-route-5), where the distributor, column 0's patch
+node and the repairs' buffers filled the west end of the spine to 91 to 95%. Placed at a target density of 30%
+(top-grt-13d), the top leaves 6,158 after six passes (top-route-6), and with the foot of the middle channel kept clear
+during global placement, so that the register block stands in the spine, 2,603 after six and 2,020 after nine
+(top-grt-13f, top-route-8), at the foot of each channel and beside the west port. The top's clock gates and feeds are now
+placed by where their registers stand: on 13f's placement the top's registers arrive over 48.1 ps on the route instead
+of 218.1 ps, the slice clock pins lie within 7.5 ps, and the route stage adds 58 hold buffers instead of 1,728
+(top-grt-14a). Its detailed route (top-route-9) was running when these figures were taken. In the functional mode the scan ports are now timed with ten periods of their clock, since
 they carry data only while shifting; the worst functional setup on 12c's database is then -78.5 ps (the distributor's
 `close_pending`). The top's sign-off, flat timing and skew across the hierarchy wait for its detailed route. `make signoff`
 has not been run from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
 (slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
-(top-grt-10), from 4635e94 (top-grt-11), from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5), and from d4049f8 (top-grt-13, top-route-6).
+(top-grt-10), from 4635e94 (top-grt-11), from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5), from d4049f8 (top-grt-13, top-route-6), from d73d562 (top-grt-13f, top-route-8) and from c0ff9c5 (top-grt-14a).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-7 | met |
 | Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-7 | met |
-| Clock `core_clk`, top | 941 ps | in the flow's mode -274.0 ps (TNS -1.83 ns) after the two-step route stage, with global route parasitics, the worst endpoints scan output ports, hold +4.0 ps (top-grt-13d); in the functional mode, with the scan ports timed over ten periods, the worst path is -78.5 ps on 12c's database; not detail-routed | top-grt-13d, top-grt-12c | open |
+| Clock `core_clk`, top | 941 ps | in the flow's mode -278.6 ps (TNS -2.61 ns) after the two-step route stage, with global route parasitics, the worst endpoints scan output ports, the worst internal path -72.8 ps from the distributor's read pointer, hold +5.0 ps after 58 hold buffers (top-grt-14a); in the functional mode, with the scan ports timed over ten periods, the worst path is -78.5 ps on 12c's database; not detail-routed | top-grt-14a, top-grt-12c | open |
 | Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's workload run, the workload's floor (32.46 before the patch buffer was released after its last written row pair) | slice-signoff-7, throughput-1 | met |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
@@ -56,13 +56,13 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-7, top-grt-4 | met |
 | Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
-| Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics after the route stage's clock tuning the slice clock pins lie within 23.4 ps and the top's registers spread over 245.5 ps (641.4 to 886.9 ps, without derates), the latest in the channel east of column 0 (186 ps in 12c, at the earlier placement density) | top-grt-13d | open |
+| Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics after the route stage's clock tuning the slice clock pins lie within 7.5 ps and the top's registers spread over 48.1 ps (551.0 to 599.1 ps, without derates) with the clock fed by place (245.5 ps in 13d and 218.1 ps in 13f before it) | top-grt-14a | open |
 | SLVT share | at most 28% of cells | 0.9% of the routed slice | slice-route-7 | met at the slice |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top not measured | slice-signoff-7 | met at the slice, open at the top |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
-| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route, three quarters in the spine of column 0 west of x = 60 um; placed at 30%, 67,119 after the first pass, 6,158 after the sixth (more than half at the foot of the middle channel) and 4,299 after the eleventh, still running | slice-route-7, top-route-5, top-route-6 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (three so far, at both placement densities) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on three fresh builds, but the repairs' incremental route ends congested |
+| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route; placed at 30%, 6,158 after six passes and 3,056 after twelve; with the middle channel's foot kept clear, 2,603 after six and 2,020 after nine, at the foot of each channel and beside the west port; top-route-9 on 14a running | slice-route-7, top-route-5, top-route-6, top-route-8 | met at the slice |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (five so far) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on five fresh builds, but the repairs' incremental route ends congested |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
@@ -118,7 +118,10 @@ its north port alone; placed at its port, with the repairs buffering the wire to
 overflow on a fresh build (top-grt-12c). The route stage now keeps its route and runs its repairs in a session of their own
 (about 20 minutes), after tuning the clock delays on the route's parasitics (top-grt-12). Its detailed route stalled at
 the west end of the spine, which the distributor filled at the placer's target density of 60%; placed at 30%, the top's
-detailed route falls several times faster (top-grt-13, top-route-6).
+detailed route falls several times faster (top-grt-13, top-route-6), and faster again with the foot of the middle
+channel kept clear during global placement (top-grt-13f, top-route-8). The top's clock is fed by place: clock gates are
+copied for each place of their registers and held there, and the feeds of each channel hang on a drive at the spine
+split at its foot (top-grt-14).
 
 Known weaknesses of the project's own checks: the bench takes close to its 40 s of simulation and more on a busy machine; the
 four-state reset simulation also passes with a reset much shorter than the specified minimum, so it shows that nothing stays
@@ -130,7 +133,9 @@ nets against the usage of the others was not examined, and the step's clock tuni
 stage's script on the route's parasitics instead of sharing them. The functional mode's multicycle paths at the scan
 ports rest on the scan muxes holding their D input while `scan_en` is 0; the bench now drives `scan_in` with random
 values, which shows this only on netlists that have chains (the gate runs of the sign-off command), and those runs have not
-yet been made on a top with the change, nor seen to fail with `scan_en` held at 1.
+yet been made on a top with the change, nor seen to fail with `scan_en` held at 1. The top's clock gate copies are cells
+that the RTL does not name; the sign-off command's equivalence and RTL comparison have not yet been run on a netlist
+that has them.
 
 ## Test
 
