@@ -64,14 +64,15 @@ proc clock_sinks {pin} {
 }
 
 # New buffers get a number appended to their name, so each is renamed to
-# the plain name.
+# the plain name and its output net to the name with _net, as in the pre
+# script.
 proc add_buffer {name cell loads xy} {
   global block
   set inst [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] \
-    -load_pins $loads -location $xy -buffer_name $name -net_name $name]
+    -load_pins $loads -location $xy -buffer_name $name -net_name ${name}_net]
   set db_inst [sta::sta_to_db_inst $inst]
   $db_inst rename $name
-  [[$db_inst findITerm Y] getNet] rename $name
+  [[$db_inst findITerm Y] getNet] rename ${name}_net
   return $name
 }
 

@@ -27,15 +27,17 @@ proc ref_name {pin} {
   get_property [get_cells -of_objects $pin] ref_name
 }
 
-# The name of the new buffer gets a number appended, so the buffer and its
-# output net are renamed to the plain name.
+# The name of the new buffer gets a number appended, so the buffer is
+# renamed to the plain name and its output net to the name with _net. A net
+# must not share an instance's name: the netlist is then not legal Verilog,
+# and sign-off's Yosys and extraction stopped on it (top-route-9).
 proc add_buffer {name cell net loads x y} {
   global block
   set inst [insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
-    -location [list $x $y] -buffer_name $name -net_name $name]
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]
   set db_inst [sta::sta_to_db_inst $inst]
   $db_inst rename $name
-  [[$db_inst findITerm Y] getNet] rename $name
+  [[$db_inst findITerm Y] getNet] rename ${name}_net
   lappend ::top_trunk_cells $name
   return $name
 }
@@ -276,7 +278,7 @@ foreach {kind pins} [list flops $flop_pins gates $gate_pins] {
         $loads {*}[centre $sinks]]
     }
     dict lappend feeds $place [get_pins $feed/A]
-    lappend feed_nets $feed
+    lappend feed_nets ${feed}_net
   }
 }
 set trunk_loads {}
