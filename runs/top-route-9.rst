@@ -1,0 +1,90 @@
+top-route-9: detailed route of 14a, final stage and sign-off run
+================================================================
+
+``make top-route`` on the route of top-grt-14a (commit c0ff9c5, 14 threads), with the router's last pass set to its
+thirteenth (``DETAILED_ROUTE_END_ITERATION=12`` on the command line, not in the configuration), so that the top's
+final stage and a sign-off run could be made on a routed database in this session, violations and all.
+
+======  ======================  ======================  ======================
+Pass    top-route-6 (13d)       top-route-8 (13f)       top-route-9 (14a)
+======  ======================  ======================  ======================
+1       67,119                  54,754                  54,684
+2       16,068                  13,334                  12,615
+3       12,790                  9,270                   9,490
+4       7,307                   3,629                   3,642
+5       6,648                   2,851                   2,735
+6       6,158                   2,603                   2,396
+7       5,840                   2,357                   2,184
+8       5,664                   2,262                   2,135
+9       5,358                   2,020                   2,034
+10      4,957                   stopped                 1,900
+11      4,299                   --                      1,787
+12      3,056                   --                      1,441
+13      ended                   --                      1,069
+======  ======================  ======================  ======================
+
+The first two passes took 21 and 19 minutes, the later ones 6 to 15 (the last three beside another run's global
+route). The clock by place did not change the count much against 13f's route on the same placement, although it has
+1,670 fewer hold buffers.
+
+After the thirteenth pass 1,069 violations are left, and 98% of them stand in two places:
+
+* The foot of the middle channel, north of the spine (x = 240 to 280 um, y = 180 to 220 um): 747 markers, M3 and M5
+  shorts and spacing. No cell stands in the channel there; the wires do not fit. The nets named most are those of the
+  repair's long-wire buffers (``wireN``, BUFx12f and BUFx16f) that carry the record beat from the spine to the 87 flops
+  of ``u_record_middle``, which the wire plan stacks in that channel from 1 um above the spine, one bit every second
+  cell row, then the patch nodes of columns 1 and 2, the register bus and the column beat.
+* The west margin beside the south-west slice (x = 0 to 20 um, y = 120 to 180 um): 314 markers, M3, M5 and M2. The 4
+  um margin there is full from y = 140 to 151 um: the return band's flops of ``gen_return_column[0]`` and
+  ``u_return_west`` on every second row, and beside them the distributor's FIFO entries that the placer put there,
+  their clock gate copies and clock buffers.
+
+.. image:: ../doc/images/grd_top_drc_route9.png
+   :width: 60%
+
+Final stage and sign-off
+------------------------
+
+``make top-final`` then wrote the GDS with the slices merged in about two minutes, and the sign-off command ran on it in
+two parts side by side (``--only``, so neither is a sign-off run): every layout, timing and logic check but DRC and LVS at
+8 jobs (8 minutes), and DRC and LVS at 7 jobs.
+
+The first part could not read the final netlist: the clock scripts had given each of their buffers and its output net the
+same name (``clock_delay_0``, ``core_clk_flops_0`` and 327 more), which is not legal Verilog, and Yosys stopped on it::
+
+    ERROR gatesim  ... final.v:29038: ERROR: Cannot add cell `\clock_delay_0' because a signal with the same name was
+                   already created at final.v:23781.7-23781.20!
+    FAIL  parasitics   0 of 3 items passed
+          fail SS: 320 of 27022 loaded nets have no or partial parasitics (unrouted or open?): core_clk_flops_0, ...
+
+So the gate runs, equivalence, RTL comparison, structure, crossings, power and IR did not run. Commit 7561918 names those
+nets ``NAME_net``; its clock tree stage gives the same arrivals on this placement. The same renaming was applied by a
+short script to the final database of this run (329 nets, nothing else changed), and the failed checks were run again on
+it:
+
+==============  ==================================================================================================
+Check           Result on top-route-9's final database with the clock nets renamed
+==============  ==================================================================================================
+gatesim         every test passes on the final netlist, reset_core included (its pending row is removed)
+equiv, rtl      pass; the copied clock gates are proved equal to the RTL's gates
+structure       pass
+crossings       pass
+parasitics      pass, every loaded net at SS, TT and FF
+grid            pass; VDD and VSS are each in one piece (the pending row of the M7 edge straps is removed)
+power           8.06 mW for the top's own cells on the bench's workload (4.68 mW of it in the clock)
+ir              0.98% (6.85 mV) against 2.0% (its pending row is removed)
+slack           setup -206.3 ps at SS (203 endpoints, TNS -6.58 ns), -55.9 ps at TT, +26.2 ps at FF; hold -9.9 ps at
+                FF (14 endpoints), -4.9 ps at SS; the shift mode's setup +735.9 ps
+clocks          14 of 16 items pass, port skew 37.8 ps among them; clock slew 79.6 ps at TT at one pin of
+                ``u_record_west`` against 60 ps
+electrical      1,054 pins over the slew limit at SS, 259 of them on one TIELOx1 cell in patch node 0 (3.0 ns), most
+                of the rest a little over 320 ps; capacitance passes
+routing         31 of 35 items fail with the router's 1,069 violations; no net is open
+lvs             53 shorts, VDD to VSS among them, where the router's violations are
+==============  ==================================================================================================
+
+The worst setup path runs from ``u_return_west/data_out[22]`` in the west margin to ``u_distributor/close_pending`` in
+the spine of column 1 through three long-wire buffers of 180 to 230 ps each; the path was -78.5 ps on 12c's database and
+-72.8 ps for the worst internal path of 14a's flow-mode report, so the extracted route costs more than the global route's
+estimate there. ``levels`` failed in the first part because the slice's sign-off run in this build did not judge the GDS
+that the run read through its link to the slice's build folder; that was not looked into further.

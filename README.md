@@ -6,13 +6,12 @@ into 32 x 32 patches of complex accumulators, and the top level merges the patch
 built on ASAP7 at 1.0625 GHz (941 ps) with OpenROAD-flow-scripts, as one hardened slice (`grd_slice`) placed eight times and
 a top level (`grd_top`).
 
-<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_m6_guides_12c.png" width="420" alt="grd_top M6 route guides">
+<img src="doc/images/grd_slice_routed.png" width="300" alt="grd_slice after detailed routing"> <img src="doc/images/grd_top_routed.png" width="420" alt="grd_top after detailed routing, M1 to M6">
 
 *Left: the slice after detailed routing (slice-route-7), cells coloured by unit: twelve SRAMs in three rows of facing pairs
 with each bank's read-modify-write logic in its channel, and the logic band along the south pin edge. Right: the top's
-global route without overflow (top-grt-12c), eight slices in grey and the routing cells with 7, 8 and 9 or more M6 route
-guides, drawn by `scripts/route_guides.py`: the spine of column 0 is the densest. The top has not been detail-routed
-clean on the current plan.*
+GDS with the eight slices merged, M1 to M6 (top-route-9, drawn by `scripts/layout_picture.py`): the spine between the
+slice rows, the three channels and the bands over the slices. The top's detailed route still has 1,069 violations.*
 
 **Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-7, on slice-eco-6's database): 28 checks pass,
 among them slack in both modes at all corners (+21.9 ps setup, +5.2 ps hold), clock slew (34.5 ps at TT), signal slew,
@@ -22,29 +21,28 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
 trunk share is 89.0% against 90%. The top's global route ends without overflow on every fresh build since each port buffer
-stands at its port (top-grt-12c, 13c, 13d, 13f, 14a). The route stage runs in two steps, the flow's route and then its
-repairs in a session of their own that reads the route back and tunes the clock delays on the route's parasitics.
-Detailed routing stalled at 42,055 violations on the route of 12c (top-route-5), where the distributor, column 0's patch
-node and the repairs' buffers filled the west end of the spine to 91 to 95%. Placed at a target density of 30%
-(top-grt-13d), the top leaves 6,158 after six passes (top-route-6), and with the foot of the middle channel kept clear
-during global placement, so that the register block stands in the spine, 2,603 after six and 2,020 after nine
-(top-grt-13f, top-route-8), at the foot of each channel and beside the west port. The top's clock gates and feeds are now
-placed by where their registers stand: on 13f's placement the top's registers arrive over 48.1 ps on the route instead
-of 218.1 ps, the slice clock pins lie within 7.5 ps, and the route stage adds 58 hold buffers instead of 1,728
-(top-grt-14a). Its detailed route (top-route-9) was running when these figures were taken. In the functional mode the scan ports are now timed with ten periods of their clock, since
-they carry data only while shifting; the worst functional setup on 12c's database is then -78.5 ps (the distributor's
-`close_pending`). The top's sign-off, flat timing and skew across the hierarchy wait for its detailed route. `make signoff`
-has not been run from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
+stands at its port (top-grt-12c to 14a). Placed at a target density of 30%, with the foot of the middle channel kept
+clear during global placement and the top's clock fed by place (clock gates copied for each place of their registers,
+channel feeds on drives at the spine splits), the top's registers arrive within 48.1 ps on the global route and the
+route stage adds 58 hold buffers (top-grt-14a). Its detailed route leaves 1,069 violations after thirteen passes
+(top-route-9), 98% of them at the foot of the middle channel, where the record middle stage's flops and their long-wire
+buffers stand, and in the west margin beside the south-west slice, which is full. On that routed top the sign-off command
+ran for the first time on the current plan (top-signoff-1, with the clock nets renamed as the flow now names them): gate
+runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power and the static drop (0.98% against
+2.0%) pass, as does port skew. Open are setup (-206.3 ps at SS, from the west margin to the distributor's
+`close_pending`), hold (-9.9 ps at FF), signal slew (1,054 pins at SS), clock slew at one pin, routing, LVS (53 shorts)
+and DRC, all of them with an ECO or the detailed route still to come. `make signoff` has not been run from a clean
+checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
 (slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
-(top-grt-10), from 4635e94 (top-grt-11), from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5), from d4049f8 (top-grt-13, top-route-6), from d73d562 (top-grt-13f, top-route-8) and from c0ff9c5 (top-grt-14a).
+(top-grt-10), from 4635e94 (top-grt-11), from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5), from d4049f8 (top-grt-13, top-route-6), from d73d562 (top-grt-13f, top-route-8), from c0ff9c5 (top-grt-14a, top-route-9) and from 7561918 (top-signoff-1, run on top-route-9's final database with its clock nets renamed as that commit names them).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-7 | met |
 | Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-7 | met |
-| Clock `core_clk`, top | 941 ps | in the flow's mode -278.6 ps (TNS -2.61 ns) after the two-step route stage, with global route parasitics, the worst endpoints scan output ports, the worst internal path -72.8 ps from the distributor's read pointer, hold +5.0 ps after 58 hold buffers (top-grt-14a); in the functional mode, with the scan ports timed over ten periods, the worst path is -78.5 ps on 12c's database; not detail-routed | top-grt-14a, top-grt-12c | open |
+| Clock `core_clk`, top | 941 ps | sign-off timing with extracted parasitics on the routed top with 1,069 violations left: setup -206.3 ps at SS in the functional mode (203 endpoints, TNS -6.58 ns), -55.9 ps at TT, shift mode +735.9 ps; hold -9.9 ps at FF on 14 endpoints; on the global route in the flow's mode the worst internal path was -72.8 ps (top-grt-14a) | top-signoff-1 | open |
 | Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's workload run, the workload's floor (32.46 before the patch buffer was released after its last written row pair) | slice-signoff-7, throughput-1 | met |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
@@ -58,17 +56,17 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
 | Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics after the route stage's clock tuning the slice clock pins lie within 7.5 ps and the top's registers spread over 48.1 ps (551.0 to 599.1 ps, without derates) with the clock fed by place (245.5 ps in 13d and 218.1 ps in 13f before it) | top-grt-14a | open |
 | SLVT share | at most 28% of cells | 0.9% of the routed slice | slice-route-7 | met at the slice |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top not measured | slice-signoff-7 | met at the slice, open at the top |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top 0.98% (6.85 mV) from the bumps | slice-signoff-7, top-signoff-1 | met |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
-| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route; placed at 30%, 6,158 after six passes and 3,056 after twelve; with the middle channel's foot kept clear, 2,603 after six and 2,020 after nine, at the foot of each channel and beside the west port; top-route-9 on 14a running | slice-route-7, top-route-5, top-route-6, top-route-8 | met at the slice |
+| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route; placed at 30%, 6,158 after six passes; with the middle channel's foot kept clear, 2,603; with the clock fed by place, 2,396 after six and 1,069 after thirteen, 98% at the foot of the middle channel and in the west margin | slice-route-7, top-route-5, top-route-6, top-route-8, top-route-9 | met at the slice |
 | Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (five so far) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on five fresh builds, but the repairs' incremental route ends congested |
-| Clock slew | at most 60 ps at TT | slice 34.5 ps (106.84 ps in slice-signoff-5, before registers moved to nearer sibling leaves); top 55.2 ps at SS after its tree | slice-signoff-7, top-grt-4g | met at the slice |
-| Power | reported, workload activity | slice 47.92 mW at TT on the workload run | slice-signoff-7 | reported |
+| Clock slew | at most 60 ps at TT | slice 34.5 ps; top 79.6 ps at one pin of `u_record_west`, every other pin within 60 ps | slice-signoff-7, top-signoff-1 | met at the slice |
+| Power | reported, workload activity | slice 47.92 mW at TT on the workload run; the top's own cells 8.06 mW (4.68 mW of it clock) | slice-signoff-7, top-signoff-1 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
 | Scan shift through every chain | every chain | slice: both chains (8,040 flops) on slice-eco-6's final netlist; top: 20 chains on the first routed top's netlists | scan-sim, top-route-3 | met at the slice, earlier build at the top |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, see above; top: not run on the current plan | slice-signoff-7 | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, see above; top: gate runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power and IR pass on the routed top, slack, clocks, electrical, routing, LVS and DRC open (two `--only` runs, so no sign-off run) | slice-signoff-7, top-signoff-1 | open |
 
 The top's surviving mutant holds the first stage of the east port's reset synchronizer out of reset. It only releases the
 east-port flops one cycle earlier, while the merger logic that feeds them is still in reset, so no port differs for any core
