@@ -510,8 +510,10 @@ Top's registers within 20 ps of target      1,988 of 4,697                  4,18
 Hold buffers added by the route stage       1,728                           58
 ==========================================  ==============================  ==============================
 
-The top's registers are not yet within their 20 ps: 513 of them arrive up to 36 ps late (top-grt-14a). These are
-global route figures; skew across the hierarchy is measured by flat timing on the routed levels.
+The top's registers are not yet within their 20 ps on the global route: 513 of them arrive up to 36 ps late
+(top-grt-14a). Flat timing of the routed top (top-route-9, both levels' netlists and extracted parasitics) gives the sum:
+core_clk reaches the 68,921 registers of both levels at 533.8 to 632.5 ps at SS, a skew of 98.7 ps, and over 67.3 ps at
+FF, within the 100 ps with little to spare; reg_clk spreads over 12.6 ps.
 
 Power
 -----

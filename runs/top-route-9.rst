@@ -88,3 +88,23 @@ the spine of column 1 through three long-wire buffers of 180 to 230 ps each; the
 -72.8 ps for the worst internal path of 14a's flow-mode report, so the extracted route costs more than the global route's
 estimate there. ``levels`` failed in the first part because the slice's sign-off run in this build did not judge the GDS
 that the run read through its link to the slice's build folder; that was not looked into further.
+
+Flat timing
+-----------
+
+``make flat-timing`` with the slice's sign-off netlist and parasitics (slice-signoff-7) and the top's from the second part
+above, four runs and the bad case:
+
+==========  ==================  ==============  ===============  ================================================
+Corner      Setup (func)        Setup (shift)   Hold             core_clk skew over 68,921 registers
+==========  ==================  ==============  ===============  ================================================
+SS          -207.3 ps           +735.9 ps       -4.9 ps          98.7 ps (533.8 to 632.5 ps)
+FF          +25.7 ps            +848.4 ps       -7.0 ps          67.3 ps (341.4 to 408.8 ps)
+==========  ==================  ==============  ===============  ================================================
+
+reg_clk spreads over 12.6 ps at SS. The skew across the hierarchy, 540.4 ps on the first routed top, is now within its
+100 ps, with little to spare. The first run failed its parasitics item on 4,913 drivers without parasitics: every one of
+them is a cell output that drives nothing, such as the tree builder's dummy loads, which the SPEF has no net for. The
+script now leaves such outputs out as it already did input ports that drive nothing, and counts them in its figure
+(``0 drivers unannotated (4913 without loads not counted)``); the bad case, with one slice's SPEF left out, still fails
+its parasitics item (51,275 drivers) and setup.

@@ -109,15 +109,23 @@ set unannotated_slices [lmap instance $slices {
 if {$top_spef eq "" && ![llength $annotated]} {
   result parasitics "none read (netlists timed without wires)" "every level and net" 0
 } else {
-  # An input port that drives nothing has no net in the SPEF; that is no fault.
+  # An input port or a cell output that drives nothing (the tree builder's
+  # dummy loads, for one) has no net in the SPEF; that is no fault.
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set bare_drivers 0
+  set unloaded_drivers 0
   foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
     if {[llength [get_ports -quiet $name]] && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]]} {
+      incr unloaded_drivers
       continue
     }
     incr bare_drivers
@@ -129,7 +137,7 @@ if {$top_spef eq "" && ![llength $annotated]} {
     puts "flat timing: no SPEF for $instance"
   }
   set figure "top [expr {$top_spef ne "" ? "read" : "missing"}], [llength $annotated] of [llength $slices] slices,"
-  append figure " $bare_drivers drivers unannotated"
+  append figure " $bare_drivers drivers unannotated ($unloaded_drivers without loads not counted)"
   result parasitics $figure "every level and net" \
     [expr {$top_spef ne "" && ![llength $unannotated_slices] && $bare_drivers == 0}]
 }

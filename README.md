@@ -29,7 +29,7 @@ route stage adds 58 hold buffers (top-grt-14a). Its detailed route leaves 1,069 
 buffers stand, and in the west margin beside the south-west slice, which is full. On that routed top the sign-off command
 ran for the first time on the current plan (top-signoff-1, with the clock nets renamed as the flow now names them): gate
 runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power and the static drop (0.98% against
-2.0%) pass, as does port skew. Open are setup (-206.3 ps at SS, from the west margin to the distributor's
+2.0%) pass, as does port skew, and flat timing across both levels gives a core_clk skew of 98.7 ps at SS against 100 ps (540.4 ps on the first routed top). Open are setup (-206.3 ps at SS, from the west margin to the distributor's
 `close_pending`), hold (-9.9 ps at FF), signal slew (1,054 pins at SS), clock slew at one pin, routing, LVS (53 shorts)
 and DRC, all of them with an ECO or the detailed route still to come. `make signoff` has not been run from a clean
 checkout in one go. Every miss stands in `signoff/pending` with its figure.
@@ -54,7 +54,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-7, top-grt-4 | met |
 | Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
-| Skew across the hierarchy | at most 100 ps | not measured on routed levels; with global route parasitics after the route stage's clock tuning the slice clock pins lie within 7.5 ps and the top's registers spread over 48.1 ps (551.0 to 599.1 ps, without derates) with the clock fed by place (245.5 ps in 13d and 218.1 ps in 13f before it) | top-grt-14a | open |
+| Skew across the hierarchy | at most 100 ps | core_clk 98.7 ps at SS (533.8 to 632.5 ps over 68,921 registers) and 67.3 ps at FF, reg_clk 12.6 ps, by flat timing of both levels' netlists and extracted parasitics on the routed top with 1,069 routing violations left | top-route-9 (flat timing) | met on that database |
 | SLVT share | at most 28% of cells | 0.9% of the routed slice | slice-route-7 | met at the slice |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top 0.98% (6.85 mV) from the bumps | slice-signoff-7, top-signoff-1 | met |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
