@@ -130,13 +130,14 @@ top-route-8      d73d562  detail route   --        --        --         0       
 top-grt-14a      c0ff9c5  global route   -278.6    -2.61     +5.0       0         --     clock gates and feeds by place; 13f placed
 top-route-9      c0ff9c5  detail route   --        --        --         0         1069   14a; 13 passes, the last set
 top-signoff-1    7561918  sign-off       -206.3    -6.58     -9.9       0         1069   top-route-9, clock nets renamed
+top-grt-15a      working  global route   -316.0    -14.21    -7.9       0         --     probe: west margin kept clear
 slice-route-7    5300972  detail route   +21.9     0.0       +3.4       0         0      SLEW_MARGIN 10; 7 passes, 57 min
 slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0         0      10 hold Vt swaps
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined, in throughput-1 the RTL of its
-patch, and in top-grt-4h and 4i flow settings that were tried and not kept. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
+patch, and in top-grt-4h and 4i flow settings that were tried and not kept, and in top-grt-15a a probe that is not in the repository. Records of the runs that decided something: slice-synth-1 (size and phase count), slice-place-4 (sorter
 timing), top-place-1 (first top placement), slice-place-7 (outline for a 4:3 block), slice-cts-1 (first clock tree, and the
 reserved tracks that the platform dropped), slice-route-2 (first detailed route on the reserved tracks), top-route-1 (the
 top's clock tree and global route on the slice's clock-tree views), probe-grt (the global router and the reserved tracks),

@@ -108,3 +108,19 @@ them is a cell output that drives nothing, such as the tree builder's dummy load
 script now leaves such outputs out as it already did input ports that drive nothing, and counts them in its figure
 (``0 drivers unannotated (4913 without loads not counted)``); the bad case, with one slice's SPEF left out, still fails
 its parasitics item (51,275 drivers) and setup.
+
+What comes next
+---------------
+
+* The foot of the middle channel: the record middle stage's 87 flops stand in that channel from 1 um above the spine,
+  fed from the spine through long-wire buffers, beside the patch nodes' and the register bus's nets. Its rows belong
+  where the beat arrives rather than in the channel's narrowest part (the wire plan's band 1, strip 2).
+* The west margin: probe 15a keeps the placer's cells out of the 4 um margin above and below the spine during global
+  placement, as 13f does for the middle channel. Its global route ends without overflow (985,229 um) and its repair
+  step adds 85 hold buffers, but the flow's mode reads -316.0 ps of setup (TNS -14.21 ns) against -278.6 ps (TNS
+  -2.61 ns) in 14a, since the distributor moves east of the west port. Its detailed route had not ended its first
+  pass when this was written.
+* Setup at SS: the path from ``u_return_west`` to ``close_pending`` and the others over 200 endpoints; slew after
+  detailed routing (a repair and an ECO on the routed database), with one tie cell for each few loads in patch node 0.
+* The router's last pass was set for this run; the flow routes until no violation is left or the router's own
+  limit.
