@@ -109,6 +109,24 @@ script now leaves such outputs out as it already did input ports that drive noth
 (``0 drivers unannotated (4913 without loads not counted)``); the bad case, with one slice's SPEF left out, still fails
 its parasitics item (51,275 drivers) and setup.
 
+Rule report
+-----------
+
+``make rule-report`` on the same final database (top) and slice-eco-6's (slice):
+
+==========================  ==========================================  ==================================
+Rule                        grd_top (top-route-9)                       limit
+==========================  ==========================================  ==================================
+utilization                 18.1% (4,634 um2 of cells in 25,538 um2)    reported
+SLVT share                  5.6% (1,368 of 24,642 cells)                at most 28%
+padding                     0 of 160 padded cells too close             0
+reserved tracks             0 shapes on M7 reserved tracks              0
+trunk layers                75.2% of 10,074.2 um on 784 trunk nets      at least 90% on M6 and M7
+==========================  ==========================================  ==================================
+
+The top's trunk share is a miss. Which trunk nets carry the 24.8% below M6 has not been read yet; the clock by place
+has many short drive, delay and feed nets, which are candidates. Both bad copies fail as they must.
+
 What comes next
 ---------------
 

@@ -55,10 +55,10 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
 | Skew across the hierarchy | at most 100 ps | core_clk 98.7 ps at SS (533.8 to 632.5 ps over 68,921 registers) and 67.3 ps at FF, reg_clk 12.6 ps, by flat timing of both levels' netlists and extracted parasitics on the routed top with 1,069 routing violations left | top-route-9 (flat timing) | met on that database |
-| SLVT share | at most 28% of cells | 0.9% of the routed slice | slice-route-7 | met at the slice |
+| SLVT share | at most 28% of cells | 0.9% of the routed slice, 5.6% of the routed top's cells | slice-route-7, top-route-9 | met |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top 0.98% (6.85 mV) from the bumps | slice-signoff-7, top-signoff-1 | met |
-| Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks | slice-route-7 | met at the slice |
-| Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6 | slice-route-7 | missed at the slice |
+| Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks; top 0 of 160 padded cells, 0 shapes on reserved M7 tracks | slice-route-7, top-route-9 | met |
+| Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6; top 75.2% on M6 and M7 | slice-route-7, top-route-9 | missed at both levels |
 | Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route; placed at 30%, 6,158 after six passes; with the middle channel's foot kept clear, 2,603; with the clock fed by place, 2,396 after six and 1,069 after thirteen, 98% at the foot of the middle channel and in the west margin | slice-route-7, top-route-5, top-route-6, top-route-8, top-route-9 | met at the slice |
 | Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (five so far) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on five fresh builds, but the repairs' incremental route ends congested |
 | Clock slew | at most 60 ps at TT | slice 34.5 ps; top 79.6 ps at one pin of `u_record_west`, every other pin within 60 ps | slice-signoff-7, top-signoff-1 | met at the slice |
