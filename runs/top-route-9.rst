@@ -89,6 +89,26 @@ the spine of column 1 through three long-wire buffers of 180 to 230 ps each; the
 estimate there. ``levels`` failed in the first part because the slice's sign-off run in this build did not judge the GDS
 that the run read through its link to the slice's build folder; that was not looked into further.
 
+The second part, DRC and LVS at 7 jobs, took 54 minutes. LVS traced the GDS's metal to the cells' pins and found 53
+shorts, VDD to VSS among them, where the router's violations are. The DRC deck drew 406 of the die's 2,028 windows
+and failed 9 of its 12 judged rule items:
+
+================  =======  ===================================================================================
+Rule              Count    Where
+================  =======  ===================================================================================
+M5.AUX.3          688      M5 bends at the foot of the middle channel (x = 249 um, y = 200.5 um and nearby)
+M6.S.1            240      M6 spacing at the slices' east and west edges, inside the slice (x = 118.98 um,
+                           y = 277.50 um; x = 138.23 um, y = 72.70 um)
+M6.AUX.3          163      M6 bends at the foot of each channel north of the spine (x = 136.65, 266.58 and
+                           396.52 um, y = 200.54 um)
+M5.S.2, M4.S.2,   118      spacing at the foot of the middle channel
+M7.S.2, V4 to V6
+================  =======  ===================================================================================
+
+The middle channel's markers lie where the router's violations are. The M6 spacing markers inside the slices' edges
+and the M6 bends at the channels' feet lie away from them; whether they come from slice shapes that the slice's
+abstract does not show to the top's router, or from the merge, was not read in this session.
+
 Flat timing
 -----------
 

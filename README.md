@@ -31,7 +31,8 @@ ran for the first time on the current plan (top-signoff-1, with the clock nets r
 runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power and the static drop (0.98% against
 2.0%) pass, as does port skew, and flat timing across both levels gives a core_clk skew of 98.7 ps at SS against 100 ps (540.4 ps on the first routed top). Open are setup (-206.3 ps at SS, from the west margin to the distributor's
 `close_pending`), hold (-9.9 ps at FF), signal slew (1,054 pins at SS), clock slew at one pin, routing, LVS (53 shorts)
-and DRC, all of them with an ECO or the detailed route still to come. `make signoff` has not been run from a clean
+and DRC (9 of 12 rule items, 1,209 markers on a fifth of the die), all of them with an ECO or the detailed route still
+to come. `make signoff` has not been run from a clean
 checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
