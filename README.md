@@ -133,8 +133,10 @@ stage's script on the route's parasitics instead of sharing them. The functional
 ports rest on the scan muxes holding their D input while `scan_en` is 0; the bench now drives `scan_in` with random
 values, which shows this only on netlists that have chains (the gate runs of the sign-off command), and those runs have not
 yet been made on a top with the change, nor seen to fail with `scan_en` held at 1. The top's clock gate copies are cells
-that the RTL does not name; the sign-off command's equivalence and RTL comparison have not yet been run on a netlist
-that has them.
+that the RTL does not name; the sign-off command's equivalence and RTL comparison pass with them, but only on
+top-route-9's database, whose clock nets were renamed by a short script as commit 7561918 now names them, not on a
+database that the flow built with that commit. The scan shift simulation has not been run on the routed top of the
+current plan. Flat timing leaves out cell outputs that drive nothing when it counts drivers without parasitics.
 
 ## Test
 
