@@ -65,7 +65,7 @@ top-floorplan: top-synth flow-kit
 top-place: top-floorplan
 	$(call flow_stage,grd_top,place,floorplan,Clock tree,$(TOP_PLACE_INPUTS),do-place,$(TOP_RESULTS)/3_place.odb,$(FLOW_DONT_USE))
 
-TOP_CTS_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,clock_tree_pre.tcl top_clock_tree_pre.tcl top_clock_tree_post.tcl) \
+TOP_CTS_INPUTS = $(addprefix $(GRD_ROOT)/flow/scripts/,clock_tree_pre.tcl top_clock_groups.tcl top_clock_tree_pre.tcl top_clock_tree_post.tcl) \
   $(GRD_ROOT)/constraints/grd_top.sdc
 TOP_GRT_INPUTS = $(KIT_DIR)/rules.hash $(addprefix $(GRD_ROOT)/flow/scripts/,global_route_pre.tcl top_global_route_pre.tcl)
 TOP_ROUTE_INPUTS = $(GRD_ROOT)/flow/scripts/top_detail_route_pre.tcl $(SLICE_VIEWS_DIR)/grd_slice.lef

@@ -211,19 +211,7 @@ estimate_parasitics -placement
 set slew_limit 55.0
 set group_span 30.0
 
-proc split_groups {sinks span} {
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $span || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set sorted [lsort -real -index [expr {$width > $height ? 0 : 1}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [split_groups [lrange $sorted $half end] $span]
-}
+source [file join [file dirname [info script]] top_clock_groups.tcl]
 
 set sink_pins [concat [get_pins -of_objects [all_registers] -filter "is_register_clock"] \
   [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]]

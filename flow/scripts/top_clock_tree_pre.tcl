@@ -111,19 +111,7 @@ proc place_of {x y} {
   return [expr {$y > $spine_top ? "north" : "south"}]_[nearest $strips $x]
 }
 
-proc split_groups {sinks span} {
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $span || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set sorted [lsort -real -index [expr {$width > $height ? 0 : 1}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [split_groups [lrange $sorted $half end] $span]
-}
+source [file join [file dirname [info script]] top_clock_groups.tcl]
 
 # Groups of clock pins as {place {{x y pin} ...}}, one group for each
 # column of the spine

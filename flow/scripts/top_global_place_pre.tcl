@@ -12,31 +12,13 @@
 
 source $::env(KIT_DIR)/padding.tcl
 
-set block [ord::get_db_block]
-set um [$block getDbUnitsPerMicron]
-set columns {}
-set north_bottom {}
-set south_top {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "grd_slice"} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend columns [list [$box xMin] [$box xMax]]
-  if {[$inst getOrient] eq "R0"} {
-    lappend north_bottom [$box yMin]
-  } else {
-    lappend south_top [$box yMax]
-  }
+source [file join [file dirname [info script]] top_strips.tcl]
+
+if {[llength $column_edges] != 4} {
+  utl::error FLW 970 "Expected four slice columns, found [llength $column_edges]"
 }
-set columns [lsort -unique -integer -index 0 $columns]
-if {[llength $columns] != 4} {
-  utl::error FLW 970 "Expected four slice columns, found [llength $columns]"
-}
-set channel_west [lindex $columns 1 1]
-set channel_east [lindex $columns 2 0]
-set spine_bottom [tcl::mathfunc::max {*}$south_top]
-set spine_top [tcl::mathfunc::min {*}$north_bottom]
+set channel_west [lindex $column_edges 1 1]
+set channel_east [lindex $column_edges 2 0]
 
 foreach {low high} [list [expr {$spine_bottom - 30 * $um}] $spine_bottom $spine_top [expr {$spine_top + 60 * $um}]] {
   create_blockage -region [list [expr {double($channel_west) / $um}] [expr {double($low) / $um}] \
