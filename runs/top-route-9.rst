@@ -129,6 +129,13 @@ script now leaves such outputs out as it already did input ports that drive noth
 (``0 drivers unannotated (4913 without loads not counted)``); the bad case, with one slice's SPEF left out, still fails
 its parasitics item (51,275 drivers) and setup.
 
+Scan shift
+----------
+
+``scripts/scan_shift.py`` on the same final netlist (the top's from the sign-off run, with the slice's final netlist)
+traces and shifts every chain: ``SCAN SHIFT grd_top: PASS, 20 chains, 69095 scan flops``, chains 0 to 15 through the
+slices with 4,020 flops each, the top's three core_clk chains with 1,563 and its reg_clk chain with 86.
+
 Rule report
 -----------
 

@@ -65,7 +65,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Clock slew | at most 60 ps at TT | slice 34.5 ps; top 79.6 ps at one pin of `u_record_west`, every other pin within 60 ps | slice-signoff-7, top-signoff-1 | met at the slice |
 | Power | reported, workload activity | slice 47.92 mW at TT on the workload run; the top's own cells 8.06 mW (4.68 mW of it clock) | slice-signoff-7, top-signoff-1 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
-| Scan shift through every chain | every chain | slice: both chains (8,040 flops) on slice-eco-6's final netlist; top: 20 chains on the first routed top's netlists | scan-sim, top-route-3 | met at the slice, earlier build at the top |
+| Scan shift through every chain | every chain | slice: both chains (8,040 flops) on slice-eco-6's final netlist; top: all 20 chains (69,095 scan flops with the slices') on top-route-9's final netlist with the clock nets renamed | scan-sim, top-route-9 | met |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, see above; top: gate runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power and IR pass on the routed top, slack, clocks, electrical, routing, LVS and DRC open (two `--only` runs, so no sign-off run) | slice-signoff-7, top-signoff-1 | open |
 
@@ -135,8 +135,7 @@ values, which shows this only on netlists that have chains (the gate runs of the
 yet been made on a top with the change, nor seen to fail with `scan_en` held at 1. The top's clock gate copies are cells
 that the RTL does not name; the sign-off command's equivalence and RTL comparison pass with them, but only on
 top-route-9's database, whose clock nets were renamed by a short script as commit 7561918 now names them, not on a
-database that the flow built with that commit. The scan shift simulation has not been run on the routed top of the
-current plan. Flat timing leaves out cell outputs that drive nothing when it counts drivers without parasitics.
+database that the flow built with that commit. Flat timing leaves out cell outputs that drive nothing when it counts drivers without parasitics.
 
 ## Test
 
