@@ -43,6 +43,8 @@ ci-function:
 	signoff run signoff/grd_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/grd_slice.ci > $(SIGNOFF_OUT)/grd_slice.ci.log 2>&1; \
 	  status=$$?; tail -20 $(SIGNOFF_OUT)/grd_slice.ci.log; exit $$status
 	$(MAKE) --no-print-directory reset-sim
+	$(MAKE) --no-print-directory reg-port-sim
+	$(MAKE) --no-print-directory phases-sim
 
 # Flow through global placement of the slice.
 # The placed slice is then read with the committed SDC: any unconstrained

@@ -85,7 +85,8 @@ clocks only the ``reg_clk`` side of the register port.
 
 At each clock pin the chip must deliver the clock from a driver at least as strong as a ``BUFx4_ASAP7_75t_R``. The block
 is timed with 28 ps of setup and 8 ps of hold uncertainty on each clock, and the clock's jitter at the pin must fit within
-them. Both clocks must run while their resets are asserted.
+them. Both clocks must run while their resets are asserted. ``reg_clk`` may run at any period of 8 ns or longer, and may
+stop while no register transfer is in progress.
 
 Both levels have a clock trunk of their own. In a slice the trunk runs on M5 and M6 from the clock pin to balanced
 branches, and the tree builder makes only the leaves. At the top, ``core_clk`` has its own trunk from the north pin to the
@@ -143,7 +144,8 @@ Reset             Minimum length          What it does alone
 No order is required between the two, and either can be asserted at any time. At power-up both must be applied, with the
 clocks running, because the control flops have synchronous resets and start unknown. After a core reset, software sets
 CONTROL.run before records flow again. The record sender must clear its credit count when it asserts ``core_rst_n``, and
-must ignore ``rec_credit`` while it is asserted, because a pulse already on the pin lasts until the next ``core_clk`` edge.
+must ignore ``rec_credit`` while it is asserted, because a pulse already on the pin can last until the second ``core_clk``
+edge of the reset.
 
 Port budgets
 ------------
@@ -169,8 +171,9 @@ Outside these budgets the block assumes the following.
 
 * The record sender presents a record only while it holds one of its 16 credits.
 * The patch receiver takes every beat. The east port has no back-pressure, and a patch is 256 beats in a row.
-* The register master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is up, and follows the
-  four-phase handshake, so these cross to ``core_clk`` as held data.
+* The patch receiver ignores the east port while ``core_rst_n`` is asserted and drops a patch that the reset cuts short.
+* The register master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` until ``reg_ack``
+  rises, and follows the four-phase handshake, so these cross to ``core_clk`` as held data.
 * ``scan_en`` and ``test_mode`` are 0 in functional operation and change only between shift and capture.
 * ``scan_in`` is ignored and ``scan_out`` carries nothing in functional operation, so the scan ports' budgets above hold
   in the shift mode, and the functional mode gives their paths ten periods of their clock.

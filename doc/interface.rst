@@ -15,7 +15,7 @@ straight into one.
 Port                 Dir    Width  Function
 ===================  =====  =====  ======================================================================
 ``core_clk``         in     1      Core clock, 941 ps
-``reg_clk``          in     1      Register port clock, 8 ns, asynchronous to ``core_clk``
+``reg_clk``          in     1      Register port clock, 8 ns or longer, asynchronous to ``core_clk``
 ``core_rst_n``       in     1      Core reset, active low, asynchronous assertion
 ``reg_rst_n``        in     1      Register port reset, active low, asynchronous assertion
 ``rec_valid``        in     1      A record is presented on ``rec_data`` in this cycle
@@ -128,9 +128,11 @@ The rules that follow fix the outcome where a marker and an overflow meet.
 - A marker ends the epoch that holds every record sent before it. The block holds a marker until every earlier visibility has
   retired and any overflow that they caused has been handled. So a visibility sent before a marker never lands in the epoch
   after that marker.
-- An overflow in one slice ends that epoch in every slice. Visibilities that were already on their way to other slices land in
-  the next epoch, so where an overflow falls between two markers, the split of the records between the two epochs depends on
-  timing. Every visibility is still gridded exactly once, and each of those epochs ends with its own epoch end.
+- An overflow in one slice ends that epoch in every slice. In the slice that overflowed, the visibility that overflowed and
+  every later one go into the next epoch. The other slices end the epoch at one point in the record stream, after the
+  visibility that overflowed and before the next marker, so where an overflow falls between two markers, the split of the
+  records between the two epochs depends on timing. Every visibility is still gridded exactly once, and each of those epochs
+  ends with its own epoch end.
 - A marker and an overflow that meet, or overflows of several slices in one epoch, end that epoch once.
 - At most three closed epochs can wait for the east port. While three wait, the block takes no record; while two wait, it
   holds markers. So a long run of markers slows the west port down to the pace of the east port and loses nothing.
@@ -140,18 +142,19 @@ Register port
 
 A transfer is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
-The master then drops ``reg_req``, the block drops ``reg_ack``, and the master raises the next request only after that. An
-access takes about 8 ``reg_clk`` cycles from request to acknowledge.
+The master then drops ``reg_req``, the block drops ``reg_ack``, and the master raises the next request only after that.
+Without a reset, ``reg_ack`` rises at the seventh or eighth ``reg_clk`` edge after the edge that takes ``reg_req`` high.
 
 ``reg_req`` is registered on ``reg_clk`` before it crosses to ``core_clk``, and ``reg_ack`` comes from a flop, both under
-``reg_rst_n``. The block never raises ``reg_ack`` while ``reg_rst_n`` is asserted, nor while ``core_rst_n`` holds the core
-registers in reset. The outcome of a reset during a transfer is given under Resets.
+``reg_rst_n``. The block never raises ``reg_ack`` while ``reg_rst_n`` is asserted, nor from the fourth ``reg_clk`` edge after
+``core_rst_n`` falls until the core reset ends. The outcome of a reset during a transfer is given under Resets.
 
 Registers
 ---------
 
 Addresses are word addresses. The top registers occupy 0x000 to 0x0FF, and slice k has a window at 0x100 + 0x100 k.
-Every address that the tables don't list reads zero, and a write to it is ignored.
+Every address that the tables don't list reads zero, and a write to it is ignored. Bits that a register's content does not
+list read zero, and writes to them are ignored.
 
 Top registers:
 
@@ -185,7 +188,8 @@ Offset       Name       Access  Reset  Content
 0x80 + 4p    KV         RO      none   v table row p, same layout
 ===========  =========  ======  =====  ==================================================================
 
-Counters are 32 bits wide and wrap. PATCHES counts a patch two core cycles after its last beat is on the east port. EPOCHS
+Counters are 32 bits wide and wrap. RECORDS and MARKERS count a record at the second ``core_clk`` edge after the edge that
+takes it from the west port. PATCHES counts a patch two core cycles after its last beat is on the east port. EPOCHS
 counts an epoch when its last patch is granted, so it can run ahead of the last ``patch_epoch_end`` beat by up to one patch
 (256 cycles and the merge latency). SCALE, the staging row and the kernel tables have no reset: they power up unknown, and a
 reset of either domain leaves them as they were. COMMIT reads zero, and a commit to a row at or above ``KERNEL_PHASES`` is
@@ -282,10 +286,14 @@ Both minimum lengths count running clock cycles. The core reset covers the two s
 pipeline to the slices and the synchronous clear of every control register behind it, with margin. The register reset covers
 its two synchronizer stages and the port's state machine.
 
-From the first ``core_clk`` edge after ``core_rst_n`` falls until the reset ends, the block pulses no credit and sends no
-patch beat, and ``reg_ack`` does not rise. After the reset, CONTROL is zero unless a CONTROL write is performed after it
-(see below), and SCALE and the kernel tables keep their contents. From the first ``reg_clk`` edge after ``reg_rst_n`` falls
-until it ends, ``reg_ack`` and ``reg_rdata`` are low and no request is taken.
+From the second ``core_clk`` edge after ``core_rst_n`` falls until the reset ends, the block pulses no credit and sends no patch
+beat. The port flops take their reset from synchronizers whose outputs fall with the pin, so at the first edge a beat can still
+leave whole, not at all, or in part (``patch_valid`` without its ``patch_last``, ``patch_epoch_end`` or ``patch_tile``). The
+register port sees a core reset at the second or third ``reg_clk`` edge after ``core_rst_n`` falls, and from the fourth edge
+until the reset ends ``reg_ack`` does not rise. It sees the reset end at the fourth ``reg_clk`` edge after ``core_rst_n`` rises.
+After the reset, CONTROL is zero unless a CONTROL write is performed after it (see below), and SCALE and the kernel tables keep
+their contents. From the second ``reg_clk`` edge after ``reg_rst_n`` falls until it ends, ``reg_ack`` and ``reg_rdata`` are low
+and no request is taken.
 
 Credits across a reset:
 
@@ -293,10 +301,12 @@ Credits across a reset:
 Case                                        Outcome
 ==========================================  =============================================================================
 Credits owed when ``core_rst_n`` falls      Lost, with every record in the block. A pulse already on ``rec_credit`` ends
-                                            at the first ``core_clk`` edge of the reset, so the sender must ignore
-                                            ``rec_credit`` while ``core_rst_n`` is asserted.
-CONTROL write that meets a core reset       Performed after the reset (see the next table), so run can be set, and the 16
-                                            credits paid, right after the reset without another write.
+                                            at the first or second ``core_clk`` edge of the reset, so the sender must
+                                            ignore ``rec_credit`` while ``core_rst_n`` is asserted.
+CONTROL write that meets a core reset       Performed after the reset unless the register port acknowledged it before it
+                                            saw the reset (see the next table). Where it is performed after the reset, run
+                                            can be set, and the 16 credits paid, right after the reset without another
+                                            write.
 ``reg_rst_n`` alone                         No effect on credits, CONTROL or records.
 ==========================================  =============================================================================
 
@@ -309,16 +319,20 @@ Reset asserted                              Outcome
 performed the access                        presented during the reset, or in the first cycle after it, is handled the
                                             same way.
 ``core_rst_n``, after the core side has     The access is performed once more after the reset. Every writable register
-performed the access, before ``reg_ack``    gives the same result when written twice, so a write acts as one write made
-rises                                       after the reset, and a read returns the value after the reset.
-``core_rst_n``, after ``reg_ack`` has       The access is complete and is not repeated. ``reg_ack`` stays high until
-risen                                       ``reg_req`` falls. A CONTROL write is then undone by the reset.
+performed the access, and seen by the       gives the same result when written twice, so a write acts as one write made
+register port before ``reg_ack`` rises      after the reset, and a read returns the value after the reset.
+``core_rst_n``, after ``reg_ack`` has       The access is complete. ``reg_ack`` stays high until ``reg_req`` falls, and a
+risen, or before the register port has      read returns the value from before the reset. A CONTROL write is undone by
+seen it                                     the reset. A core reset that ends before the core side has seen the port's
+                                            request fall (one shorter than about three ``reg_clk`` cycles) makes the core
+                                            side perform the access once more after it, so a write is then made again.
 ``reg_rst_n``, before ``reg_ack`` rises     ``reg_ack`` stays low. A write may or may not have been performed, and a
                                             read's data is lost.
-``reg_rst_n``, after ``reg_ack`` has risen  The access is complete. ``reg_ack`` and ``reg_rdata`` fall at the first
-                                            ``reg_clk`` edge of the reset.
-``reg_req`` still up when ``reg_rst_n``     A new access. A write that was performed before the reset is performed once
-ends, or raised in the first cycle after    more.
+``reg_rst_n``, after ``reg_ack`` has risen  The access is complete. ``reg_ack`` and ``reg_rdata`` fall at the first or
+                                            second ``reg_clk`` edge of the reset.
+``reg_req`` still up when ``reg_rst_n``     A new access, taken from ``reg_we``, ``reg_addr`` and ``reg_wdata`` as they are
+ends, or raised in the first cycle after    then. So a write that was performed before the reset is performed once more
+                                            if they are unchanged.
 Both resets                                 Each side as above. A request still up when both have ended is performed once
                                             the core side is out of reset.
 ==========================================  =============================================================================

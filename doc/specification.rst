@@ -269,8 +269,14 @@ Every slice but the addressed one drives zero, so each column's answer stage tak
 block the OR of the four columns.
 
 The register side keeps ``reg_ack`` high until ``reg_req`` falls, even if the core side is reset meanwhile, so the master always
-sees a clean handshake. The core side acknowledges only out of reset, so a request waits through a core reset. The interface
-document lists the outcomes of a reset of either side during a transfer.
+sees a clean handshake. The core side acknowledges only out of reset, so a request waits through a core reset. The register
+side learns of a core reset from a reset synchronizer on ``reg_clk``, which catches a core reset of any length, followed by a
+plain two-flop synchronizer. Its state machine decides on that level in several flops at one edge (state, request and
+``reg_ack``), so the level must change only at a ``reg_clk`` edge. Taken straight from the reset synchronizer, whose output
+falls with the pin, a fall inside an edge's capture window could leave those flops in a mixture of the two next states, some
+of which hang the port until ``reg_rst_n``. With the second synchronizer the port sees the reset at the second or third
+``reg_clk`` edge after the pin falls. The interface document lists the outcomes of a reset of either side during a
+transfer.
 
 Clocks, resets, scan and clock gating
 -------------------------------------
@@ -561,7 +567,9 @@ units), the six tap and row multipliers of two stages each (about 10,900), and t
 them can shrink without changing the function.
 
 The size rule is to choose the phase count that comes nearest to 26,000 cells a slice. Halving the tables at 4 phases saves
-about 4,200 cells, and 16 phases would add about 8,400, so ``KERNEL_PHASES`` is 4. A slice then holds about 54,500 cells and
+about 4,200 cells, and 16 phases would add about 8,400, so ``KERNEL_PHASES`` is 4. It is set once, in the package
+``grd_params_pkg``, which both the slice and the top's PARAMS register read, since the top instantiates the hardened slice
+without a parameter override. A slice then holds about 54,500 cells and
 the block about 445,000, twice the planned 222,000. The floorplan below is derived from the measured area, not the plan's.
 
 Verification
@@ -582,10 +590,13 @@ small_buckets    Buckets of a few visibilities, so the east port limits; ``patch
 markers          17 markers and 17 off-grid visibilities in a row; every credit back at idle
 overflow         17th bucket, 33rd chunk, two slices overflowing together, a marker right after an overflow
 hold             Free-chunk hold with visibilities in flight, one free chunk and two new tiles, the epoch limit
-kernel           Kernel rows rewritten during traffic; each visibility uses the old or the new row whole
+kernel           Every row below ``KERNEL_PHASES`` of both tables committed in slice 4 and read back, and one
+                 visibility on each u and v phase, every patch compared; then kernel rows rewritten during
+                 traffic, where each visibility uses the old or the new row whole
 regs             Every register, unmapped addresses, a counter read while it counts
 reset_core       First resets alone at their minimum lengths; core reset alone in mid-traffic, an access in the
-                 first cycle after it, kept kernel and scales
+                 first cycle after it, kept kernel and scales; twelve core resets falling 0.3 ns before a
+                 ``reg_clk`` edge of a staging write, at least one of them with an acknowledge in flight
 reset_reg        Register reset alone in mid-traffic with a request presented, an access in the first cycle after it
 reset_min        First resets together at their minimum lengths; both resets at their minimum lengths, alone and
                  together, in each cycle of a register transfer
@@ -593,6 +604,13 @@ golden           The reference model's golden case, every east beat compared
 ===============  ==============================================================================================
 
 The fixed latencies and the gridder's no-hazard schedule are RTL assertions, which every run checks.
+
+The sign-off bench elaborates the design only at the package's phase count, so ``make phases-sim`` builds the same testbench
+in Verilator from a copy of the RTL set to 16 phases and runs kernel, regs and golden there (golden against
+tests/cases/golden_p16.hex from the reference model). ``make reg-port-sim`` tests the register port alone in Icarus: a core
+reset falls at each ``reg_clk`` edge of a transfer, every flop that samples the fall at that edge takes either value in every
+combination, and each access must then end with one of the outcomes in the interface document. With the port's core-ready
+synchronizer bypassed the same test finds hung ports, and the target requires that it does. Both run in CI.
 
 Resets
 ~~~~~~
@@ -624,8 +642,8 @@ Minimum lengths in each cycle of a transfer          reset_min    Core reset alo
 No transfer taken while its logic is in reset        every run    The east monitor fails on a credit pulse or patch beat from the
                                                                   first ``core_clk`` edge that sees ``core_rst_n`` low; the
                                                                   register monitor fails on ``reg_ack`` high while ``reg_rst_n``
-                                                                  is low, or rising more than 4 ``reg_clk`` cycles after
-                                                                  ``core_rst_n`` fell
+                                                                  is low, or rising at the fourth or a later ``reg_clk`` edge
+                                                                  after ``core_rst_n`` fell while it is still low
                                                      reset_reg,   A request presented during a register reset, and one during a
                                                      reset_core   core reset, waits for the reset's end
 ===================================================  ===========  ==============================================================
@@ -675,7 +693,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit bc7f656, the first at which the sign-off command's gate runs pass. From then on coverage is part of
-CI. The slice's RTL is unchanged since.
+CI. The slice's RTL changed once after it, for throughput (Throughput, commit 1063136).
 
 The top's RTL changed once after the freeze, for the wire plan, because the first routed top's global route overflowed 38,220
 with 570 to 810 nets across every cut (top-route-3): the one-pass record spine, the status stages that keep only the better
@@ -685,5 +703,15 @@ again on it and pass, with the same figures as before (vis_cycles 32.46, mutants
 that RTL with the top's netlists is the sign-off command's. The freeze of the top's RTL moves to commit a50a317. A second change
 followed, in the arming of the top modules' assertions only (see Verification), because from a random start two gate runs of
 ``reset_core`` stopped on the distributor's credit assertion (slice-signoff-3). It adds no logic to the netlist. With it the
-slice's gate runs pass on the slice's netlists of slice-eco-2 (22 of 22), and the bench passes 15 of 15. Any later change to rtl/ is made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off
-configuration, while the frozen RTL and scripts stay as they are.
+slice's gate runs pass on the slice's netlists of slice-eco-2 (22 of 22), and the bench passes 15 of 15.
+
+The top's RTL changed a third time for two faults (run record rtl-fix-1). The top had a ``KERNEL_PHASES`` parameter that
+reached the PARAMS register but not the slices, so at any phase count but 4 the block gridded with the wrong kernel rows. The
+phase count now comes from the package ``grd_params_pkg``, which the slice reads for its parameter's default and the top for
+PARAMS, since the sign-off command takes a hardened block only without a parameter override. At 4 phases the slice's
+synthesized netlist is the same, byte for byte, as before. The register port read the core reset as a level that fell with
+the pin, which could hang the port; a two-flop synchronizer now stands between them (Register block). The change is made in
+place and the top is rebuilt from it, not patched as an ECO, because the routed top still has open routing violations and
+goes through the whole flow again in any case. The freeze of the top's RTL moves to that commit. Any later change to rtl/ is
+made as an ECO: a patch in eco/ that the build applies to a copy, with its own sign-off configuration, while the frozen RTL
+and scripts stay as they are.

@@ -6,6 +6,8 @@
 SIMS_OUT := build/sims
 SCAN_OUT := $(SIMS_OUT)/scan
 RESET_OUT := $(SIMS_OUT)/reset
+REG_PORT_OUT := $(SIMS_OUT)/reg_port
+PHASES_OUT := $(SIMS_OUT)/phases
 SIM_THREADS ?= 4
 
 # Placed netlists by default. SCAN_STAGE=final takes the flow's 6_final.v,
@@ -16,7 +18,7 @@ scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(call final_results,$(1))/6_f
 scan_stitch_report = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.txt
 scan_shift = python3 scripts/scan_shift.py --threads $(SIM_THREADS)
 
-.PHONY: scan-sim scan-sim-slice scan-sim-top reset-sim
+.PHONY: scan-sim scan-sim-slice scan-sim-top reset-sim reg-port-sim phases-sim
 
 # Both levels run one after the other, so no more than SIM_THREADS are busy
 scan-sim:
@@ -56,3 +58,19 @@ reset-sim:
 	  grep -E '^(DAMAGE|FAIL)' $(RESET_OUT)/no_reset.log; \
 	  echo "reset sim fails on RTL without the reset of reg_ack, as it must"; \
 	else echo "reset sim failed on the damaged RTL for another reason ($(RESET_OUT)/no_reset.log)"; exit 1; fi
+
+# Register port under a core reset at each reg_clk edge of a transfer, then
+# the same bench with u_core_ready_sync bypassed, which must hang ports
+reg-port-sim:
+	@mkdir -p $(REG_PORT_OUT)
+	scripts/reg_port_sim.sh $(REG_PORT_OUT)/rtl
+	@if scripts/reg_port_sim.sh $(REG_PORT_OUT)/bypass --bypass-ready-sync > $(REG_PORT_OUT)/bypass.log 2>&1; then \
+	  echo "reg port sim passed with u_core_ready_sync bypassed"; exit 1; \
+	elif grep -q -E '^REG PORT SIM: FAIL, [0-9]+ of [0-9]+ combinations fail, [1-9][0-9]* of them hung' $(REG_PORT_OUT)/bypass.log; then \
+	  grep -E '^(DAMAGE|TOTAL|REG PORT SIM)' $(REG_PORT_OUT)/bypass.log; \
+	  echo "reg port sim fails with u_core_ready_sync bypassed, as it must"; \
+	else echo "reg port sim failed with u_core_ready_sync bypassed for another reason ($(REG_PORT_OUT)/bypass.log)"; exit 1; fi
+
+# Kernel table runs of the bench at 16 kernel phases
+phases-sim:
+	scripts/phases_sim.sh $(PHASES_OUT)

@@ -131,4 +131,4 @@ reason = "asynchronous assertion, released through its own two-flop synchronizer
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, released through two-flop synchronizers on core_clk (core, west and east ports) and on reg_clk (core ready)"
+reason = "asynchronous assertion, released through two-flop synchronizers on core_clk (core, west and east ports) and on reg_clk (core ready, which a second two-flop synchronizer then makes synchronous in its assertion as well)"

@@ -732,18 +732,27 @@ module grd_tb;
 
   // ---------------------------------------------------------------------------------------------
   // Register port monitor
-  longint core_reset_asserted_ps = -1;
+  //
+  // The port sees a core reset through three reg_clk flops, so reg_ack may still rise at the first three reg_clk
+  // edges after core_rst_n falls, and never later while it stays low. A rise shows here one edge late, so it is
+  // judged by the count kept at the edge before.
+  localparam int CORE_RESET_ACK_EDGES = 3;
   bit reg_low_sampled = 0;
   bit ack_sampled = 0;
   bit req_sampled = 0;
+  int core_low_reg_edges = 0;
+  int acks_after_core_reset [CORE_RESET_ACK_EDGES + 1];
 
   always @(posedge reg_clk) begin : reg_monitor
     if (reg_armed) begin
       if (reg_low_sampled && reg_ack) error("reg_ack high while reg_rst_n is asserted");
       if (reg_ack && !ack_sampled) begin
         if (!req_sampled) error("reg_ack rose with no request");
-        if (core_reset_asserted_ps >= 0 && now_ps() - core_reset_asserted_ps > longint'(4.0 * reg_period * 1000.0))
-          error("reg_ack rose while core_rst_n is asserted");
+        if (core_low_reg_edges > CORE_RESET_ACK_EDGES)
+          error($sformatf("reg_ack rose while core_rst_n is asserted, at reg_clk edge %0d after its fall",
+                          core_low_reg_edges));
+        else if (core_low_reg_edges > 0)
+          acks_after_core_reset[core_low_reg_edges]++;
       end
       if (!reg_ack && ack_sampled && req_sampled && reg_rst_n && !reg_low_sampled)
         error("reg_ack fell while reg_req was still high");
@@ -751,6 +760,7 @@ module grd_tb;
     reg_low_sampled = !reg_rst_n;
     ack_sampled = reg_ack;
     req_sampled = reg_req;
+    core_low_reg_edges = core_rst_n ? 0 : core_low_reg_edges + 1;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -798,14 +808,12 @@ module grd_tb;
     core_rst_n = 1'b0;
     rec_valid = 1'b0;
     abandon();
-    core_reset_asserted_ps = now_ps();
     core_reset_cycle = core_cycle;
     quiet_reported = 0;
   endtask
 
   task automatic release_core_reset();
     core_rst_n = 1'b1;
-    core_reset_asserted_ps = -1;
   endtask
 
   // Core reset, asserted and released between edges
@@ -1031,6 +1039,7 @@ module grd_tb;
     expect_read(ADDR_ID, ID_VALUE, "ID");
     reg_read(ADDR_PARAMS, data);
     phases = int'(data[4:0]);
+    note($sformatf("PARAMS gives %0d kernel phases", phases));
     if (phases < 4 || phases > 16) error($sformatf("PARAMS gives %0d kernel phases", phases));
     light_phase[0] = 1;
     light_phase[1] = phases - 2;
@@ -1351,13 +1360,79 @@ module grd_tb;
     check_counters(0);
   endtask
 
-  // kernel: rows rewritten during traffic of one-visibility patches
+  // Rows of both tables read back, one error for each table that differs from its commits
+  task automatic check_tables(input int index);
+    logic [31:0] data;
+    string rows;
+    string first;
+    for (int table_v = 0; table_v < 2; table_v++) begin
+      rows = "";
+      first = "";
+      for (int p = 0; p < phases; p++) begin
+        bit differs;
+        differs = 0;
+        for (int w = 0; w < 4; w++) begin
+          logic [31:0] expected;
+          expected = table_v ? kv_shadow[index][p][32 * w +: 32] : ku_shadow[index][p][32 * w +: 32];
+          reg_read(slice_address(index, (table_v ? OFFSET_KV : OFFSET_KU) + 8'(4 * p + w)), data);
+          if (data !== expected && first == "")
+            first = $sformatf("row %0d word %0d reads 0x%08h, expected 0x%08h", p, w, data, expected);
+          if (data !== expected) differs = 1;
+        end
+        if (differs) rows = {rows, $sformatf(" %0d", p)};
+      end
+      if (rows != "")
+        error($sformatf("slice %0d %s rows%s differ from their commits; %s", index, table_v ? "KV" : "KU", rows, first));
+    end
+  endtask
+
+  // kernel: every row of both tables in one slice, then rows rewritten during traffic of one-visibility patches
   task automatic test_kernel();
     bit traffic_done;
     int row_u;
     int row_v;
     logic [127:0] row;
-    bring_up(1, 8'b0000_0011);
+    logic [95:0] word;
+    logic [31:0] phases_u;
+    logic [31:0] phases_v;
+    int tile;
+    int ou;
+    int ov;
+    int pu;
+    int pv;
+    bring_up(1, 8'b0000_0011, 8'b0001_0011);
+
+    // Random rows in both tables of slice 4, read back, then one visibility for each u phase, on a v phase of its
+    // own and in a tile of its own, so that every row grids a patch of its own
+    for (int p = 0; p < phases; p++) begin
+      for (int table_v = 0; table_v < 2; table_v++) begin
+        for (int w = 0; w < 4; w++) reg_write(slice_address(4, OFFSET_STAGE + 8'(w)), random_next(stimulus_state));
+        reg_write(slice_address(4, OFFSET_COMMIT), 32'(table_v << 4 | p));
+      end
+    end
+    check_tables(4);
+    phases_u = 0;
+    phases_v = 0;
+    for (int n = 0; n < phases; n++) begin
+      word = make_record(coordinate(longint'((40 + n) * 24 + 4 + random_below(stimulus_state, 16)) * 256 + fraction_in(n),
+                                    scale_shadow[4]),
+                         coordinate(longint'(55 * 24 + 4 + random_below(stimulus_state, 16)) * 256
+                                    + fraction_in(phases - 1 - n), scale_shadow[4]),
+                         random_sample(), random_sample(), 4);
+      if (locate(word, scale_shadow[4], phases, tile, ou, ov, pu, pv)) begin
+        phases_u[pu] = 1'b1;
+        phases_v[pv] = 1'b1;
+      end
+      west_queue.push_back(word);
+    end
+    if (phases_u != 32'((64'd1 << phases) - 1) || phases_v != 32'((64'd1 << phases) - 1))
+      error($sformatf("the visibilities for slice 4 reach u phases 0x%04h and v phases 0x%04h of %0d", phases_u,
+                      phases_v, phases));
+    push_marker();
+    drain(20000);
+    check_counters(0);
+
+    // rows rewritten while one-visibility patches wait, in slices 0 and 1
     kernel_flexible = 1;
     traffic_done = 0;
     row_u = light_phase[0];
@@ -1545,8 +1620,10 @@ module grd_tb;
     check_counters(0);
   endtask
 
-  // reset_core: core reset alone in mid-traffic
+  // reset_core: core reset alone in mid-traffic, then long ones across a write
   task automatic test_reset_core();
+    logic [11:0] address;
+    logic [31:0] value;
     bring_up(1, RANDOM_SLICES, RANDOM_SLICES, POWER_UP_ALONE);
     west_gap = 12;
     for (int s = 0; s < 3; s++) begin
@@ -1595,6 +1672,31 @@ module grd_tb;
       end
     end
     if (credits != 0) error("credits granted with CONTROL.run clear");
+
+    // Long core resets, each falling 0.3 ns before another reg_clk edge of a write. Where the core acknowledged
+    // just before the fall, the acknowledge is still on its way through the port's synchronizer when the reset
+    // reaches the state machine, and only the port's own view of the core reset holds reg_ack down.
+    for (int k = 0; k < 12; k++) begin
+      address = slice_address(k % 8, OFFSET_STAGE + 8'(k % 4));
+      value = 32'h9600_0000 | 32'(k);
+      fork
+        reg_write(address, value);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (k) @(posedge reg_clk);
+          #(reg_period - 0.3);
+          assert_core_reset();
+          repeat (40) @(posedge core_clk);
+          #(0.5 * core_period);
+          release_core_reset();
+        end
+      join
+      expect_read(address, value, $sformatf("STAGE written across a core reset before reg_clk edge %0d", k + 1));
+    end
+    note($sformatf("acknowledges rising 1, 2 and 3 reg_clk edges after core_rst_n fell: %0d, %0d, %0d",
+                   acks_after_core_reset[1], acks_after_core_reset[2], acks_after_core_reset[3]));
+    if (acks_after_core_reset[1] + acks_after_core_reset[2] + acks_after_core_reset[3] == 0)
+      error("no core reset met an acknowledge on its way, so the resets across a write show nothing");
     reg_write(ADDR_CONTROL, 32'd1);
     wait_credits(16, 200);
 
@@ -1843,12 +1945,12 @@ module grd_tb;
       "markers": begin watchdog_ns = 30000.0; test_markers(); end
       "overflow": begin watchdog_ns = 60000.0; test_overflow(); end
       "hold": begin watchdog_ns = 60000.0; test_hold(); end
-      "kernel": begin watchdog_ns = 30000.0; test_kernel(); end
+      "kernel": begin watchdog_ns = 60000.0; test_kernel(); end
       "regs": begin watchdog_ns = 50000.0; test_regs(); end
       "reset_core": begin watchdog_ns = 30000.0; test_reset_core(); end
       "reset_reg": begin watchdog_ns = 25000.0; test_reset_reg(); end
       "reset_min": begin watchdog_ns = 60000.0; test_reset_min(); end
-      "golden": begin watchdog_ns = 40000.0; test_golden(); end
+      "golden": begin watchdog_ns = 60000.0; test_golden(); end
       default: error($sformatf("unknown test %s", test_name));
     endcase
     if (figure_vis_cycles >= 0.0) $display("FIGURE vis_cycles %0.2f", figure_vis_cycles);

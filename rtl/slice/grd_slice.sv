@@ -2,7 +2,7 @@
 // Every input is registered at the boundary and every output leaves from a flop, so the partition can be timed
 // on its own. The scan ports are stitched by the flow.
 module grd_slice #(
-  parameter int KERNEL_PHASES = 4
+  parameter int KERNEL_PHASES = grd_params_pkg::KERNEL_PHASES
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

@@ -2,7 +2,7 @@
 // A four-phase handshake with the master on one side and with the core side
 // on the other: the access is held in flops, the request crosses by a
 // synchronizer, and reg_ack rises only after the core acknowledged and while
-// the core domain is out of reset. reg_ack then stays up until reg_req falls.
+// core_ready shows no core reset. reg_ack then stays up until reg_req falls.
 module grd_reg_port (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,9 +3,7 @@
 // slice of their channel. Patches come back through one merger node per
 // column and leave at the east port in tile order. Slice k is placed in
 // column k % 4 and row k / 4, with its pin edge on the spine.
-module grd_top #(
-  parameter int KERNEL_PHASES = 4
-) (
+module grd_top (
   input  logic         core_clk,
   input  logic         reg_clk,
   input  logic         core_rst_n,
@@ -56,12 +54,22 @@ module grd_top #(
     .rst_sync_n (reg_reset_sync_n)
   );
 
-  // The register port sees the core reset at once and its end two reg_clk
-  // cycles late, so it never acknowledges while the core side is in reset.
-  grd_reset_sync u_core_ready_sync (
+  // Core reset as seen by the register port. The reset synchronizer catches
+  // a core reset of any length on reg_clk, and the two flops behind it make
+  // its assertion synchronous as well, since the port's state machine decides
+  // on it in several flops at one edge.
+  logic core_reset_reg_n;
+
+  grd_reset_sync u_core_reset_reg_sync (
     .clk        (reg_clk),
     .rst_n      (core_rst_n),
-    .rst_sync_n (core_ready)
+    .rst_sync_n (core_reset_reg_n)
+  );
+
+  grd_sync u_core_ready_sync (
+    .clk (reg_clk),
+    .d   (core_reset_reg_n),
+    .q   (core_ready)
   );
 
   // The port output flops take the core reset from synchronizers of their
@@ -622,9 +630,7 @@ module grd_top #(
     .rb_answered  (|column_ack)
   );
 
-  grd_top_regs #(
-    .KERNEL_PHASES (KERNEL_PHASES)
-  ) u_top_regs (
+  grd_top_regs u_top_regs (
     .clk                 (core_clk),
     .rst_n               (reset_middle_n),
     .test_mode           (test_mode),

@@ -1,6 +1,6 @@
 // Top register window (word addresses 0x000 to 0x0FF)
 module grd_top_regs #(
-  parameter int KERNEL_PHASES = 8
+  parameter int KERNEL_PHASES = grd_params_pkg::KERNEL_PHASES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -35,6 +35,10 @@ and DRC (9 of 12 rule items, 1,209 markers on a fifth of the die), all of them w
 to come. `make signoff` has not been run from a clean
 checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
+The top's RTL changed after these runs: the kernel phase count now comes from one package that the slice and the top's
+PARAMS register both read, and the register port takes the core reset through a synchronizer (runs/rtl-fix-1.rst). The
+slice's netlist is unchanged by it. The top's layout figures below come from the RTL before that change.
+
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
 (slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
 (top-grt-10), from 4635e94 (top-grt-11), from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5), from d4049f8 (top-grt-13, top-route-6), from d73d562 (top-grt-13f, top-route-8), from c0ff9c5 (top-grt-14a, top-route-9) and from 7561918 (top-signoff-1, run on top-route-9's final database with its clock nets renamed as that commit names them).
@@ -143,8 +147,10 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 mutant and coverage checks, takes the slice through global placement, runs the early sign-off on the placed slice and the synthesized top,
 and holds the placed slice to its floorplan and scan targets (`scripts/check_floorplan.tcl`). A placement check reads the placed
 slice with the committed constraints and fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro
-or an unconnected supply. CI also runs the four-state reset simulation. Known misses stand in `signoff/pending` with their
-figures.
+or an unconnected supply. CI also runs the four-state reset simulation, the register port's unit test under a core reset at
+every `reg_clk` edge of a transfer (`make reg-port-sim`, Icarus, which must also find hung ports with the port's core-ready
+synchronizer bypassed) and the kernel table runs of the testbench on a copy of the RTL set to 16 kernel phases (`make
+phases-sim`, Verilator). Known misses stand in `signoff/pending` with their figures.
 
 `make model` runs the two Murphi models (rumur, outside CI). `make bench` runs the testbench through the sign-off command.
 `make signoff` builds both levels to GDS and runs the sign-off command at each level, then the project's own checks: scan shift
