@@ -207,53 +207,73 @@ All are within the 8 cycles that the grid writer's bursts assume.
 Throughput
 ----------
 
-A slice grids one visibility every 32 cycles, and channels arrive evenly, so the west port sustains one record every 4 cycles.
-The east port sends a patch in 256 cycles. With eight slices each gridding a bucket of n visibilities in 32 n cycles, the east
-port keeps up while ``8 x 256 <= 32 n``, that is while closed buckets average at least 64 visibilities. Below that the east
-port limits the block.
+A slice grids one visibility every 32 cycles, and the east port sends a patch in 256 cycles. The requirement bounds the
+time of an epoch by the longer of 32 cycles for each visibility of its busiest slice and 256 cycles for each of its patches.
+With eight slices gridding alike, the gridders set that bound while the closed buckets of the epoch, over all eight slices,
+average at least 64 visibilities, and the east port sets it below that. The block meets the bound where each slice's buckets
+keep its gridder busy while the merger sends the patches that come before the slice's own. Where they do not, slices wait
+for buffers, epochs grow, and the workload run misses the bound. The miss is listed in ``signoff/pending``.
 
-Two buffers per slice and the tile-ordered merge add a limit of their own. A slice can grid at most two patches ahead of the
-merger. When its epoch ends in several short buckets, it fills both buffers quickly and then waits until the merger, which
-goes through the tiles of all eight slices in order, reaches them. The reference model measures this: with buckets of 200 and
-8 visibilities a slice stays at 32 cycles per visibility (written bits make the buffer turn round without a zero pass), but
-with several short buckets per epoch it waits through merge rounds. The testbench's workload follows baseline-major uv tracks
-and reports ``vis_cycles``. Tile crossings leave short buckets on such tracks: over 40 epochs of the workload's tracks the
-reference model gives 33.15 cycles per visibility, 1 to 4% over the 32-cycle goal. The bench's workload run (three epochs of
-72 time steps, measured over the last two) gives 32.46, so the design misses the goal on such tracks. The miss is listed as
-open.
+A slice has two patch buffers, and its buckets take them in turn. A buffer is free for the next bucket once the merger has
+granted its patch and the flush has read the last row pair that the patch's taps reach (rows ov to ov + 7 of each
+visibility; the slice drives zero whenever it does not read). The merger grants patches in tile order over all eight slices
+and waits until the lowest one is ready, so a slice can grid at most two patches ahead of the merger. When its epoch holds a
+long bucket and several short ones, the slice grids the short ones quickly, fills both buffers, and then waits while the
+merger sends the other slices' patches of the same and lower tiles. The next epoch's long bucket starts only when one of its
+buffers is free, so its gridding follows those merge rounds instead of overlapping them. Where the slices' tiles differ, the
+merger also waits for a long bucket that stands before other slices' short patches in tile order, and those slices cannot
+start their own long buckets meanwhile.
 
-In that run slice 0 grids 144 visibilities per epoch, and its last patch of each epoch is followed by those of slices 1 to 7
-in the same tile, so no design that grids at 32 cycles per visibility can do better than 32.00 there. The east port alone
-would need 31.11, since closed buckets average 65.83 visibilities. The design loses the other 0.46: in epoch 2 the track of
-slice 1 leaves a bucket of 5 visibilities after a tile crossing while its other buffer holds the patch that follows slice
-0's, and the slice waits 387 cycles for a buffer. Three changes were tried against this (run throughput-1):
+Take one bucket of 300 visibilities and four of 8 in every slice, on the same tiles. An epoch takes 16,018 cycles, against
+10,624 for the busiest slice's gridding and 10,240 for the east port. The next epoch's long bucket takes the buffer of the
+slice's third short patch, which the merger sends after the eight long patches and two rounds of eight short ones. So the
+epoch is 9,600 cycles of gridding the long bucket, 6,144 for three rounds of eight patches, 256 for the slice's own third
+short patch and 18 of the merge loop's latency. In the workload run each slice waits for a buffer for 13.53 cycles per
+visibility, and the east port is idle for 5,778 cycles of each epoch, nearly all of them waiting for slice 0's long patch
+(``make accounting``).
 
-=================================================  =================  ======================  ================
-Change                                             Bench              Reference model with    Same model, 40
-                                                   ``vis_cycles``     merge-loop latencies    epochs
-=================================================  =================  ======================  ================
-None (buffer free after its 256 flush reads)       32.46              32.46                   33.17
-Ready shown 7 cycles before the last write         32.41              32.41                   33.16
-Next bucket taken in the last 6 of 256 reads       32.42              32.42                   33.16
-Buffer free after its last written row pair        32.00              32.00                   33.07
-=================================================  =================  ======================  ================
+One short bucket costs little. The slice's next long bucket then waits for the buffer of its long patch, which is free 274
+cycles after that bucket's last gridding cycle, while a short bucket of 8 grids in 256. With buckets of 200 and 8 an epoch
+takes 6,674 cycles for 6,656 of gridding. Longer short buckets cover the latency, and with 100 and 28, or 96, 48 and 48, the
+block holds 32.00.
 
-The last one ends a flush's reads after the highest row pair that the patch's taps reach (rows ov to ov + 7 of each
-visibility), since the slice drives zero whenever it does not read, and lets the buffer take the next bucket then. It meets
-the goal on the bench's workload, at the floor that slice 0 sets, with coverage and mutants unchanged. It is a change to the
-slice's RTL, made after the freeze with the bench report as its reason (commit 1063136), and the slice of slice-route-5 is
-built with it: the bench gives 32.00 there, and the sign-off of that slice (slice-signoff-5) passes bench, coverage,
-equivalence and mutants. Longer epochs
-still lose about 3% in merge rounds.
+The table gives cycles per visibility per slice in steady state, from the spacing of epoch ends on the east port, in the
+workload run with each layout (run throughput-2). "Same" puts every slice's buckets on the same tiles, "rotated" turns slice
+k's list by k places, and "random" gives each slice and epoch a random first tile.
 
-=============================================  =====================
-Buckets per epoch and slice (reference model)  Cycles per visibility
-=============================================  =====================
-200 and 8                                      32.00
-300 and four of 8, same tiles in every slice   48.19
-300 and four of 8, staggered tiles             65.54
-100, 100 and four of 8, staggered              56.83
-=============================================  =====================
+=============================================  ========  =======  ==============  ===========
+Buckets per slice and epoch                    Tiles     Average  Measured        Requirement
+=============================================  ========  =======  ==============  ===========
+One of 64                                      same      64       32.00           32.00
+One of 64                                      random    64       32.06 to 32.08  32.00
+100 and 28                                     same      64       32.00           32.00
+96, 48 and 48                                  same      64       32.00           32.00
+120 and 8                                      same      64       32.14           32.00
+128, 32 and 32                                 same      64       33.43           32.00
+176, 8 and 8                                   same      64       41.43           32.00
+200 and 8                                      same      104      32.09           32.00
+200 and 8                                      random    104      43.47           32.00
+300 and four of 8 (the workload run)           same      66.4     48.25           32.00
+300 and four of 8                              rotated   66.4     65.59           32.00
+300 and four of 8                              random    66.4     51.65           32.00
+100, 100 and four of 8                         same      38.7     55.25           52.97
+100, 100 and four of 8                         rotated   38.7     56.86           52.97
+Eight of 13                                    same      13       157.54          157.54
+Slice 0 300 and four of 8, others one of 64    same      65.0     37.48           32.00
+Slice 0 200 and 8, others one of 64            same      72.9     32.09           32.00
+=============================================  ========  =======  ==============  ===========
+
+On baseline-major tracks at scales 1.00 to 1.07 (two baselines of 72 steps an epoch, moving 0.004 to 0.174 cells a step, 12
+epochs for each of 12 seeds and speeds), the closed buckets average 45.5 to 66.2 visibilities and the block gives 32.65 to
+51.10 cycles per visibility against 32.18 to 44.98 required, 1.5% to 36% over. The reference model's schedule
+(``model/grd_model.py --figures``) agrees with the RTL to within 0.2% on the layouts it covers, and over 40 epochs of 160
+steps of the tracks at the bring-up scales (buckets of 116.5 on average) both give 33.07. With uneven buckets the west port
+takes fewer records than one every 4 cycles (one every 6.03 cycles in the workload run).
+
+The design is not changed for this. Closing the gap would need a slice to grid further ahead of the merger than two buffers
+allow, or a merge order that does not wait for one slice's long bucket. An earlier change moved each buffer's release from
+the end of its 256 flush reads to the last written row pair (throughput-1, commit 1063136), which took the previous
+workload, on tracks with buckets of 65.83 on average, from 32.46 to 32.00.
 
 A run with small buckets reports ``patch_cycles``, the east port's cycles per patch.
 
@@ -533,8 +553,8 @@ cycle at 1.0625 GHz (the SRAM clocks are not gated), and a few microwatts on its
 instance in the slice's sign-off configuration.
 
 The power and drop analysis of both levels takes its switching activity from the testbench's workload run
-(``+test=workload``), which keeps every slice gridding at the stated throughput. That is the sign-off command's default run for
-power, so neither configuration names another.
+(``+test=workload``), in which every slice grids 10,624 of the 16,018 cycles of each epoch. That is the sign-off command's
+default run for power, so neither configuration names another.
 
 Timing budgets
 --------------
@@ -583,8 +603,9 @@ top level only through its ports, from the interface document, with these runs:
 ===============  ==============================================================================================
 Run              What it covers
 ===============  ==============================================================================================
-workload         Baseline-major uv tracks with tile crossings; ``vis_cycles``, the east port's busy and idle
-                 cycles and the average closed bucket; the activity for power
+workload         One bucket of 300 and four of 8 per slice and epoch on the same tiles, the eight channels in
+                 turn, four epochs; ``vis_cycles`` from the spacing of epoch ends after the first two, the east
+                 port's busy and idle cycles, the average closed bucket; the activity for power
 small_buckets    Buckets of a few visibilities, so the east port limits; ``patch_cycles``; visibilities in tile
                  corners, so that both buffers of every slice write their first and last patch rows and columns
 markers          17 markers and 17 off-grid visibilities in a row; every credit back at idle
@@ -663,10 +684,10 @@ command's gate runs of the slice, the slice is its netlist and carries no assert
 Workload accounting
 ~~~~~~~~~~~~~~~~~~~
 
-The workload run measures its figures over the window between the ends of epochs 0 and 2 on the east port, in which every slice
-has 288 visibilities. Besides ``vis_cycles`` it prints the east port's busy and idle cycles in the window
-(``east_busy_cycles`` and ``east_idle_cycles``, which add up to the window) and the average size of the closed buckets of
-epochs 1 and 2 (``bucket_visibilities``).
+The workload run measures its figures between the ends of epoch 1 and of its last epoch on the east port (epochs 2 and 3),
+in which every slice has 664 visibilities. Besides ``vis_cycles`` it prints the east port's busy and idle cycles in the
+window (``east_busy_cycles`` and ``east_idle_cycles``, which add up to the window) and the average size of the closed
+buckets of those epochs (``bucket_visibilities``).
 
 Where each slice spends the window can only be seen inside it, which the sign-off bench must not reach. A wrapper of the
 testbench, tests/cases/grd_tb_accounting.sv, reads the slices' and the merger's state and runs outside sign-off with
@@ -699,7 +720,7 @@ The top's RTL changed once after the freeze, for the wire plan, because the firs
 with 570 to 810 nets across every cut (top-route-3): the one-pass record spine, the status stages that keep only the better
 candidate, and the answers ORed per column (commits 286026c and 2c1b85d, and a50a317, which only rewrites the status half
 stages' connections so that Icarus elaborates them). No latency and no port changed. The bench, coverage and mutants were run
-again on it and pass, with the same figures as before (vis_cycles 32.46, mutants 29 of 30 and 20 of 20), and equivalence of
+again on it and pass, with the same figures as before (vis_cycles 32.46 on the workload run of that time, mutants 29 of 30 and 20 of 20), and equivalence of
 that RTL with the top's netlists is the sign-off command's. The freeze of the top's RTL moves to commit a50a317. A second change
 followed, in the arming of the top modules' assertions only (see Verification), because from a random start two gate runs of
 ``reset_core`` stopped on the distributor's credit assertion (slice-signoff-3). It adds no logic to the netlist. With it the

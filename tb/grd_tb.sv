@@ -1122,41 +1122,165 @@ module grd_tb;
     if (patches_seen < count) error($sformatf("only %0d patches after %0d cycles", patches_seen, limit));
   endtask
 
-  // workload: sustained tracks, steady-state cycles per visibility per slice over the last two epochs
+  // Workload layout: the bucket sizes of each slice in one epoch, and the window of the workload figures, between the
+  // ends of two epochs on the east port
+  int layout_sizes [8][$];
+  int workload_window_first = -1;
+  int workload_window_last = -1;
+
+  // Sizes of a slice's buckets from a list such as "300,8,8,8,8"
+  function automatic void parse_sizes(string text, int index);
+    int value;
+    byte character;
+    layout_sizes[index].delete();
+    value = -1;
+    for (int n = 0; n <= text.len(); n++) begin
+      character = n < text.len() ? text.getc(n) : 8'd0;
+      if (character >= "0" && character <= "9") begin
+        value = (value < 0 ? 0 : 10 * value) + int'(character - "0");
+      end else if (value >= 0) begin
+        layout_sizes[index].push_back(value);
+        value = -1;
+      end
+    end
+  endfunction
+
+  // Random visibility anywhere in a tile. The light kernel keeps the fraction off both ends of the cell, so the
+  // rounding of the record coordinate never moves it into the next tile.
+  function automatic void push_in_tile(int index, int tile_u, int tile_v);
+    longint position_u;
+    longint position_v;
+    position_u = longint'(tile_u * 24 + random_below(stimulus_state, 24)) * 256 + random_fraction();
+    position_v = longint'(tile_v * 24 + random_below(stimulus_state, 24)) * 256 + random_fraction();
+    push_position(index, position_u, position_v, random_sample(), random_sample());
+  endfunction
+
+  // One epoch of the layout, the channels in turn, then its marker. Slice k's buckets take consecutive tiles in list
+  // order from the same first tile as every slice ("same") or from a random one ("random"), or in its list turned by
+  // k places ("rotated").
+  function automatic void push_layout_epoch(string tiles);
+    int tile_of [8][$];
+    int buckets;
+    int first;
+    int steps;
+    steps = 0;
+    for (int k = 0; k < 8; k++) begin
+      buckets = layout_sizes[k].size();
+      first = tiles == "random" ? 10 + random_below(stimulus_state, 100) : 20;
+      for (int p = 0; p < buckets; p++)
+        repeat (layout_sizes[k][tiles == "rotated" ? (p + k) % buckets : p]) tile_of[k].push_back(first + p);
+      if (tile_of[k].size() > steps) steps = tile_of[k].size();
+    end
+    for (int step = 0; step < steps; step++)
+      for (int k = 0; k < 8; k++)
+        if (step < tile_of[k].size()) push_in_tile(k, tile_of[k][step], 50);
+    push_marker();
+  endfunction
+
+  // workload: sustained traffic in steady state, cycles per visibility per slice from the spacing of epoch ends.
+  // Sign-off runs four epochs of one bucket of 300 and four of 8 per slice, on the same tiles in every slice. Other
+  // layouts for measurements: +buckets=LIST for every slice, +slice0_buckets=LIST, +tiles=same|rotated|random,
+  // +epochs=N, +seed=N, or +tracks: two baselines of +steps=N time steps an epoch, moving up to +speed=N 1/256 cells
+  // a step on each axis, at scales 1.00 to 1.07 or, with +bench_scales, at those of bring-up.
   task automatic test_workload();
+    string text;
+    string tiles;
+    int epochs;
+    int steps;
+    int speed;
+    int seed;
     int visibilities;
+    int busiest;
     int count;
     int total;
     int buckets;
-    bring_up(1);
-    push_tracks(3, 2, 72, 12, 32'd1);
-    drain(100000);
-    check_counters(0);
-    if (epoch_end_cycle.size() != 3) begin
-      error($sformatf("%0d epochs, expected 3", epoch_end_cycle.size()));
+    longint spacing;
+    longint shortest;
+    longint longest;
+    longint required;
+    epochs = 4;
+    tiles = "same";
+    text = "300,8,8,8,8";
+    steps = 72;
+    speed = 43;
+    seed = 1;
+    void'($value$plusargs("epochs=%d", epochs));
+    void'($value$plusargs("tiles=%s", tiles));
+    void'($value$plusargs("buckets=%s", text));
+    void'($value$plusargs("steps=%d", steps));
+    void'($value$plusargs("speed=%d", speed));
+    if ($value$plusargs("seed=%d", seed)) stimulus_state = seed;
+    for (int k = 0; k < 8; k++) parse_sizes(text, k);
+    if ($value$plusargs("slice0_buckets=%s", text)) parse_sizes(text, 0);
+    if (epochs < 3 || (tiles != "same" && tiles != "rotated" && tiles != "random")) begin
+      error($sformatf("no workload of %0d epochs on %s tiles", epochs, tiles));
       return;
     end
+
+    bring_up(1);
+    if ($test$plusargs("tracks")) begin
+      if (!$test$plusargs("bench_scales"))
+        for (int k = 0; k < 8; k++) reg_write(slice_address(k, OFFSET_SCALE), 32'(65536 + 655 * k));
+      push_tracks(epochs, 2, steps, speed, seed);
+    end else begin
+      repeat (epochs) push_layout_epoch(tiles);
+    end
+    drain(30000 * epochs);
+    check_counters(0);
+    if (epoch_end_cycle.size() != epochs) begin
+      error($sformatf("%0d epochs, expected %0d", epoch_end_cycle.size(), epochs));
+      return;
+    end
+    for (int e = 1; e < epochs; e++)
+      note($sformatf("epoch %0d ended %0d cycles after epoch %0d", e, epoch_end_cycle[e] - epoch_end_cycle[e - 1], e - 1));
+
+    // Window from the end of epoch 1: epoch 0 starts from empty buffers, and when epoch 1 starts follows from that
+    workload_window_first = 1;
+    workload_window_last = epochs - 1;
+    shortest = -1;
+    longest = 0;
     visibilities = 0;
+    for (int e = workload_window_first + 1; e <= workload_window_last; e++) begin
+      spacing = epoch_end_cycle[e] - epoch_end_cycle[e - 1];
+      if (shortest < 0 || spacing < shortest) shortest = spacing;
+      if (spacing > longest) longest = spacing;
+    end
     for (int k = 0; k < 8; k++) begin
       count = 0;
-      for (int s = 1; s <= 2; s++) count += segment_vis.exists(s * 8 + k) ? segment_vis[s * 8 + k] : 0;
+      for (int s = workload_window_first + 1; s <= workload_window_last; s++)
+        count += segment_vis.exists(s * 8 + k) ? segment_vis[s * 8 + k] : 0;
       if (count > visibilities) visibilities = count;
     end
-    for (int e = 1; e < 3; e++)
-      note($sformatf("epoch %0d ended %0d cycles after epoch %0d", e, epoch_end_cycle[e] - epoch_end_cycle[e - 1], e - 1));
-    figure_vis_cycles = real'(epoch_end_cycle[2] - epoch_end_cycle[0]) / real'(visibilities);
+    if (visibilities == 0) begin
+      error("no visibility in the measured epochs");
+      return;
+    end
+    figure_vis_cycles = real'(epoch_end_cycle[workload_window_last] - epoch_end_cycle[workload_window_first])
+                        / real'(visibilities);
+    note($sformatf("measured epochs %0d to %0d: %0d to %0d cycles apart, %0d visibilities in the busiest slice",
+                   workload_window_first + 1, workload_window_last, shortest, longest, visibilities));
 
-    // east port use and bucket size over the same two epochs
-    figure_east_busy = epoch_end_busy[2] - epoch_end_busy[0];
-    figure_east_idle = epoch_end_cycle[2] - epoch_end_cycle[0] - figure_east_busy;
+    // Requirement: 32 cycles a visibility of the epoch's busiest slice or 256 a patch, whichever is longer
+    required = 0;
+    for (int s = workload_window_first + 1; s <= workload_window_last; s++) begin
+      busiest = 0;
+      for (int k = 0; k < 8; k++)
+        if (segment_vis.exists(s * 8 + k) && segment_vis[s * 8 + k] > busiest) busiest = segment_vis[s * 8 + k];
+      count = segment_buckets.exists(s) ? segment_buckets[s] : 0;
+      required += longint'(32 * busiest > 256 * count ? 32 * busiest : 256 * count);
+    end
+    note($sformatf("requirement for these epochs: %0.2f cycles per visibility", real'(required) / real'(visibilities)));
+
+    // East port use and bucket size over the same epochs
+    figure_east_busy = epoch_end_busy[workload_window_last] - epoch_end_busy[workload_window_first];
+    figure_east_idle = epoch_end_cycle[workload_window_last] - epoch_end_cycle[workload_window_first] - figure_east_busy;
     total = 0;
     buckets = 0;
-    for (int s = 1; s <= 2; s++) begin
+    for (int s = workload_window_first + 1; s <= workload_window_last; s++) begin
       for (int k = 0; k < 8; k++) total += segment_vis.exists(s * 8 + k) ? segment_vis[s * 8 + k] : 0;
       buckets += segment_buckets.exists(s) ? segment_buckets[s] : 0;
     end
-    if (buckets == 0) error("no bucket in the measured epochs");
-    else figure_bucket_size = real'(total) / real'(buckets);
+    figure_bucket_size = real'(total) / real'(buckets);
     note($sformatf("measured epochs: %0d visibilities in %0d buckets over 8 slices", total, buckets));
   endtask
 
@@ -1940,7 +2064,7 @@ module grd_tb;
     void'($value$plusargs("test=%s", test_name));
     abandon();
     case (test_name)
-      "workload": begin watchdog_ns = 60000.0; test_workload(); end
+      "workload": begin watchdog_ns = 150000.0; test_workload(); end
       "small_buckets": begin watchdog_ns = 40000.0; test_small_buckets(); end
       "markers": begin watchdog_ns = 30000.0; test_markers(); end
       "overflow": begin watchdog_ns = 60000.0; test_overflow(); end

@@ -75,19 +75,20 @@ module grd_tb_accounting;
     real mean [4];
     bit failed;
     failed = 0;
-    if (bench.test_name != "workload" || bench.epoch_end_cycle.size() != 3 || first_cycle < 0) begin
+    if (bench.test_name != "workload" || bench.workload_window_first < 0 || first_cycle < 0) begin
       $display("ERROR accounting: the run has no workload window");
       return 0;
     end
 
     // the window of vis_cycles
-    window_start = bench.epoch_end_cycle[0] - first_cycle;
-    window_end = bench.epoch_end_cycle[2] - first_cycle;
+    window_start = bench.epoch_end_cycle[bench.workload_window_first] - first_cycle;
+    window_end = bench.epoch_end_cycle[bench.workload_window_last] - first_cycle;
     visibilities = 0;
     for (int k = 0; k < 8; k++) begin
       int total;
       total = 0;
-      for (int s = 1; s <= 2; s++) total += bench.segment_vis.exists(s * 8 + k) ? bench.segment_vis[s * 8 + k] : 0;
+      for (int s = bench.workload_window_first + 1; s <= bench.workload_window_last; s++)
+        total += bench.segment_vis.exists(s * 8 + k) ? bench.segment_vis[s * 8 + k] : 0;
       if (total > visibilities) visibilities = total;
     end
     $display("accounting: %0d cycles, %0d visibilities a slice", window_end - window_start, visibilities);

@@ -48,7 +48,7 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-7 | met |
 | Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-7 | met |
 | Clock `core_clk`, top | 941 ps | sign-off timing with extracted parasitics on the routed top with 1,069 violations left: setup -206.3 ps at SS in the functional mode (203 endpoints, TNS -6.58 ns), -55.9 ps at TT, shift mode +735.9 ps; hold -9.9 ps at FF on 14 endpoints; on the global route in the flow's mode the worst internal path was -72.8 ps (top-grt-14a) | top-signoff-1 | open |
-| Throughput, cycles per visibility per slice | at most 32 | 32.00 in the bench's workload run, the workload's floor (32.46 before the patch buffer was released after its last written row pair) | slice-signoff-7, throughput-1 | met |
+| Throughput, cycles per visibility per slice | at most 32 while closed buckets average 64 visibilities, else the east port's 256 a patch | 48.25 in the bench's workload run (one bucket of 300 and four of 8 per slice and epoch, 66.4 on average); 32.00 with 100 and 28, 32.09 with 200 and 8, 32.06 to 32.08 with one of 64 on random tiles, up to 65.59 with the slices' buckets on different tiles | throughput-2 | missed |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
 | Slice patch read to east edge | at most 8 cycles | 7 for the west column, by RTL assertion | bench | met in simulation |
@@ -81,9 +81,11 @@ it. The slice's surviving mutant holds bit 19 of the GRIDDED counter's adder at 
 every core reset clears it, and each gridded visibility holds its slice for 32 cycles, so reaching 2^19 visibilities takes at
 least 2^24 core cycles (15.8 ms) without a core reset, about 85 times the whole bench.
 
-The throughput goal is met in the bench since the slice's RTL releases a patch buffer once its flush has read the last row
-pair that the patch's taps reach (throughput-1, attempt 3): 32.00 cycles per visibility, the floor that slice 0 sets in the
-workload run. The slices of slice-route-5 to 7 are built from that RTL. Over 40 epochs the reference model gives 33.07.
+The throughput goal is missed (throughput-2). A slice can grid only two patches ahead of the merger, which takes patches in
+tile order over all eight slices, so with a long bucket and several short ones per slice the next long bucket waits for the
+merger's rounds through the short patches. The workload run gives 48.25 cycles per visibility with one bucket of 300 and
+four of 8 per slice, while layouts whose later buckets keep each gridder busy hold 32.00. The design is not changed for
+this, and the miss stands in `signoff/pending`.
 
 The top's global route is the main open item. With the router's model of the reserved M6 tracks fixed (probe-grt-2), the
 stock cut on M2 and M3 in the top, and long wires estimated on M6 at placement, the overflow fell to about a fifth.
