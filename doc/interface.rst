@@ -146,8 +146,8 @@ The master then drops ``reg_req``, the block drops ``reg_ack``, and the master r
 Without a reset, ``reg_ack`` rises at the seventh or eighth ``reg_clk`` edge after the edge that takes ``reg_req`` high.
 
 ``reg_req`` is registered on ``reg_clk`` before it crosses to ``core_clk``, and ``reg_ack`` comes from a flop, both under
-``reg_rst_n``. The block never raises ``reg_ack`` while ``reg_rst_n`` is asserted, nor from the fourth ``reg_clk`` edge after
-``core_rst_n`` falls until the core reset ends. The outcome of a reset during a transfer is given under Resets.
+``reg_rst_n``. The block does not raise ``reg_ack`` from the second ``reg_clk`` edge after ``reg_rst_n`` falls until it ends, nor
+from the fourth ``reg_clk`` edge after ``core_rst_n`` falls until the core reset ends. The outcome of a reset during a transfer is given under Resets.
 
 Registers
 ---------

@@ -136,6 +136,7 @@ slice-eco-6      5300972  ECO            +21.9     0.0       +5.2       0       
 slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0         0      26 pass; rtl on its tool row
 rtl-fix-1        e036f59  bench          --        --        --         --        --     phase count, core_ready synchronizer
 throughput-2     working  bench          --        --        --         --        --     vis_cycles 48.25, 300 and four of 8
+slice-signoff-8  924a043  sign-off       +21.9     0.0       +5.2       0         0      fresh build, slice-eco-6's figures
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined, in throughput-1 the RTL of its

@@ -1,17 +1,17 @@
 name,figure,value
-grd_slice,bench_bucket_visibilities,65.83
-grd_slice,bench_east_busy_cycles,8960
-grd_slice,bench_east_idle_cycles,256
+grd_slice,bench_bucket_visibilities,66.4
+grd_slice,bench_east_busy_cycles,20480
+grd_slice,bench_east_idle_cycles,11556
 grd_slice,bench_patch_cycles,256
-grd_slice,bench_vis_cycles,32
-grd_slice,cell_area_um2,7539.8
-grd_slice,core_area_um2,21494
-grd_slice,die_area_um2,21591
+grd_slice,bench_vis_cycles,48.25
+grd_slice,cell_area_um2,7539.77
+grd_slice,core_area_um2,21493.8
+grd_slice,die_area_um2,21590.8
 grd_slice,excepted_endpoints,0
 grd_slice,exceptions,4
 grd_slice,hold_slack_ns,0.005208
 grd_slice,period_ns,0.941
-grd_slice,power_mw,47.915
+grd_slice,power_mw,47.8701
 grd_slice,setup_slack_ns,0.021904
 grd_slice,synth_cells,47559
 grd_slice,timed_endpoints,34952

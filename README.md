@@ -13,7 +13,8 @@ with each bank's read-modify-write logic in its channel, and the logic band alon
 GDS with the eight slices merged, M1 to M6 (top-route-9, drawn by `scripts/layout_picture.py`): the spine between the
 slice rows, the three channels and the bands over the slices. The top's detailed route still has 1,069 violations.*
 
-**Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-7, on slice-eco-6's database): 28 checks pass,
+**Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-8, on a fresh build of slice-eco-6's netlist at
+commit 924a043, whose layout and figures are slice-eco-6's): 27 checks pass and the record of its figures was renewed,
 among them slack in both modes at all corners (+21.9 ps setup, +5.2 ps hold), clock slew (34.5 ps at TT), signal slew,
 port buffers, port skew, the static drop (VSS 0.19%, VDD 0.20%), equivalence, DRC, LVS, gate runs from every start, bench,
 coverage and mutants. The one open check is the RTL comparison's random runs, which is taken to be a fault of the command
@@ -45,8 +46,8 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-7 | met |
-| Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-7 | met |
+| Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-8 | met |
+| Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-8 | met |
 | Clock `core_clk`, top | 941 ps | sign-off timing with extracted parasitics on the routed top with 1,069 violations left: setup -206.3 ps at SS in the functional mode (203 endpoints, TNS -6.58 ns), -55.9 ps at TT, shift mode +735.9 ps; hold -9.9 ps at FF on 14 endpoints; on the global route in the flow's mode the worst internal path was -72.8 ps (top-grt-14a) | top-signoff-1 | open |
 | Throughput, cycles per visibility per slice | at most 32 while closed buckets average 64 visibilities, else the east port's 256 a patch | 48.25 in the bench's workload run (one bucket of 300 and four of 8 per slice and epoch, 66.4 on average); 32.00 with 100 and 28, 32.09 with 200 and 8, 32.06 to 32.08 with one of 64 on random tiles, up to 65.59 with the slices' buckets on different tiles | throughput-2 | missed |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
@@ -55,20 +56,20 @@ Figures below come from the runs named; runs/runs.rst gives each run's commit. T
 | Bench | every run passes, under 40 s | 15 of 15 items at the top, 14 of 14 at the slice | slice-signoff-7 | met |
 | Mutants | 85% and 70% caught | top 29 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; survivors below | sign-off mutants | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion with its reason | sign-off coverage | met, in CI |
-| Slice size | about 26,000 cells (ceiling 95,000 after the first synthesis) | 47,559 synthesized cells at 4 phases | slice-signoff-7 | over plan, see specification |
+| Slice size | about 26,000 cells (ceiling 95,000 after the first synthesis) | 47,559 synthesized cells at 4 phases | slice-signoff-8 | over plan, see specification |
 | Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-7, top-grt-4 | met |
 | Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
 | Skew across the hierarchy | at most 100 ps | core_clk 98.7 ps at SS (533.8 to 632.5 ps over 68,921 registers) and 67.3 ps at FF, reg_clk 12.6 ps, by flat timing of both levels' netlists and extracted parasitics on the routed top with 1,069 routing violations left | top-route-9 (flat timing) | met on that database |
 | SLVT share | at most 28% of cells | 0.9% of the routed slice, 5.6% of the routed top's cells | slice-route-7, top-route-9 | met |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top 0.98% (6.85 mV) from the bumps | slice-signoff-7, top-signoff-1 | met |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top 0.98% (6.85 mV) from the bumps | slice-signoff-8, top-signoff-1 | met |
 | Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks; top 0 of 160 padded cells, 0 shapes on reserved M7 tracks | slice-route-7, top-route-9 | met |
 | Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6; top 75.2% on M6 and M7 | slice-route-7, top-route-9 | missed at both levels |
 | Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route; placed at 30%, 6,158 after six passes; with the middle channel's foot kept clear, 2,603; with the clock fed by place, 2,396 after six and 1,069 after thirteen, 98% at the foot of the middle channel and in the west margin | slice-route-7, top-route-5, top-route-6, top-route-8, top-route-9 | met at the slice |
 | Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (five so far) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on five fresh builds, but the repairs' incremental route ends congested |
-| Clock slew | at most 60 ps at TT | slice 34.5 ps; top 79.6 ps at one pin of `u_record_west`, every other pin within 60 ps | slice-signoff-7, top-signoff-1 | met at the slice |
-| Power | reported, workload activity | slice 47.92 mW at TT on the workload run; the top's own cells 8.06 mW (4.68 mW of it clock) | slice-signoff-7, top-signoff-1 | reported |
-| Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-7 | open |
+| Clock slew | at most 60 ps at TT | slice 34.5 ps; top 79.6 ps at one pin of `u_record_west`, every other pin within 60 ps | slice-signoff-8, top-signoff-1 | met at the slice |
+| Power | reported, workload activity | slice 47.87 mW at TT on the workload run; the top's own cells 8.06 mW (4.68 mW of it clock) | slice-signoff-8, top-signoff-1 | reported |
+| Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass and the record is renewed, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-8 | open |
 | Scan shift through every chain | every chain | slice: both chains (8,040 flops) on slice-eco-6's final netlist; top: all 20 chains (69,095 scan flops with the slices') on top-route-9's final netlist with the clock nets renamed | scan-sim, top-route-9 | met |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, see above; top: gate runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power and IR pass on the routed top, slack, clocks, electrical, routing, LVS and DRC open (two `--only` runs, so no sign-off run) | slice-signoff-7, top-signoff-1 | open |
