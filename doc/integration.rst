@@ -109,15 +109,19 @@ Top's own registers, global route, no derate    641.4 to 886.9 ps           395.
 Slice clock pins, global route, no derate       263.6 to 271.1 ps           180.5 to 186.1 ps   top-grt-14a
 Top's own registers, global route, no derate    551.0 to 599.1 ps           not read            top-grt-14a
 All registers, routed, flat timing               533.8 to 632.5 ps           341.4 to 408.8 ps   top-route-9
+Slice clock pins, global route, no derate       290.8 to 312.8 ps           183.0 to 198.2 ps   top-grt-16a
+Top's own registers, global route, no derate    595.8 to 651.0 ps           337.8 to 384.0 ps   top-grt-16a
+All registers, routed, flat timing               583.0 to 647.6 ps           383.1 to 441.8 ps   top-route-10
 ==============================================  ==========================  ==================  =========================
 
 So ``core_clk`` reaches the block's registers about 530 to 610 ps after its pin at SS in the clock tree stage's
 estimate, about 550 to 740 ps on the global route of top-grt-12c, where the top's trees take detours, and about 640 to
 890 ps on that of top-grt-13d, whose cells are spread wider. With the top's clock gates and feeds placed by where
-their registers stand (top-grt-14a), the registers arrive at about 550 to 600 ps on the route. Flat timing of the routed top (top-route-9, with 1,069 routing violations still in it) gives a skew across the
-hierarchy of 98.7 ps at SS and 67.3 ps at FF over 68,921 registers, within 100 ps; on the first routed top, with the
-stock tree at both levels, it was 540.4 ps at SS. The chip sees insertion of about 530 to 630 ps at SS and 340 to
-410 ps at FF from the block's clock pin.
+their registers stand (top-grt-14a), the registers arrive at about 550 to 600 ps on the route. Flat timing of the top
+built from the present RTL (top-route-10, with 2,203 routing violations still in it) gives a skew across the hierarchy of
+64.5 ps at SS and 58.6 ps at FF over 69,017 registers, within 100 ps (98.7 ps on top-route-9; on the first routed top,
+with the stock tree at both levels, it was 540.4 ps at SS). The chip sees insertion of about 580 to 650 ps at SS and 380
+to 440 ps at FF from the block's clock pin.
 
 The skew of ``reg_clk`` is 10.9 ps (flat timing on top-route-3), within its limit.
 

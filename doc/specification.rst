@@ -537,9 +537,10 @@ Hold buffers added by the route stage       1,728                           58
 ==========================================  ==============================  ==============================
 
 The top's registers are not yet within their 20 ps on the global route: 513 of them arrive up to 36 ps late
-(top-grt-14a). Flat timing of the routed top (top-route-9, both levels' netlists and extracted parasitics) gives the sum:
-core_clk reaches the 68,921 registers of both levels at 533.8 to 632.5 ps at SS, a skew of 98.7 ps, and over 67.3 ps at
-FF, within the 100 ps with little to spare; reg_clk spreads over 12.6 ps.
+(top-grt-14a). Flat timing of the routed top gives the sum, with both levels' netlists and extracted parasitics: on the
+top built from the present RTL (top-route-10) core_clk reaches the 69,017 registers of both levels at 583.0 to 647.6 ps
+at SS, a skew of 64.5 ps, and over 58.6 ps at FF, within the 100 ps; reg_clk spreads over 13.7 ps. On top-route-9 it was
+98.7 ps at SS.
 
 Power
 -----

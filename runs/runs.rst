@@ -137,6 +137,9 @@ slice-signoff-7  5300972  sign-off       +21.9     0.0       +5.2       0       
 rtl-fix-1        e036f59  bench          --        --        --         --        --     phase count, core_ready synchronizer
 throughput-2     working  bench          --        --        --         --        --     vis_cycles 48.25, 300 and four of 8
 slice-signoff-8  924a043  sign-off       +21.9     0.0       +5.2       0         0      fresh build, slice-eco-6's figures
+top-grt-16a      e036f59  global route   -296.5    -4.38     +7.5       0         --     fresh build of the fixed RTL, 14a's flow
+top-route-10     e036f59  detail route   --        --        --         0         2203   16a; 8 passes, the last set
+top-signoff-2    6730f69  sign-off       -130.2    -8.59     +0.6       0         2203   top-route-10; ir and DRC open
 ===============  =======  =============  ========  ========  =========  ========  =====  ========================================
 
 "working" marks runs on RTL between two commits, while the tiler was being re-pipelined, in throughput-1 the RTL of its
@@ -150,7 +153,7 @@ sign-off run on the frozen RTL) slice-cts-3 (the slice's open fixes through its 
 steady state and three changes against its losses), probe-grt-2 (the global router's capacity over a slice) 
 slice-signoff-4 (the slice with trunk and grid by column, routed, ECO and sign-off) top-grt-4 (the wire plan at global
 route with the router's model fixed), slice-route-5 (the slice rebuilt with the buffer release and its rows off the pin
-strip, routed, ECO and sign-off) top-grt-5 (the spine's M6 straps narrowed), slice-route-6 (scan input buffers and sibling leaves, routed, ECO and sign-off) top-grt-6 (the distributor and the patch chain moved off the spine of column 1, and 30 iterations), top-grt-7 (the flow's own global route on slice-eco-6's views) and top-grt-8 (placement that keeps to the wire plan; the overflow of the stopped probes is the router's report after 15 iterations) top-grt-9 (clock trees and the spine of column 0; stopped probes after 10 iterations) and top-grt-10 (clock gates, the slice supply model and the clock layers; 10b to 10d stopped at or after the clock tree) and top-grt-11 (the route stage's repairs and the clock after the global route; 11c's slack is its repair's final line with global route parasitics) and top-grt-12 (the route stage in two steps, port buffers at their ports and the first detailed pass; top-route-4 and top-route-5 are in its record, and the slack of 12a to 12d is the repair step's last report with global route parasitics) and top-grt-13 (placement density at the west end of the spine; top-route-6 and top-route-7 are in its record, 13c ran the flow of d4049f8 at 35%, and its slack and 13d's are the repair step's last report with global route parasitics in the flow's mode) and top-grt-14 (the top's core_clk by place, on 13f's placement; its slack is the repair step's last report with global route parasitics in the flow's mode) and top-route-8 (13f's detailed route, stopped after nine passes for top-route-9) and top-route-9 (14a's detailed route, final stage and the top's sign-off run top-signoff-1, whose slack is the sign-off command's with extracted parasitics in the functional mode, on the final database with the clock nets renamed as commit 7561918 names them) and rtl-fix-1 (the phase count at both levels and the register port's view of the core reset) and throughput-2 (the workload run in steady state with uneven buckets; "working" is its testbench before the commit that records it). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
+strip, routed, ECO and sign-off) top-grt-5 (the spine's M6 straps narrowed), slice-route-6 (scan input buffers and sibling leaves, routed, ECO and sign-off) top-grt-6 (the distributor and the patch chain moved off the spine of column 1, and 30 iterations), top-grt-7 (the flow's own global route on slice-eco-6's views) and top-grt-8 (placement that keeps to the wire plan; the overflow of the stopped probes is the router's report after 15 iterations) top-grt-9 (clock trees and the spine of column 0; stopped probes after 10 iterations) and top-grt-10 (clock gates, the slice supply model and the clock layers; 10b to 10d stopped at or after the clock tree) and top-grt-11 (the route stage's repairs and the clock after the global route; 11c's slack is its repair's final line with global route parasitics) and top-grt-12 (the route stage in two steps, port buffers at their ports and the first detailed pass; top-route-4 and top-route-5 are in its record, and the slack of 12a to 12d is the repair step's last report with global route parasitics) and top-grt-13 (placement density at the west end of the spine; top-route-6 and top-route-7 are in its record, 13c ran the flow of d4049f8 at 35%, and its slack and 13d's are the repair step's last report with global route parasitics in the flow's mode) and top-grt-14 (the top's core_clk by place, on 13f's placement; its slack is the repair step's last report with global route parasitics in the flow's mode) and top-route-8 (13f's detailed route, stopped after nine passes for top-route-9) and top-route-9 (14a's detailed route, final stage and the top's sign-off run top-signoff-1, whose slack is the sign-off command's with extracted parasitics in the functional mode, on the final database with the clock nets renamed as commit 7561918 names them) and rtl-fix-1 (the phase count at both levels and the register port's view of the core reset) and throughput-2 (the workload run in steady state with uneven buckets; "working" is its testbench before the commit that records it) and top-route-10 (the top rebuilt from the fixed RTL through global route, top-grt-16a, detailed route, the sign-off run top-signoff-2, whose slack is the sign-off command's with extracted parasitics in the functional mode, and flat timing). The top-grt-4 rows give the slack of the clock tree's repair (placement parasitics),
 whose only failing endpoints are scan ports and the slices' scan inputs, timed at 941 ps in the flow's SDC. slice-cts-6 and slice-grt-5 are the flow of commit 577d022, with all three slice changes together (spread pins, own clock trunk, grid by column), up to global route; its detailed route was started but had not finished when these records were written. From
 slice-route-2 on, slack after detailed routing is the sign-off command's. Runs 1 to 3 had SLVT in synthesis (23 to 29.5% of cells, over the 28%
 limit in run 3); from run 4 synthesis maps without SLVT and only timing repair may use it. Run 1 also put a flow-only

@@ -16,18 +16,22 @@ grd_slice,setup_slack_ns,0.021904
 grd_slice,synth_cells,47559
 grd_slice,timed_endpoints,34952
 grd_slice,wire_length_um,324085
+grd_top,bench_bucket_visibilities,66.4
+grd_top,bench_east_busy_cycles,20480
+grd_top,bench_east_idle_cycles,11556
 grd_top,bench_patch_cycles,256
-grd_top,bench_vis_cycles,32
-grd_top,cell_area_um2,3625.35
+grd_top,bench_vis_cycles,48.25
+grd_top,cell_area_um2,4690.56
 grd_top,core_area_um2,198264
 grd_top,die_area_um2,199242
-grd_top,excepted_endpoints,356
-grd_top,exceptions,12
-grd_top,hold_slack_ns,-0.367867
+grd_top,excepted_endpoints,436
+grd_top,exceptions,16
+grd_top,hold_slack_ns,0.000641
 grd_top,max_delays_ns,18.941
+grd_top,multicycles,19
 grd_top,period_ns,0.941
-grd_top,power_mw,388.152
-grd_top,setup_slack_ns,-0.295145
-grd_top,synth_cells,15612
-grd_top,timed_endpoints,22484
-grd_top,wire_length_um,561461
+grd_top,power_mw,393.416
+grd_top,setup_slack_ns,-0.130219
+grd_top,synth_cells,15545
+grd_top,timed_endpoints,22306
+grd_top,wire_length_um,871829

@@ -10,8 +10,8 @@ a top level (`grd_top`).
 
 *Left: the slice after detailed routing (slice-route-7), cells coloured by unit: twelve SRAMs in three rows of facing pairs
 with each bank's read-modify-write logic in its channel, and the logic band along the south pin edge. Right: the top's
-GDS with the eight slices merged, M1 to M6 (top-route-9, drawn by `scripts/layout_picture.py`): the spine between the
-slice rows, the three channels and the bands over the slices. The top's detailed route still has 1,069 violations.*
+GDS with the eight slices merged, M1 to M6 (top-route-10, drawn by `scripts/layout_picture.py`): the spine between the
+slice rows, the three channels and the bands over the slices. The top's detailed route still has 2,203 violations.*
 
 **Status: not signed off.** The slice reaches SIGNOFF OPEN (slice-signoff-8, on a fresh build of slice-eco-6's netlist at
 commit 924a043, whose layout and figures are slice-eco-6's): 27 checks pass and the record of its figures was renewed,
@@ -21,63 +21,58 @@ coverage and mutants. The one open check is the RTL comparison's random runs, wh
 (its row in `signoff/pending` starts with `tool:`): the proof leaves 10 registers undecided, and the runs start them from
 different values in the RTL and the netlist, so the 16 differences all fall in cycle 0. No own check stands in for it, since
 any would repeat the command's own comparison; the equivalence check and the gate runs of the same run pass. The slice's
-trunk share is 89.0% against 90%. The top's global route ends without overflow on every fresh build since each port buffer
-stands at its port (top-grt-12c to 14a). Placed at a target density of 30%, with the foot of the middle channel kept
-clear during global placement and the top's clock fed by place (clock gates copied for each place of their registers,
-channel feeds on drives at the spine splits), the top's registers arrive within 48.1 ps on the global route and the
-route stage adds 58 hold buffers (top-grt-14a). Its detailed route leaves 1,069 violations after thirteen passes
-(top-route-9), 98% of them at the foot of the middle channel, where the record middle stage's flops and their long-wire
-buffers stand, and in the west margin beside the south-west slice, which is full. On that routed top the sign-off command
-ran for the first time on the current plan (top-signoff-1, with the clock nets renamed as the flow now names them): gate
-runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power and the static drop (0.98% against
-2.0%) pass, as does port skew, and flat timing across both levels gives a core_clk skew of 98.7 ps at SS against 100 ps (540.4 ps on the first routed top). Open are setup (-206.3 ps at SS, from the west margin to the distributor's
-`close_pending`), hold (-9.9 ps at FF), signal slew (1,054 pins at SS), clock slew at one pin, routing, LVS (53 shorts)
-and DRC (9 of 12 rule items, 1,209 markers on a fifth of the die), all of them with an ECO or the detailed route still
-to come. `make signoff` has not been run from a clean
-checkout in one go. Every miss stands in `signoff/pending` with its figure.
+trunk share is 89.0% against 90%.
 
-The top's RTL changed after these runs: the kernel phase count now comes from one package that the slice and the top's
-PARAMS register both read, and the register port takes the core reset through a synchronizer (runs/rtl-fix-1.rst). The
-slice's netlist is unchanged by it. The top's layout figures below come from the RTL before that change.
+The top was rebuilt from an empty build folder with the RTL of commit e036f59, in which the kernel phase count comes from
+one package that the slice and the top's PARAMS register both read and the register port takes the core reset through a
+synchronizer (runs/rtl-fix-1.rst). Its global route ends without overflow (top-grt-16a), and its detailed route, whose
+last pass was set to the eighth so that sign-off could follow in the same session, leaves 2,203 violations, most of them
+at the foot of the middle channel and in the west margin, as before (top-route-10). On it the sign-off command
+(top-signoff-2) passes gate runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power, clocks (clock
+slew and port skew among them), hold at every corner, bench, coverage and mutants. Flat timing across both levels gives a
+core_clk skew of 64.5 ps at SS against 100 ps, and hold passes there too. Open at the top are setup (-130.2 ps at SS,
+inside the distributor), signal slew (1,027 pins at SS), the static drop (VDD 5.78% against 2.0%, with each slice counted
+at its own 47.87 mW), routing, LVS (75 shorts) and DRC, the throughput goal, and the trunk share (76.4%). `make signoff`
+has not been run from a clean checkout in one go. Every miss stands in `signoff/pending` with its figure.
 
 Figures below come from the runs named; runs/runs.rst gives each run's commit. The slice's come from commit 5300972
-(slice-route-7, slice-eco-6, slice-signoff-7), the top's global route from 1fea3d1 and probes on it (top-grt-6), from 7347c93 (top-grt-7), from c0cce8a (top-grt-8d), from 59efb96 (top-grt-9h) and from 52bd942 and the commit that records top-grt-10
-(top-grt-10), from 4635e94 (top-grt-11), from 332155f and 0a2b28a (top-grt-12, top-route-4, top-route-5), from d4049f8 (top-grt-13, top-route-6), from d73d562 (top-grt-13f, top-route-8), from c0ff9c5 (top-grt-14a, top-route-9) and from 7561918 (top-signoff-1, run on top-route-9's final database with its clock nets renamed as that commit names them).
+(slice-route-7, slice-eco-6) and 924a043 (slice-signoff-8, the same layout built again), the top's from e036f59
+(top-grt-16a, top-route-10; the top's RTL and flow are the same at 6730f69), and the top's sign-off and flat timing from
+6730f69 (top-signoff-2, with the workload run of throughput-2). Earlier top runs are in runs/. The sign-off run's verdict
+was SIGNOFF FAIL, on the static drop, which had no pending row, and on the clock tree's pending row, under which nothing
+failed any more; both rows are corrected in `signoff/pending` since, and the run has not been repeated.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Clock `core_clk`, slice, setup | 941 ps at SS | +21.9 ps, sign-off timing with extracted parasitics, both modes | slice-signoff-8 | met |
 | Hold, slice | no violation at FF or SS | +5.2 ps after 10 hold Vt swaps | slice-signoff-8 | met |
-| Clock `core_clk`, top | 941 ps | sign-off timing with extracted parasitics on the routed top with 1,069 violations left: setup -206.3 ps at SS in the functional mode (203 endpoints, TNS -6.58 ns), -55.9 ps at TT, shift mode +735.9 ps; hold -9.9 ps at FF on 14 endpoints; on the global route in the flow's mode the worst internal path was -72.8 ps (top-grt-14a) | top-signoff-1 | open |
+| Clock `core_clk`, top | 941 ps | sign-off timing with extracted parasitics on the routed top with 2,203 routing violations left: setup -130.2 ps at SS in the functional mode (213 endpoints, TNS -8.59 ns, inside the distributor), every other corner and mode met; hold met at FF and SS; flat timing of both levels -131.0 ps at SS | top-signoff-2, top-route-10 (flat timing) | open |
 | Throughput, cycles per visibility per slice | at most 32 while closed buckets average 64 visibilities, else the east port's 256 a patch | 48.25 in the bench's workload run (one bucket of 300 and four of 8 per slice and epoch, 66.4 on average); 32.00 with 100 and 28, 32.09 with 200 and 8, 32.06 to 32.08 with one of 64 on random tiles, up to 65.59 with the slices' buckets on different tiles | throughput-2 | missed |
 | East port cycles per patch | at most 256 | 256 (`FIGURE patch_cycles`) | bench small_buckets | met |
 | Record to bucket write | at most 13 cycles | 13 by RTL assertions per unit (6 top, 7 slice) | bench | met in simulation |
 | Slice patch read to east edge | at most 8 cycles | 7 for the west column, by RTL assertion | bench | met in simulation |
-| Bench | every run passes, under 40 s | 15 of 15 items at the top, 14 of 14 at the slice | slice-signoff-7 | met |
-| Mutants | 85% and 70% caught | top 29 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; survivors below | sign-off mutants | met |
+| Bench | every run passes, under 40 s | 15 of 15 items at the top, 14 of 14 at the slice | slice-signoff-8, top-signoff-2 | met |
+| Mutants | 85% and 70% caught | top 30 of 30 and 20 of 20 (one of each set proved equivalent), slice 30 of 30 and 19 of 20; the survivor below | sign-off mutants, slice-signoff-8 | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion with its reason | sign-off coverage | met, in CI |
 | Slice size | about 26,000 cells (ceiling 95,000 after the first synthesis) | 47,559 synthesized cells at 4 phases | slice-signoff-8 | over plan, see specification |
 | Outline | slice at most 21,600 um2, top at most 199,300 um2 | slice 117.936 x 183.072 um (21,591 um2), top 515.8 x 386.3 um (199,254 um2), ratio 1.335 | slice-signoff-7, top-grt-4 | met |
 | Slice utilization at floorplan | 53% | 53.6% (57.7% after routing) | slice-route-7 | met |
 | Channels | at most 12 um | spine 11.8 um, channels 12.0 um | top-grt-4 | met |
-| Skew across the hierarchy | at most 100 ps | core_clk 98.7 ps at SS (533.8 to 632.5 ps over 68,921 registers) and 67.3 ps at FF, reg_clk 12.6 ps, by flat timing of both levels' netlists and extracted parasitics on the routed top with 1,069 routing violations left | top-route-9 (flat timing) | met on that database |
-| SLVT share | at most 28% of cells | 0.9% of the routed slice, 5.6% of the routed top's cells | slice-route-7, top-route-9 | met |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top 0.98% (6.85 mV) from the bumps | slice-signoff-8, top-signoff-1 | met |
-| Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks; top 0 of 160 padded cells, 0 shapes on reserved M7 tracks | slice-route-7, top-route-9 | met |
-| Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6; top 75.2% on M6 and M7 | slice-route-7, top-route-9 | missed at both levels |
-| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route; placed at 30%, 6,158 after six passes; with the middle channel's foot kept clear, 2,603; with the clock fed by place, 2,396 after six and 1,069 after thirteen, 98% at the foot of the middle channel and in the west margin | slice-route-7, top-route-5, top-route-6, top-route-8, top-route-9 | met at the slice |
-| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (five so far) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on five fresh builds, but the repairs' incremental route ends congested |
-| Clock slew | at most 60 ps at TT | slice 34.5 ps; top 79.6 ps at one pin of `u_record_west`, every other pin within 60 ps | slice-signoff-8, top-signoff-1 | met at the slice |
-| Power | reported, workload activity | slice 47.87 mW at TT on the workload run; the top's own cells 8.06 mW (4.68 mW of it clock) | slice-signoff-8, top-signoff-1 | reported |
+| Skew across the hierarchy | at most 100 ps | core_clk 64.5 ps at SS (583.0 to 647.6 ps over 69,017 registers) and 58.6 ps at FF, reg_clk 13.7 ps, by flat timing of both levels' netlists and extracted parasitics on the routed top with 2,203 routing violations left | top-route-10 (flat timing) | met on that database |
+| SLVT share | at most 28% of cells | 0.9% of the routed slice, 5.5% of the routed top's cells | slice-route-7, top-route-10 | met |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice VDD 0.20%, VSS 0.19%; top VDD 5.78% (40.5 mV), VSS 3.21% from the bumps, with each slice counted at 47.87 mW | slice-signoff-8, top-signoff-2 | missed at the top |
+| Padding, reserved tracks | zero, zero | slice 0 of 1,675 padded cells, 0 shapes on reserved M6 tracks; top 0 of 160 padded cells, 0 shapes on reserved M7 tracks | slice-route-7, top-route-10 | met |
+| Trunks on trunk layers | at least 90% | slice 89.0% on M5 and M6; top 76.4% on M6 and M7 | slice-route-7, top-route-10 | missed at both levels |
+| Detailed routing | no violation | slice 0; top: 42,055 after six passes on top-grt-12c's route; placed at 30%, 6,158 after six passes; with the middle channel's foot kept clear, 2,603; with the clock fed by place, 2,396 after six and 1,069 after thirteen (top-route-9); rebuilt from the fixed RTL, 2,392 after six and 2,203 after eight, most at the foot of the middle channel and in the west margin | slice-route-7, top-route-5, top-route-6, top-route-8, top-route-9, top-route-10 | met at the slice |
+| Top global route | no overflow | 56,957 before the model fix, 10,973 after it, 5,981 with narrower spine straps (10 extra iterations); 1,921 at the flow's 30 iterations, 740 with the chain's inverters in the channels (probe), 988 in the flow, 261 with placement that keeps to the plan, 119 with gated trees in one level and M6 cut 20%, 103 with M6 cut 16% (123 on a fresh build); 0 with the clock trunks off their layers (about 19% of their length on M6 and M7), and 0 on each fresh build with the port buffers at their ports (six so far, top-grt-16a the last) | top-wireplan-2, top-grt-4 to top-grt-13 | open: none on six fresh builds, but the repairs' incremental route ends congested |
+| Clock slew | at most 60 ps at TT | slice 34.5 ps; top 49.9 ps | slice-signoff-8, top-signoff-2 | met |
+| Power | reported, workload activity | slice 47.87 mW at TT on the workload run; the block 393.4 mW, of it about 10.4 mW in the top's own cells | slice-signoff-8, top-signoff-2 | reported |
 | Sign-off of the slice | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass and the record is renewed, the RTL's random runs open on a tool row (signoff/pending) | slice-signoff-8 | open |
-| Scan shift through every chain | every chain | slice: both chains (8,040 flops) on slice-eco-6's final netlist; top: all 20 chains (69,095 scan flops with the slices') on top-route-9's final netlist with the clock nets renamed | scan-sim, top-route-9 | met |
+| Scan shift through every chain | every chain | slice: both chains (8,040 flops) on slice-eco-6's final netlist; top: all 20 chains (69,095 scan flops with the slices') on top-route-10's final netlist | scan-sim, top-route-10 | met |
 | Four-state reset | no unknown control output | none unknown after reset | reset-sim | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, see above; top: gate runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power and IR pass on the routed top, slack, clocks, electrical, routing, LVS and DRC open (two `--only` runs, so no sign-off run) | slice-signoff-7, top-signoff-1 | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, see above; top: SIGNOFF FAIL on ir (a new miss) and clocks (a pending row with nothing under it), both rows corrected since; gate runs, equivalence, RTL comparison, structure, crossings, parasitics, grid, power, clocks, bench, coverage and mutants pass; slack, electrical, routing, LVS, DRC (13 rule items, 1,335 markers on 406 of 2,028 windows), levels and the throughput goal open | slice-signoff-8, top-signoff-2 | open |
 
-The top's surviving mutant holds the first stage of the east port's reset synchronizer out of reset. It only releases the
-east-port flops one cycle earlier, while the merger logic that feeds them is still in reset, so no port differs for any core
-reset of the specified minimum length. Only a reset of about one cycle, which the specification does not define, would show
-it. The slice's surviving mutant holds bit 19 of the GRIDDED counter's adder at zero, so the count would fall back to zero at
+The slice's surviving mutant holds bit 19 of the GRIDDED counter's adder at zero, so the count would fall back to zero at
 2^19 instead of going on. No input that the specification allows shows it in a run of usable length: GRIDDED is read-only,
 every core reset clears it, and each gridded visibility holds its slice for 32 cycles, so reaching 2^19 visibilities takes at
 least 2^24 core cycles (15.8 ms) without a core reset, about 85 times the whole bench.
@@ -138,11 +133,16 @@ route stage's repair step starts the router from the guides in its database; how
 nets against the usage of the others was not examined, and the step's clock tuning repeats procedures of the clock tree
 stage's script on the route's parasitics instead of sharing them. The functional mode's multicycle paths at the scan
 ports rest on the scan muxes holding their D input while `scan_en` is 0; the bench now drives `scan_in` with random
-values, which shows this only on netlists that have chains (the gate runs of the sign-off command), and those runs have not
-yet been made on a top with the change, nor seen to fail with `scan_en` held at 1. The top's clock gate copies are cells
-that the RTL does not name; the sign-off command's equivalence and RTL comparison pass with them, but only on
-top-route-9's database, whose clock nets were renamed by a short script as commit 7561918 now names them, not on a
-database that the flow built with that commit. Flat timing leaves out cell outputs that drive nothing when it counts drivers without parasitics.
+values, which shows this only on netlists that have chains (the gate runs of the sign-off command, which pass on
+top-route-10's netlist); it has not been seen to fail with `scan_en` held at 1. Flat timing leaves out cell outputs that drive nothing when it counts drivers without parasitics.
+The register port's unit test builds the port's side of the register block by hand beside `grd_top` (its script checks
+the instances and connections in `grd_top.sv` as text) and answers with a register model instead of the register block and
+the slices; it sweeps only the fall of the core reset, at one phase of `reg_clk` and at 8 ns. With `reg_clk` at 12 or 20 ns
+a core reset of the minimum length can end before the core side has seen the port's request fall, so an access that the
+port acknowledged is performed once more; the interface document allows this, but the test counts it as a failure (2 and 4
+of 88 read mixtures), so the target runs at 8 ns only. The 16-phase runs are RTL runs: the hardened slice is built at the
+package's 4, and nothing runs at 8 phases. The workload run's figure rests on the spacing of two epoch ends, which are equal
+to the cycle, but the run does not fail when they differ.
 
 ## Test
 
@@ -180,7 +180,7 @@ and a block abstract with the reserved M7 tracks open), `<level>_{slow,fast,typi
 (routed netlist without and with supply pins and physical cells), `<level>_{slow,fast,typical}.spef` and
 `<level>_{func,shift}.sdc`. Each view is read back once by the tool that uses it, and the target fails when a read fails
 (each read is shown failing on a damaged copy). On slice-eco-6 every slice view reads back, the outline included, and the
-Liberty model lies within a median 1.9 ps of the netlist with its SPEF; the top's views wait for a routed top. The rule
+Liberty model lies within a median 1.9 ps of the netlist with its SPEF; the top's views wait for a top routed without violations. The rule
 report of each routed level (`make rule-report`, into `build/rules/`) gives utilization, SLVT share, padding, reserved tracks
 and trunk layers; on slice-eco-6's database (slice-route-7):
 
